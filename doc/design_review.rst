@@ -1,0 +1,233 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+who received only the requirements and the plan. Each worked concrete cases
+through it and reported only faults that could be shown with a failing case.
+A second round, on the same terms, added rows S1 to S5. The table keeps each
+fault, its severity, the fix that went into the plan, and the test or run that
+covers it with its latest result. A result names the run that produced it;
+"not run" means that the covering test exists in the plan but has not been run
+on the design yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 25 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - With ``cqe_ready`` or ``rtx_req_ready`` captured in a pin register, the
+       output register acts on the previous cycle's ready, so an item is sent
+       twice when ready rises and lost when it falls. A zero-wait AHB slave
+       cannot answer from registered address-phase inputs.
+     - serious
+     - Raw ready drives the output register's load enable, with one spare
+       entry behind it. The register block decodes the address phase from the
+       pins. Only the receiving interfaces register valid and data at the pin.
+     - bench run ``test=backpressure`` (readies toggling every cycle and at
+       random, each item counted once); back-to-back AHB write then read
+     - not run
+   * - R2
+     - A full completion or retransmit queue stalled only S0, so S1 and S2
+       wrote two or three records into the full queue and lost them.
+     - serious
+     - A queue that cannot take S2's record holds S2, and S1 and S0 behind it.
+     - pipeline model property "no record dropped"; ``test=backpressure`` with
+       both readies low for over 300 cycles during NAK and ACK bursts
+     - not run
+   * - R3
+     - The macros return the old word on a same-address read during write.
+       With descriptors A1, X, A3 (A1 and A3 on one connection) A3 read the
+       word from before A1's write-back, retired A1's WQEs again and wrapped the
+       occupancy count.
+     - serious
+     - A write-back register holding the word written at the previous edge is
+       forwarded into S1 after the S2 result. The project's macro models return
+       the old word on a collision.
+     - pipeline model with the A-X-A pattern; bench case alternating two
+       connections of one slice
+     - not run
+   * - R4
+     - A read response carrying a coalesced ACK (SEND at 100, READ at 101,
+       response 101 first) raised a false implied NAK in error-free traffic.
+     - serious
+     - The implied NAK is decided in S2 from the ring entries: WQEs below the
+       response's PSN that are not READs retire, and only an incomplete READ
+       below it is an implied NAK.
+     - message model; bench case SEND then READ with the ACK folded into the
+       response
+     - not run
+   * - R5
+     - Every read response past the expected PSN produced another
+       retransmit request, so one lost response in a 64-packet READ gave 63.
+     - serious
+     - Retry-pending flag in state word A, set by the first implied or
+       sequence-error NAK and cleared by an in-order response or an advancing
+       ACK.
+     - message model; bench case with one lost response in a 64-packet READ
+     - not run
+   * - R6
+     - The post path could not learn the tail pointer or next PSN, because the
+       only read port of state word B belongs to S0.
+     - serious
+     - The post path keeps tail and occupancy of each connection in
+       flip-flops, the post carries its first and last PSN, and next PSN is
+       written, never incremented.
+     - bench case of eight back-to-back posts to one connection, then ACKs
+     - not run
+   * - R7
+     - A post counted in the cycle of S1's ring read let S2 retire a slot whose
+       entry was not yet written.
+     - serious
+     - A post becomes visible to the descriptor pipeline only from the cycle
+       after its ring write.
+     - pipeline model with a post and an ACK on one connection; bench case
+     - not run
+   * - R8
+     - DRAIN waited for a post held behind a full ring, which needs an ACK that
+       DRAIN blocks, and for top queues that depend on the host. Power-down
+       hung.
+     - serious
+     - DRAIN waits only for the steering queues and the slices. Held posts are
+       dropped and counted. Top queues keep their contents through sleep.
+     - bench run ``test=power``: sleep during full-rate traffic with full rings
+       and with ``cqe_ready`` low
+     - not run
+   * - R9
+     - Power-up waited for the init walkers through clamps that force slice
+       outputs to 0, a circular wait.
+     - serious
+     - Clamps are released one cycle after slice reset ends. The sequencer
+       never waits on a clamped output.
+     - four-state isolation simulation of the final netlist; bench power cycle
+     - not run
+   * - R10
+     - A connection init or slice BIST start issued while the slices were off
+       waited for ever and held the clock-crossing handshake, so the wake
+       request never arrived.
+     - serious
+     - Slice-bound commands get an ERROR response at once unless the sequencer
+       is in ON.
+     - bench run ``test=power``: init and BIST start while off, then wake
+     - not run
+   * - R11
+     - Slice scan chains pass through clamps whose enable is a scan flip-flop,
+       so in shift the clamp closes on pattern bits.
+     - serious
+     - The clamp enable is gated off by ``test_mode``, which is 1 in shift by
+       case analysis.
+     - scan shift simulation through every chain at both levels
+     - not run
+   * - R12
+     - One post to a full ring blocked every later post of all 256
+       connections for a network round trip.
+     - serious
+     - Interface rule of at most 8 outstanding WQEs per connection. A breach
+       blocks, is counted, and its consequence is documented.
+     - bench: full-rate posting under the rule never sees ``wqe_post_ready``
+       low; one case breaks the rule and reads ``CNT_POST_BLOCKED``
+     - not run
+   * - R13
+     - With the 166.6 um map upright, "top SRAMs to the north" at 3:1 needs a
+       die of about 265 x 800 um for 400 um of slices.
+     - serious
+     - Map at the west end with its pins facing east. The die is as wide as
+       its content, about 2.5:1. Both departures are derived in the plan.
+     - top floorplan run and the floorplan check
+     - not run
+   * - m1
+     - The latency table left out the transit register, and a NAK over more
+       than four WQEs could take a twelfth cycle.
+     - minor
+     - Table recounted at 11. The record is written in the first S2 cycle that
+       knows the restart PSN.
+     - goal ``bench_rtx_latency_cycles`` at most 12, with a NAK over 8 WQEs
+     - not run
+   * - m2
+     - The sustained workload cannot last, because rings empty about 680
+       cycles after the fill.
+     - minor
+     - Throughput and power are taken over a 512-cycle window after the fill,
+       whose bounds the run prints.
+     - bench run ``test=workload``, goal ``bench_desc_per_kcycle``
+     - not run
+   * - m3
+     - "Holds its slice for ceil(k/4) cycles" read as extra cycles would miss
+       throughput.
+     - minor
+     - ceil(k/W) cycles in S2 in all, S0 and S1 stall one fewer.
+     - bench case with k = 5 to 8 and the cycle count
+     - not run
+   * - m4
+     - Power density at 45 mW a slice is 5.6 W/mm\ :sup:`2`, so each VDD_SW
+       bump carries up to 40 mA at 1.25 times the workload.
+     - minor
+     - Grid sized for 45 mW a slice, VDD_SW straps over a fifth of M8 and M9.
+     - IR analysis at both levels from the bump map
+     - not run
+   * - m5
+     - Hold at the SRAM pins (50 ps at every corner) needs about 2,700 buffers
+       a slice.
+     - minor
+     - Halo on each macro's pin side, counted in the cell estimate.
+     - placed cell count at the first placement
+     - not run
+   * - m6
+     - A slice wider than about 94 um forces a 150 um pitch and wide channels.
+     - minor
+     - Slice width at most 94 um, extra area into height up to an aspect of
+       1.25.
+     - floorplan check
+     - not run
+   * - S1
+     - READ A (PSN 10 to 13) then WRITE B (14). A's responses are lost and ACK
+       14 arrives. Comparing only each entry's last PSN retires both, so A is
+       reported successful without its data. A sequence-error NAK at 15 does
+       the same.
+     - serious
+     - Retirement stops at the first READ lacking responses for ACKs and NAKs
+       too, and an implied NAK restarts from its first missing PSN.
+     - message model; bench case
+     - not run
+   * - S2
+     - ACKs A and C on connection X with B on Y between them, B covering eight
+       WQEs. C is held in S1 while B takes a second S2 cycle, the write-back
+       register then no longer holds X's word, and C retires A's WQEs again.
+     - serious
+     - While S1 is held, its state words sit in a register into which every
+       matching write is merged.
+     - pipeline model, with a variant lacking the register that must fail;
+       bench case
+     - not run
+   * - S3
+     - ``pwr_sw_req`` comes from a scan flip-flop, so during shift the pin
+       follows scan data and can switch VDD_SW off while the slice chains
+       shift.
+     - serious
+     - The pin is driven by the register ORed with ``test_mode``.
+     - scan shift simulation checks the pin high throughout
+     - not run
+   * - S4
+     - WRITEs at 10, 11 and 12 outstanding, remote access error NAK at 12.
+       Completing the head WQE with the error reports 10 as failed and 11 and
+       12 as flushed.
+     - serious
+     - A fatal NAK first retires the WQEs below its PSN as an ACK would, with
+       the READ check, then puts the error on the WQE where retirement stopped.
+     - message model; bench case
+     - not run
+   * - S5
+     - Expected read-response PSN 100 from an earlier READ, WRITEs 100 to 103,
+       READs C (104) and D (105). C's response is lost and D's arrives. The
+       implied NAK restarted from 100, resending completed WRITEs, and its
+       record was written before C was visible.
+     - serious
+     - Restart at the later of the expected PSN and the READ's first PSN,
+       with the record written in the S2 cycle that finds the READ.
+     - message model; bench case; goal ``bench_rtx_latency_cycles``
+     - not run

@@ -1,0 +1,33 @@
+include = "signoff/ack_slice.limits.toml"
+design = "designs/ack_slice.json"
+
+[files]
+synth = "build/ack_slice/synth/ack_slice.v"
+def = "build/slice/6_final.def"
+gds = "build/slice/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ack_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ack_slice_shift.sdc"]
+
+[[mode]]
+name = "sleep"
+sdc = ["constraints/ack_slice_sleep.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and the chains stitched after the floorplan"

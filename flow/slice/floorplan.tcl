@@ -1,0 +1,78 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set out_dir $::env(SLICE_BUILD)
+source $flow_dir/slice/settings.tcl
+set_thread_count $::env(THREADS)
+
+source $flow_dir/common/physical.tcl
+source $flow_dir/common/timing.tcl
+read_verilog $::env(SLICE_NETLIST)
+link_design $design
+read_sdc $::env(SLICE_SDC)
+set block [ord::get_db_block]
+
+# outline
+# The outline is frozen at RTL freeze, so it follows from the synthesized
+# netlist alone: core area = (cell area + macro area) / utilization, square
+# up to the width limit, the rest into height. The core ends a little below
+# the north edge, because the M5 pins there cut the M5 straps short and the
+# top rail would get no vias.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set width [expr {min(sqrt($core_area), $max_width)}]
+set width [expr {ceil($width / $width_step - 1e-6) * $width_step}]
+if {$width > $max_width} {
+  set width [expr {floor($max_width / $width_step) * $width_step}]
+}
+set height [expr {$core_area / $width + $top_margin}]
+set height [expr {ceil($height / $height_step - 1e-6) * $height_step}]
+set core_height [expr {$height - $top_margin}]
+if {$height / $width > $max_aspect} {
+  error [format "outline %.3f x %.3f um exceeds the aspect limit %.2f" $width $height $max_aspect]
+}
+puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $core_height)}]]
+
+initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $core_height]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+source $flow_dir/slice/macros.tcl
+source $flow_dir/slice/pins.tcl
+
+# taps
+# Rows run up to the macro sides so that hold buffers can stand at the pins.
+# A vertical margin of two rows removes the slivers between stacked macros.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 0 -halo_width_y 0.54
+
+source $flow_dir/slice/pdn.tcl
+
+# constants
+insert_tiecells TIELOx1_ASAP7_75t_R/L
+insert_tiecells TIEHIx1_ASAP7_75t_R/H
+
+# scan flops
+source $flow_dir/common/scan.tcl
+replace_scan_flops scan_en
+
+# supplies of the cells added in this stage
+global_connect
+
+source $flow_dir/common/reports.tcl
+set report_file $out_dir/2_floorplan.rpt
+file delete $report_file
+report_stage "floorplan with scan flops" $report_file 0
+
+write_db $out_dir/2_floorplan.odb
+write_def $out_dir/2_floorplan.def
+write_verilog $out_dir/2_floorplan.v

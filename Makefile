@@ -8,3 +8,7 @@ all: synth
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+
+.PHONY: check
+check:
+	scripts/check.sh

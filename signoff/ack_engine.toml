@@ -2,7 +2,7 @@ include = "signoff/ack_engine.limits.toml"
 design = "designs/ack_engine.json"
 
 [files]
-synth = "build/ack_engine/synth/ack_engine.v"
+synth = "build/ack_engine/synth/synth.v"
 def = "build/top/6_final.def"
 gds = "build/top/6_final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/ack_slice.limits.toml"
 design = "designs/ack_slice.json"
 
 [files]
-synth = "build/ack_slice/synth/ack_slice.v"
+synth = "build/ack_slice/synth/synth.v"
 def = "build/slice/6_final.def"
 gds = "build/slice/6_final.gds"
 
@@ -31,3 +31,11 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and the chains stitched after the floorplan"
+
+# the slice's own budgets: the top keeps 40% of the period for wire and clamp
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,261 @@
+Requester acknowledgment engine
+===============================
+
+The engine is the acknowledgment side of the go-back-N requester in a 400GbE
+RDMA NIC. It holds, for 256 connections, the requests (WQEs) that have been
+sent and not yet acknowledged, and retires them against ACKs, NAKs and read
+responses from the RX parser. It reports completions to the completion writer
+and asks the send scheduler to retransmit after a loss. The NIC carries two
+engines, one per port.
+
+The engine is built in ASAP7 at 900 MHz as two levels. Four identical hardened
+slices (``ack_slice``, 64 connections each) sit on the switched rail VDD_SW,
+which the board regulator turns off during host sleep. The always-on top
+(``ack_engine``) on VDD holds ingress steering, completion merge, the
+retransmit arbiter, the register block, the power-state sequencer and the
+isolation clamps. The ports, registers and behaviour are specified in the
+Interface specification. This document gives the structure, the pipeline,
+the floorplan, the clocking and power plan, and the derivation of the main
+sizes and margins. Figures marked "est." are planning estimates; measured
+figures name the run that produced them in the run records.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - SRAMs
+     - Cells (est.)
+   * - ``ack_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 2 x 64x64 1R1W (state), 4 x 128x64 1R1W (ring)
+     - 26,000
+   * - ``ack_engine``
+     - top
+     - 1 x 2048x39 (QPN map), 2 x 128x64 1R1W (CQE staging)
+     - 17,000
+
+Unique logic is about 43,000 cells and the whole engine about 121,000 cells
+with 27 SRAMs placed. The retirement width ``RETIRE_WIDTH`` (package
+``ack_pkg``) sets the slice's size. It is planned at 4 WQEs a cycle and may be
+set from 2 to 4 after the first synthesis; the throughput figure and the
+number of ring banks follow from it. Four banks are needed for four reads a
+cycle, so the ring keeps four banks at every width.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 1.111 ns (900 MHz), 10 ns in shift
+     - everything but the register block's bus side
+   * - ``hclk``
+     - 2.0 ns (500 MHz), 10 ns in shift
+     - AHB-Lite register block
+
+The two clocks are asynchronous. Timing is closed at the slow corner (SS,
+0.63 V, 100 C) with 5% on-chip variation and 33 ps of setup uncertainty, and
+hold at the slow and fast corners with 10 ps.
+
+``rst_n`` and ``hresetn`` are asynchronous active-low inputs. Each is
+synchronized in its own domain (asynchronous assertion, synchronous release),
+and every other register uses a synchronous reset, because the kit's scan
+flip-flop has no asynchronous reset. The slices' ``rst_n`` ports are driven by
+a register of the sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Top
+     - Slice
+   * - ``func``
+     - both clocks at speed, ``scan_en`` and ``test_mode`` 0
+     - ``clk_core`` at speed
+   * - ``shift``
+     - ``scan_en`` and ``test_mode`` 1, both clocks at 10 ns
+     - ``clk_core`` at 10 ns, ``scan_en`` 1
+   * - ``sleep``
+     - slice clocks stopped and clamps on, by case analysis on the
+       sequencer's registers; always-on logic at speed
+     - power-up reset: ``clk_core`` at speed, ``rst_n`` low
+
+Clock-domain crossings
+^^^^^^^^^^^^^^^^^^^^^^
+
+Only the register block crosses between ``hclk`` and ``clk_core``. A command
+or a core-side read is a request and acknowledge handshake: the request bit
+crosses through a two-flop synchronizer, the command's data is held stable on
+the sending side until the acknowledge returns and is captured under the
+synchronized request, and the acknowledge returns the same way with the read
+data held. A synchronized copy of the core reset lets the ``hclk`` side end
+with ERROR a command that ``clk_core`` will not answer, and a synchronized
+copy of ``hresetn`` lets the ``clk_core`` side drop a half-received command.
+``pwr_sw_good`` is asynchronous and enters through a two-flop synchronizer.
+In timing, every crossing is bounded by a maximum delay of less than one
+destination period, ignoring clock latency, with hold not checked.
+
+Top units
+---------
+
+Ingress steering
+  Two-entry skid buffer next to the west pins, a transit register, the QPN
+  map lookup, the SECDED check and tag compare, and a four-entry queue for
+  each slice, so that one busy slice does not stop the others. A spine
+  register above each slice drives its descriptor port.
+
+QPN map
+  2048 entries of 32 data bits and 7 SECDED check bits, indexed by
+  ``QPN[10:0]``, single-ported. Register commands wait for a cycle without a
+  lookup and take the port after 16 waiting cycles.
+
+Post steering
+  Skid buffer at the north edge and a register above each slice. A post names
+  its slice and connection, so it never uses the map.
+
+Completion merge
+  Round-robin over the four slices, one CQE a cycle into a 128-deep,
+  128-bit staging FIFO built from the two 128x64 macros side by side, read
+  ahead into a two-entry output buffer at the east edge whose head is the
+  output register. ``cqe_ready`` loads that register directly.
+
+Retransmit arbiter
+  Round-robin over the four slices into a registered output at the north
+  edge, with the same raw-ready scheme as the CQE output.
+
+Register block
+  AHB-Lite slave on ``hclk``, zero wait states for its own registers, wait
+  states for registers in ``clk_core``.
+
+Power-state sequencer and clamps
+  Always on, in ``clk_core``. The clamps are two-input AND gates of the kit,
+  one on every slice output, placed in a row north of each slice. Their
+  enable is the sequencer's isolation register gated off by ``test_mode``,
+  so that scan shifts through open clamps. The slice clocks are stopped by an
+  always-on clock gate for each slice.
+
+BIST
+  A March C- controller in the top for its three macros and one in each slice
+  for its six, started and read back through ``BIST_CMD`` and
+  ``BIST_STATUS``. Every SRAM wrapper has the BIST multiplexer at its pins.
+
+Slice pipeline
+--------------
+
+One operation a cycle enters the state pipeline: a descriptor, or a
+connection init from the register block. Posts use a separate path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - input register drives the read address of both state macros
+   * - S1
+     - state words out; forwarding selects the newest copy (S2 result, then
+       the write-back register, then the hold register while S1 is held);
+       24-bit modulo PSN compares classify the descriptor; ring bank read
+       addresses from the forwarded head
+   * - S2
+     - up to ``RETIRE_WIDTH`` ring entries out of the banks; modulo compare of
+       each entry's last PSN with the bound; READ check; retire count; new
+       head, ``una``, ``msn``, ``erp`` and ``retry``; state write-back;
+       completion record and retransmit record
+
+State word A (``u_state_lo``) holds what only the descriptor pipeline writes:
+``una``, ``msn``, the head pointer and the flags. State word B
+(``u_state_hi``) holds ``nxt`` and the tail pointer, written by the post path,
+and ``erp``, written by the descriptor pipeline. Writes to B use the macro's
+bit mask, so neither writer reads first. When both want B in one cycle the
+descriptor pipeline wins and the post waits a cycle. The post path keeps its
+own copy of each connection's tail and occupancy in flip-flops (64 x 7 bits).
+
+The macros return the old word when one address is read and written at the
+same edge. S1 therefore forwards from the S2 result and from a write-back
+register holding the word written at the previous edge. While S1 is held its
+state words are kept in a hold register into which every write to the same
+connection is merged, so a descriptor held behind a long walk never loses an
+update.
+
+Two loops close in one cycle: S2's new state forwarded into S1's compare, and
+S2's new head forwarded into S1's ring addresses. The ring bank of slot ``s``
+is ``s mod 4`` at address ``{connection, s[2]}``, so any four consecutive
+slots come from four different banks. A queue that cannot take S2's record
+holds S2, and S1 and S0 behind it.
+
+Latency
+-------
+
+Descriptor to retransmit request with no contention (limit 12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - RX input register, west channel
+   * - 2
+     - transit register at the map's pin edge
+   * - 3
+     - QPN map read
+   * - 4
+     - SECDED, tag compare, dispatch register
+   * - 5
+     - spine register above the slice
+   * - 6
+     - slice input register (S0)
+   * - 7
+     - S1
+   * - 8
+     - S2, retransmit record into the queue
+   * - 9
+     - slice output register
+   * - 10
+     - clamp and arbiter register
+   * - 11
+     - north output register, ``rtx_req_valid`` high
+
+An implied NAK found in the second S2 cycle takes 12. A register-to-register
+trip of 400 to 500 um fits in one cycle at the slow corner (est. 510 to 640
+ps), so no second spine register is planned.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget (share of period)
+     - Left inside
+   * - RX descriptors
+     - west
+     - 65% in, 65% out
+     - 389 ps
+   * - WQE posts, retransmit requests
+     - north
+     - 40%
+     - 666 ps
+   * - CQEs
+     - east
+     - 50%
+     - 555 ps
+   * - AHB-Lite
+     - north
+     - 50% of ``hclk``
+     - 1,000 ps
+
+At 65% the RX side has 389 ps for pin, wire, setup and uncertainty, so the RX
+input and ready registers sit in the west channel with no logic in front of
+them.

@@ -34,8 +34,8 @@ step bench_top verdict signoff/ack_engine.toml --only "${CHECKS_TOP:-lock,design
 step bench_slice verdict signoff/ack_slice.toml --only lock,design,bench --out build/ci/ack_slice
 step slice_global_place make THREADS="$THREADS" slice-gpl
 step slice_floorplan_check make check-floorplan-slice
-step slice_equivalence make THREADS="$THREADS" eqcheck-slice
-step slice_early verdict signoff/ack_slice.toml --early build/slice/3_3_place_gp.def --out build/ci/ack_slice.early
+step slice_equivalence make THREADS="$THREADS" equivalence-slice
+step slice_early verdict signoff/ack_slice.toml --early build/slice/3_1_global.def --out build/ci/ack_slice.early
 step top_synthesis make THREADS="$THREADS" synth-top
 step top_early verdict signoff/ack_engine.toml --early build/ack_engine/synth/synth.v --out build/ci/ack_engine.early
 

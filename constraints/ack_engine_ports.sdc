@@ -1,0 +1,41 @@
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers, which the
+# helper finds once the clock tree is built.
+source /opt/signoff/sdc.tcl
+
+proc port_budget {timing period share ports} {
+  set outside_delay [expr {$share * $period}]
+  set inputs [get_ports -quiet -filter "direction == input" $ports]
+  set outputs [get_ports -quiet -filter "direction == output" $ports]
+  if {[llength $inputs]} {
+    set_input_delay {*}$timing -max $outside_delay $inputs
+    set_input_delay {*}$timing -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$timing -max $outside_delay $outputs
+    set_output_delay {*}$timing -min 0 $outputs
+  }
+}
+
+set core_timing [at_mean_arrival clk_core]
+set bus_timing [at_mean_arrival hclk]
+
+# interfaces
+port_budget $core_timing $core_period 0.65 rx_desc_*
+port_budget $core_timing $core_period 0.40 wqe_post_*
+port_budget $core_timing $core_period 0.40 rtx_req_*
+port_budget $core_timing $core_period 0.50 cqe_*
+port_budget $bus_timing $bus_period 0.50 ahb_*
+port_budget $core_timing $core_period 0.40 pwr_sw_req
+
+# scan chains
+# Chain 20 shifts on hclk and the others on clk_core. Scan outputs keep their
+# budget in every mode, because a stitched chain drives them from a register.
+set core_chains {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+port_budget $core_timing $core_period 0.40 $core_chains
+port_budget $bus_timing $bus_period 0.40 {scan_in[20] scan_out[20]}

@@ -1,0 +1,226 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set out_dir $::env(TOP_BUILD)
+source $flow_dir/top/settings.tcl
+set_thread_count $::env(THREADS)
+
+read_db $out_dir/1_floorplan.odb
+source $flow_dir/common/physical.tcl
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::units}]
+}
+
+# supply nets
+# The slices' VDD pins go to the switched rail, every other VDD pin to the
+# always-on one.
+set slice_pattern "^([join $slice_names |])\$"
+add_global_connection -net VDD -inst_pattern "^(?!([join $slice_names |])\$).*" -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_SW -inst_pattern $slice_pattern -pin_pattern {^VDD$} -power
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+# strap sizes
+# M8 and M9 carry power only. Over a slice each of VDD_SW and VSS takes a
+# third of M8 (2.0 um at a 6.0 um pair pitch, 2.0 being the layer's widest
+# wire) and 32% of M9 (2.0 um at 6.25 um), with the 1.0 um spacing that
+# wide wires need. The M9 pitch divides the 50 um bump pitch, so that every
+# 16 um pad covers at least two whole straps of its own net. The north strip
+# uses the same pattern for VDD, and its VSS straps continue those over the
+# slices. This is as much metal as the two layers take, and at 45 mW a slice
+# the drop from bump to slice pins still exceeds the top's 11.9 mV share.
+set m8_width 2.0
+set m8_pitch 6.0
+set m8_spacing 1.0
+set m8_offset 1.5
+set m9_width 2.0
+set m9_pitch 6.25
+set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
+
+# bump map
+set bump_map [open $::env(TOP_BUMP_MAP)]
+set bumps {}
+foreach line [split [read $bump_map] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
+    continue
+  }
+  lappend bumps [split $line ","]
+}
+close $bump_map
+set vss_m9_x [expr {[lindex $bumps 0 2] - $m9_pitch / 2}]
+
+proc phase {value pitch} {
+  return [expr {fmod(fmod($value, $pitch) + $pitch, $pitch)}]
+}
+
+# core grid
+set core [$block getCoreArea]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54 -nets {VSS VDD}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 0.54 -nets {VSS VDD}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 1.0 -nets {VSS VDD}
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset -nets {VSS VDD}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+  -offset [phase [expr {$vss_m9_x - $core_x}] $m9_pitch] -nets {VSS VDD}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# memories, supply pins on M4
+define_pdn_grid -macro -name memories -cells [list $map_macro $staging_macro] -halo $macro_halo \
+  -voltage_domains CORE -starts_with GROUND
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54 -nets {VSS VDD}
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+# slices, VDD_SW islands
+# Each slice's grid stops at its own outline, and its halo covers the
+# channels beside it, so no strap of one island reaches another. The
+# offsets put every slice's VSS straps in line with those of the core grid.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[regexp $slice_pattern [$inst getName]]} {
+    lappend slices $inst
+  }
+}
+set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices]
+set core_right [um [$core xMax]]
+set previous_right ""
+foreach inst $slices next [lrange $slices 1 end] {
+  set box [$inst getBBox]
+  set left [um [$box xMin]]
+  set right [um [$box xMax]]
+  set west_halo [expr {$previous_right eq "" ? $macro_halo : ($left - $previous_right) / 2}]
+  set east_halo [expr {$next eq "" ? $core_right - $right : ([um [[$next getBBox] xMin]] - $right) / 2}]
+  set previous_right $right
+  set name [$inst getName]
+  define_pdn_grid -macro -name $name -instances [list "^$name\$"] -halo [list $west_halo 0 $east_halo $macro_halo] \
+    -voltage_domains CORE -starts_with GROUND
+  add_pdn_stripe -grid $name -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+    -offset [phase [expr {$core_y + $m8_offset - [um [$box yMin]]}] $m8_pitch] -nets {VSS VDD_SW}
+  add_pdn_stripe -grid $name -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+    -offset [phase [expr {$vss_m9_x - $left}] $m9_pitch] -nets {VSS VDD_SW}
+  add_pdn_connect -grid $name -layers {M7 M8}
+  add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
+}
+
+pdngen
+
+# common ground
+# The island grids end below the core grid's north halo, which leaves a gap
+# in every strap. VSS is one net, so its M9 straps are bridged across that
+# gap; VDD_SW and VDD stay apart.
+proc boxes_on {net_name layer_name} {
+  set found {}
+  foreach wire [[$::block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend found $box
+      }
+    }
+  }
+  return $found
+}
+set m9 [[ord::get_db_tech] findLayer M9]
+set bridge_wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+set vss_m9 [boxes_on VSS M9]
+foreach inst $slices {
+  set box [$inst getBBox]
+  set bridges 0
+  foreach lower $vss_m9 {
+    if {[$lower xMin] < [$box xMin] || [$lower xMax] > [$box xMax] || [$lower yMax] > [$box yMax]} {
+      continue
+    }
+    set nearest ""
+    foreach upper $vss_m9 {
+      if {[$upper xMin] == [$lower xMin] && [$upper xMax] == [$lower xMax] && [$upper yMin] > [$box yMax] &&
+          ($nearest eq "" || [$upper yMin] < $nearest)} {
+        set nearest [$upper yMin]
+      }
+    }
+    if {$nearest ne ""} {
+      odb::dbSBox_create $bridge_wire $m9 [$lower xMin] [$lower yMax] [$lower xMax] $nearest STRIPE
+      incr bridges
+    }
+  }
+  if {$bridges == 0} {
+    utl::error FLW 31 "VSS over [$inst getName] is not joined to the core grid"
+  }
+  utl::info FLW 30 "[$inst getName]: $bridges VSS straps bridged to the core grid"
+}
+
+# bump pins
+# Every bump becomes a pin of its net on the M9 straps under its pad, so that
+# each VDD_SW island has its own feed.
+set per_slice {}
+foreach inst $slices {
+  dict set per_slice "[$inst getName] VDD_SW" 0
+  dict set per_slice "[$inst getName] VSS" 0
+}
+foreach bump $bumps {
+  lassign $bump name net_name x y pad
+  set half [expr {$pad / 2}]
+  set over_slice ""
+  foreach inst $slices {
+    set box [$inst getBBox]
+    set inside [expr {$x - $half >= [um [$box xMin]] && $x + $half <= [um [$box xMax]] &&
+                      $y - $half >= [um [$box yMin]] && $y + $half <= [um [$box yMax]]}]
+    set apart [expr {$x + $half <= [um [$box xMin]] || $x - $half >= [um [$box xMax]] ||
+                     $y + $half <= [um [$box yMin]] || $y - $half >= [um [$box yMax]]}]
+    if {!$inside && !$apart} {
+      utl::error FLW 36 "bump $name straddles the edge of [$inst getName]; regenerate the bump map"
+    }
+    if {$inside} {
+      set over_slice [$inst getName]
+    }
+  }
+  if {$over_slice ne ""} {
+    dict incr per_slice "$over_slice $net_name"
+  }
+  if {$net_name eq "VDD_SW" && $over_slice eq "" || $net_name eq "VDD" && $over_slice ne ""} {
+    utl::error FLW 32 "bump $name ($net_name) does not match the floorplan; regenerate the bump map"
+  }
+  set net [$block findNet $net_name]
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  set pins 0
+  foreach box [boxes_on $net_name M9] {
+    set llx [expr {max([$box xMin], round(($x - $half) * $units))}]
+    set urx [expr {min([$box xMax], round(($x + $half) * $units))}]
+    set lly [expr {max([$box yMin], round(($y - $half) * $units))}]
+    set ury [expr {min([$box yMax], round(($y + $half) * $units))}]
+    if {$urx - $llx < [$box getDX] || $ury <= $lly} {
+      continue
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m9 $llx $lly $urx $ury
+    $bpin setPlacementStatus FIRM
+    incr pins
+  }
+  if {$pins < 2} {
+    utl::error FLW 33 "bump $name ($net_name) lands on $pins M9 straps of its net"
+  }
+}
+utl::info FLW 34 "[llength $bumps] bumps made pins"
+dict for {key count} $per_slice {
+  if {$count < 2} {
+    utl::error FLW 35 "[lindex $key 0] has $count [lindex $key 1] bumps over it, two needed"
+  }
+}
+
+write_db $out_dir/2_pdn.odb
+write_def $out_dir/2_pdn.def
+
+foreach net_name {VDD VDD_SW VSS} {
+  check_power_grid -net $net_name -floorplanning -fed_at_ports
+}

@@ -1,0 +1,52 @@
+# outline
+set design ack_engine
+set site asap7sc7p5t
+set row_height 0.27
+set core_margin 2.16
+set west_channel 10.8
+set map_channel 10.8
+set east_channel 10.8
+set max_plain_channel 12.0
+set slice_pitch 100.0
+
+# macros, upright only
+set map_macro fakeram7_2048x39
+set staging_macro fakeregfile_128x64
+set slice_macro ack_slice
+set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
+set macro_halo 0.54
+set row_halo 1.08
+
+# bumps
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# isolation clamps in a band of rows above each slice's pin edge
+set clamp_master AND2x2_ASAP7_75t_R
+set clamp_gap_rows 4
+set clamp_rows 6
+
+# RX input registers and skid buffer in the west channel
+set rx_stage_pattern {u_ingress?u_skid?*}
+
+# pins by edge
+set pin_edges {
+  left {rx_desc_*}
+  right {cqe_*}
+  top {wqe_post_* rtx_req_* ahb_* pwr_sw_* scan_* test_mode clk_core rst_n hclk hresetn}
+}
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# routing
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+
+# scan chains of the top, by clock; the slices' chains 0 to 15 pass through
+set scan_domains {
+  clk_core {16 17 18 19}
+  hclk {20}
+}
+set scan_flop_pattern {^SDFH}
+set sync_first_stage_pattern {first_stage}

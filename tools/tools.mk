@@ -1,3 +1,4 @@
 -include tools/synth.mk
 -include tools/pnr.mk
+-include tools/pnr_top.mk
 -include tools/sim.mk

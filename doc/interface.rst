@@ -77,7 +77,8 @@ Bits       Field            Meaning
 ========== ================ ==================================================
 [23:0]     ``psn``          PSN of the ACK, NAK or read response
 [47:24]    ``qpn``          destination QP number
-[55:48]    ``syndrome``     AETH syndrome (ACKs and NAKs only)
+[55:48]    ``syndrome``     AETH syndrome (ACKs and NAKs; ignored for a read
+                            response)
 [56]       ``read_resp``    1 for a read response, 0 for an ACK or NAK
 [127:57]   reserved
 ========== ================ ==================================================
@@ -120,9 +121,15 @@ PSN allocation, and keeps these rules:
   post's ``first_psn`` is the previous post's ``last_psn + 1``, and the first
   post after a connection init starts at the init PSN.
 * At most 8 WQEs of one connection are outstanding (posted and not yet
-  completed). A post that breaks the rule waits at the head of the post path
-  until a retirement frees a slot, and blocks every later post in the
-  meantime; each such cycle is counted in ``CNT_POST_BLOCKED``.
+  completed). A post that breaks the rule waits in its slice until a
+  retirement frees a slot, and every later post for that slice waits behind
+  it. The slice reports the wait, and the steering unit then stops taking
+  posts: ``wqe_post_ready`` falls within a few cycles and stays low until
+  the wait ends, so every later post waits. A post for another slice that
+  was accepted before ``wqe_post_ready`` fell may be written into its ring
+  before the wait ends or after it; the order between slices is free. Each
+  cycle in which a slice holds a post on a full ring adds one to
+  ``CNT_POST_BLOCKED`` (two slices blocked in one cycle add two).
 * Posts go only to a connection that has been initialized and is not in its
   error state. A post to any other connection is written into the ring and
   stays there unseen until the next init of that connection.
@@ -310,6 +317,18 @@ when:
 * ``POWER_CMD`` sleep arrives outside ON, or wake outside OFF;
 * ``BIST_CMD`` is 0.
 
+Further rules of the register block:
+
+* Registers in ``hclk`` reset to 0.
+* An undefined address is answered with no wait state.
+* ``hsize`` is not decoded; every access is taken as 32 bits.
+* A write to a read-only register is ignored and answered OKAY. A write-only
+  register reads 0.
+* ``MAP_CMD`` with both bits set writes the entry, then reads it back.
+* A map command during a top BIST waits until the BIST ends.
+* ``BIST_CMD`` bit 0 while a top BIST is pending or running is ignored and
+  answered OKAY.
+
 A QPN map entry is 32 data bits with 7 SECDED check bits computed by the
 engine: [31] valid, [30:18] tag (``QPN[23:11]``), [17:16] slice, [15:10]
 connection, [9:0] kept for software. The map is indexed by ``QPN[10:0]``.
@@ -369,7 +388,9 @@ Code  State      What happens
 1     DRAIN      ``rx_desc_ready`` and ``wqe_post_ready`` low; waits until
                  the steering queues, slice pipelines and slice queues are
                  empty, apart from posts that wait on a full ring
-2     ISOLATE    clamps on; posts still held are dropped and counted
+2     ISOLATE    clamps on; posts accepted at the north edge and not yet
+                 written into a ring are dropped and counted in
+                 ``CNT_POST_DROPPED``
 3     RESET      slice clocks stopped, slice reset asserted
 4     OFF        ``pwr_sw_req`` low; waits here after ``pwr_sw_good`` falls
 5     POWER_UP   ``pwr_sw_req`` high; waits for ``pwr_sw_good``
@@ -390,15 +411,22 @@ never switches the slice supply.
 Resets
 ------
 
-``rst_n`` resets everything in ``clk_core``, the sequencer included. While it
-is asserted the slices are in reset, the clamps are on, ``rx_desc_ready``,
+``rst_n`` resets everything in ``clk_core``, the sequencer included. The
+QPN map keeps its words. From
+the first ``clk_core`` edge at which it is low, and for as long as it stays
+low, the slices are in reset, the clamps are on, ``rx_desc_ready``,
 ``wqe_post_ready``, ``cqe_valid`` and ``rtx_req_valid`` are low, and
-``pwr_sw_req`` is high. After it ends the sequencer starts in POWER_UP, and
+``pwr_sw_req`` is high. These outputs come from flip-flops, so they change
+only at that edge. After it ends the sequencer starts in POWER_UP, and
 the engine accepts descriptors and posts once each slice has cleared its
 connections. A *core* access during the reset, or a command open when it
 began, ends with ERROR; ``CORE_STATUS`` shows the reset.
 
-``hresetn`` resets the register block and its half of each handshake.
+``hresetn`` resets the register block and its half of each handshake. As
+the AHB protocol requires, it may be asserted at any time and is released
+synchronously to ``hclk``. The register block takes it as a synchronous
+reset, so it acts at the next ``hclk`` edge, and a transfer whose address
+phase is in the first cycle after the release is served.
 ``clk_core`` keeps running traffic with the map and state it holds; a command
 half received in ``clk_core`` is dropped. During the reset ``ahb_hreadyout``
 is high and ``ahb_hresp`` is OKAY, and no transfer is accepted. The first
@@ -411,9 +439,10 @@ BIST
 six SRAMs of a slice. The run writes and reads every word; ``BIST_STATUS``
 shows done and failed bits, cleared by the next start of that unit. A slice
 in BIST holds ``desc_ready`` and ``post_ready`` low, and clears its
-connections afterwards. A top BIST waits for the ingress and the CQE staging
-buffer to be empty, holds ``rx_desc_ready`` low during the run, and leaves the
-QPN map's contents undefined; software rewrites the map.
+connections afterwards. A top BIST holds ``rx_desc_ready`` low from the
+command to the end of the run, starts once the ingress and the CQE staging
+buffer are empty (the staging buffer empties only as ``cqe_ready`` allows),
+and leaves the QPN map's contents undefined, so software rewrites the map.
 
 Slice ports (``ack_slice``)
 ---------------------------

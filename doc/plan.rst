@@ -259,3 +259,107 @@ Port budgets
 At 65% the RX side has 389 ps for pin, wire, setup and uncertainty, so the RX
 input and ready registers sit in the west channel with no logic in front of
 them.
+
+Floorplan
+---------
+
+Slice
+^^^^^
+
+The slices stand in a row on a 100 um pitch, two bump pitches, so that each
+slice lies under a block of two by two bumps: two VDD_SW and two VSS. Plain
+channels are at most 12 um wide, so a slice is at least 88 um wide, and at
+most 94 um so that the pitch holds. The slice is 88.0 um wide, which also
+covers the 16 um pads of both bump columns over it. Its height follows from
+the starting utilization of 54%:
+
+.. math::
+
+   h = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.54 \times 88\ \mathrm{um}}
+
+with :math:`A_\mathrm{macros} = 2 \times 8.36 \times 28.0 + 4 \times 8.36
+\times 33.6 = 1{,}591.7\ \mathrm{um}^2`. The outline stays near-square, with
+an aspect of at most 1.25 either way, and is rounded to whole sites and rows.
+The outline is fixed at RTL freeze.
+
+Every pin is on the north edge on M5, in groups by interface (descriptor,
+post, configuration, BIST and scan inputs, then the completion and
+retransmit outputs), so that the spine reaches each group from above. The
+state macros stand on the west edge, mirrored so that their pins face the
+S1 logic. The four ring banks stand on the east side as two mirrored pairs
+whose pin edges face a shared column, where the retirement walker sits, so
+that the four bank reads reach the retirement compare over the shortest
+wire. Each macro is placed R0 or MY only, since a rotated SRAM would turn its
+gates. A halo of 3.24 um on each macro's pin side keeps room for the hold
+buffers that the 50 ps hold time of every SRAM input needs at every corner:
+a bank has about 80 timed inputs and state word B 142, at five buffers an
+input.
+
+Top
+^^^
+
+The 2048x39 map is 20.33 x 166.6 um and stands upright. North of slices
+about 80 um high it would need a die about 265 um high, and at the 3:1 of the
+hand-off sheet about 800 um wide, twice the content. The map therefore
+stands at the west end with its pins facing east, behind a west channel that
+holds the RX input registers and skid buffer, and the die is as wide as its
+content. These are the plan's two departures from the hand-off sheet:
+
+* The top SRAMs are not all to the north. The map stands at the west end.
+* The aspect is about 2.4:1, not 3:1. Widening to 3:1 would add an empty band
+  of about 100 um.
+
+The die height is the map's 166.6 um plus the margins, the channel above the
+map, and room for the fourth bump row's pad inside the die, about 182 um. The
+width is the margin, the west channel (10.8 um), the map (20.33 um), a channel
+(10.8 um), three slice pitches and one slice, the east channel (10.8 um) and
+the margin. The spine runs along the north strip: post steering,
+retransmit arbiter and register block near the north edge, and the
+completion merge with the two staging macros at the north-east corner,
+toward the east edge. The isolation clamps of each slice stand in rows just
+north of that slice's pin edge.
+
+Pins are placed by edge: RX descriptors on the west edge, the CQE interface on
+the east edge, everything else on the north edge.
+
+Power grid and bumps
+--------------------
+
+Bumps are on a 50 um grid, with 16 um pads. Those over a slice alternate
+VDD_SW and VSS, so that each slice lies under two of each, and the rest
+alternate VDD and VSS. The bump map is a committed file, written by its
+generator, that the grid script and sign-off both read. Each bump is a
+source over its pad on the M9 straps.
+
+The switched rail is four on-die nets, ``VDD_SW0`` to ``VDD_SW3``, one for
+each slice, which the package joins. Each slice's net is fed only by the
+bumps over that slice, and stops at the slice's edge. VSS is common.
+
+The slice's grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that
+are the slice's power pins. Signals route up to M6. The top's grid has M1
+and M2 rails, M5 to M7 straps, and wide M8 and M9 straps that carry power
+only. Over each slice the top's M8 and M9 straps carry that slice's VDD_SW
+net and VSS, and connect down to the slice's M7 pins.
+
+The IR limit is 3% per rail at 1.25 times the workload power, which is 2.4% at
+the workload power that sign-off uses. Because the drops of the two levels
+add, the limit is shared: 0.7% (4.9 mV) to the slice, from its M7 pins to its
+cells, and 1.7% (11.9 mV) to the top, from the bumps to the slice pins for
+VDD_SW and from the bumps to the cells for VDD. The grid is sized for 45 mW a
+slice, up to 5.6 W/mm\ :sup:`2`, with VDD_SW straps over at least a fifth of
+M8 and of M9 above each slice. SRAM power for the analysis is the
+specification's estimate for each macro (2.5 mW for a 128x64, 1.8 mW for a
+64x64, 4.0 mW for the map).
+
+Test
+----
+
+Full scan uses the kit's scan flip-flop, whose only output is QN, so the
+chains invert. Every flip-flop but the reset synchronizers' is on a chain.
+Each slice has four chains on ``clk_core``, brought to the top's
+``scan_in[15:0]`` and ``scan_out[15:0]`` through open clamps. The top has four
+``clk_core`` chains and one ``hclk`` chain. Flip-flops are swapped for scan
+flip-flops after the floorplan and stitched by location after a first global
+placement. Clock gates are the kit's ICG, whose test enable is tied to
+``scan_en``. ``test_mode`` opens the clamps and holds ``pwr_sw_req`` high.
+Every SRAM has a BIST multiplexer at its pins.

@@ -142,7 +142,8 @@ Bits       Field            Meaning
 ========== ================ ==================================================
 [23:0]     ``restart_psn``  first PSN to send again
 [47:24]    ``qpn``          QPN, taken from the descriptor
-[50:48]    ``reason``       0 PSN sequence error, 1 RNR, 2 implied NAK
+[50:48]    ``reason``       one-hot: [48] PSN sequence error, [49] RNR,
+                            [50] implied NAK
 [58:51]    ``handle``       connection handle
 [63:59]    ``rnr_timer``    RNR timer field of an RNR NAK, else 0
 ========== ================ ==================================================
@@ -221,11 +222,11 @@ Descriptor        Outcome after the walk
 ACK               If R blocks: implied NAK at ``missing(R)``. Otherwise
                   ``una = p + 1`` and ``retry`` is cleared.
 NAK, sequence     If R blocks: restart at ``missing(R)``, else at ``p``.
-error             ``una`` becomes the restart PSN. A request with reason 0 is
+error             ``una`` becomes the restart PSN. A sequence-error request is
                   sent unless ``retry`` was set and ``una`` did not move.
                   ``retry`` is set.
 NAK, RNR          Restart as for a sequence error. ``una`` becomes the
-                  restart PSN. A request with reason 1 and the timer field is
+                  restart PSN. An RNR request with the timer field is
                   always sent. ``retry`` is unchanged.
 NAK, fatal        ``R`` leaves the ring with the NAK syndrome as status, and
                   every entry behind it with status 0xFF (flushed). ``error``
@@ -239,8 +240,8 @@ Read response     If R is a READ that holds ``p`` and ``missing(R) = p``, the
                   further effect. Otherwise ``una = p``.
 ================= ============================================================
 
-An implied NAK at PSN ``M`` sets ``una = M`` and sends a request with reason 2
-and restart PSN ``M``, unless ``retry`` was already set, in which case no
+An implied NAK at PSN ``M`` sets ``una = M`` and sends an implied-NAK request
+with restart PSN ``M``, unless ``retry`` was already set, in which case no
 request is sent. Either way ``retry`` is set afterwards. Every WQE that leaves
 the ring increments ``msn`` once, in ring order.
 
@@ -353,16 +354,19 @@ Requests that meet                 Outcome
 ================================== ============================================
 Lookup and map command             as above; the command waits at most 16
                                    cycles
-Descriptor and post, one           the post is seen by every descriptor that
-connection                         enters the slice pipeline after the post
-                                   has been accepted by the slice and its
-                                   ring entry written; one entering earlier
-                                   does not see it
+Descriptor and post, one           a descriptor sees every post whose ring
+connection                         entry was written before the descriptor
+                                   read its connection state, and no later
+                                   one
 Two writers of state word B        the descriptor pipeline wins; the post
                                    waits one cycle
 Ring slot read and written at      the read returns the old entry; a post is
 one edge                           made visible only after its write, so no
                                    retirement reads a slot being written
+Init and post, one connection      a post accepted at the north edge after
+                                   the ``INIT_CMD`` access has completed is
+                                   kept; one accepted earlier may be
+                                   discarded by the init
 Descriptors back to back on one    each sees the state left by the one before
 connection                         it, however long either one stays in the
                                    pipeline
@@ -448,7 +452,8 @@ Slice ports (``ack_slice``)
 ---------------------------
 
 Every slice port is on the north edge. Every output comes from a flip-flop
-and every input goes to a flip-flop, apart from the clock and the scan enable.
+and every input goes to a flip-flop, apart from the clock, the reset and the
+scan enable.
 
 ======================== ===== =================================================
 Port                     Dir   Description

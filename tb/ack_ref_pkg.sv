@@ -21,9 +21,9 @@ package ack_ref_pkg;
   localparam bit [7:0] STATUS_SUCCESS = 8'h00;
   localparam bit [7:0] STATUS_FLUSHED = 8'hFF;
 
-  localparam bit [2:0] REASON_SEQ = 3'd0;
-  localparam bit [2:0] REASON_RNR = 3'd1;
-  localparam bit [2:0] REASON_IMPLIED = 3'd2;
+  localparam bit [2:0] REASON_SEQ = 3'b001;
+  localparam bit [2:0] REASON_RNR = 3'b010;
+  localparam bit [2:0] REASON_IMPLIED = 3'b100;
 
   localparam int RING_DEPTH = 8;
 

@@ -57,9 +57,9 @@ package ack_pkg;
   localparam logic [STATUS_WIDTH-1:0] STATUS_FLUSHED = 8'hFF;
 
   // retransmit reasons
-  localparam logic [REASON_WIDTH-1:0] REASON_SEQUENCE_ERROR = 3'd0;
-  localparam logic [REASON_WIDTH-1:0] REASON_RNR = 3'd1;
-  localparam logic [REASON_WIDTH-1:0] REASON_IMPLIED_NAK = 3'd2;
+  localparam logic [REASON_WIDTH-1:0] REASON_SEQUENCE_ERROR = 3'b001;
+  localparam logic [REASON_WIDTH-1:0] REASON_RNR = 3'b010;
+  localparam logic [REASON_WIDTH-1:0] REASON_IMPLIED_NAK = 3'b100;
 
   // record layouts, most significant field first
 

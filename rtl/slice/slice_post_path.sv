@@ -1,0 +1,144 @@
+module slice_post_path
+  import ack_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          accept_enable,
+  input  logic                          pause,
+  input  logic                          clear,
+
+  input  logic                          post_valid,
+  input  logic [SLICE_POST_WIDTH-1:0]   post_data,
+  output logic                          post_ready,
+
+  input  logic                          state_hi_busy,
+  output logic                          write_valid,
+  output logic [CONNECTION_WIDTH-1:0]   write_connection,
+  output logic [PSN_WIDTH-1:0]          write_next_psn,
+  output logic [RING_COUNT_WIDTH-1:0]   write_tail,
+  output logic [3:0]                    ring_wr_en,
+  output logic [6:0]                    ring_wr_addr,
+  output logic [RING_ENTRY_WIDTH-1:0]   ring_wr_data,
+
+  input  logic                          retire_valid,
+  input  logic                          init_valid,
+  input  logic [CONNECTION_WIDTH-1:0]   retire_connection,
+  input  logic [RETIRE_WIDTH:1]         retire_count,
+  input  logic [CONNECTION_WIDTH-1:0]   tail_connection,
+  output logic [RING_COUNT_WIDTH-1:0]   tail_value,
+
+  output logic                          blocked,
+  output logic [1:0]                    held,
+  output logic                          idle
+);
+
+  slice_post_t                          entry [2];
+  logic                                 push;
+  logic                                 commit;
+  logic                                 full;
+  logic [1:0]                           held_next;
+  slice_post_t                          incoming;
+  logic [CONNECTION_WIDTH-1:0]          connection;
+  logic [RING_COUNT_WIDTH-1:0]          tail_now;
+  logic [RING_COUNT_WIDTH-1:0]          occupancy_now;
+  logic [RING_COUNT_WIDTH-1:0]          retire_occupancy;
+  logic [RING_COUNT_WIDTH-1:0]          retired_occupancy;
+
+  // tail pointer with lap bit, and ring occupancy 0 to 8, per connection
+  logic [CONNECTIONS-1:0][RING_COUNT_WIDTH-1:0] tail;
+  logic [CONNECTIONS-1:0][RING_COUNT_WIDTH-1:0] occupancy;
+
+  assign incoming = post_data;
+  assign push = post_valid && post_ready;
+  assign connection = entry[0].connection;
+  assign tail_now = tail[connection];
+  assign occupancy_now = occupancy[connection];
+  assign full = occupancy_now[RING_COUNT_WIDTH-1];
+
+  // the descriptor pipeline has priority on state word B
+  assign commit = held != 2'd0 && !full && !state_hi_busy && !pause;
+
+  assign held_next = held + {1'b0, push} - {1'b0, commit};
+
+  // input buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 2'd0;
+      post_ready <= 1'b0;
+    end else begin
+      held <= held_next;
+      post_ready <= accept_enable && held_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      entry[0] <= (held == 2'd2) ? entry[1] : incoming;
+    end else if (push && held == 2'd0) begin
+      entry[0] <= incoming;
+    end
+    if (push && (held == 2'd2 || (held == 2'd1 && !commit))) begin
+      entry[1] <= incoming;
+    end
+  end
+
+  // ring entry and state word B in the same cycle
+  assign write_valid = commit;
+  assign write_connection = connection;
+  assign write_next_psn = entry[0].entry.last_psn + 1'b1;
+  assign write_tail = tail_now + 1'b1;
+  assign ring_wr_addr = {connection, tail_now[2]};
+  assign ring_wr_data = entry[0].entry;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      ring_wr_en[bank] = commit && tail_now[1:0] == 2'(bank);
+    end
+  end
+
+  assign tail_value = tail[tail_connection];
+
+  // occupancy after a retirement
+  assign retire_occupancy = occupancy[retire_connection];
+
+  always_comb begin
+    retired_occupancy = retire_occupancy;
+    for (int count = 1; count <= RETIRE_WIDTH; count++) begin
+      if (retire_count[count]) begin
+        retired_occupancy = retire_occupancy - RING_COUNT_WIDTH'(count);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      tail <= '0;
+      occupancy <= '0;
+    end else begin
+      for (int index = 0; index < CONNECTIONS; index++) begin
+        if (init_valid && retire_connection == CONNECTION_WIDTH'(index)) begin
+          occupancy[index] <= RING_COUNT_WIDTH'(commit && connection == CONNECTION_WIDTH'(index));
+        end else if (retire_valid && retire_connection == CONNECTION_WIDTH'(index)) begin
+          occupancy[index] <= retired_occupancy
+                            + RING_COUNT_WIDTH'(commit && connection == CONNECTION_WIDTH'(index));
+        end else if (commit && connection == CONNECTION_WIDTH'(index)) begin
+          occupancy[index] <= occupancy_now + 1'b1;
+        end
+        if (commit && connection == CONNECTION_WIDTH'(index)) begin
+          tail[index] <= write_tail;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked <= 1'b0;
+    end else begin
+      blocked <= held != 2'd0 && full;
+    end
+  end
+
+  assign idle = held == 2'd0 || full;
+
+endmodule

@@ -8,6 +8,7 @@ all: synth
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+-include handoff/handoff.mk
 
 .PHONY: check
 check:

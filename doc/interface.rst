@@ -410,7 +410,27 @@ and the CQE staging buffer keep their contents. CQEs and retransmit requests
 already in the top leave as the host takes them, in every state.
 
 ``pwr_sw_req`` is held high while ``test_mode`` is 1, so that scan shifting
-never switches the slice supply.
+never switches the slice supply. ``test_mode`` also opens the clamps, so it
+is raised only while the slices are powered (sequencer in ON).
+
+Supplies
+--------
+
+======================= ======= ===============================================
+Supply                  Volts   Use
+======================= ======= ===============================================
+``VDD``                 0.7     the top, always on
+``VDD_SW0`` to          0.7     slice 0 to slice 3, switched off together by the
+``VDD_SW3``                     regulator through ``pwr_sw_req``; four on-die
+                                nets, each fed only by the bumps over its
+                                slice, joined in the package as the rail VDD_SW
+``VSS``                 0       common ground
+======================= ======= ===============================================
+
+The power intent is in ``upf/ack_engine.upf`` and ``upf/ack_slice.upf``: one
+always-on domain for the top and one switchable domain for each slice, with
+isolation to 0 on every slice output by the existing clamps in the top and no
+level shifters.
 
 Resets
 ------

@@ -1,0 +1,218 @@
+ifndef HANDOFF_MK
+HANDOFF_MK := 1
+
+SLICE_BUILD ?= $(BUILD)/slice
+TOP_BUILD ?= $(BUILD)/top
+SLICE_SYNTH ?= $(BUILD)/ack_slice/synth
+TOP_SYNTH ?= $(BUILD)/ack_engine/synth
+
+# power intent checks
+UPF_BUILD := $(BUILD)/upf
+UPF_THREADS ?= 2
+UPF_CHECK = openroad -no_init -no_splash -threads $(UPF_THREADS) -exit upf/check.tcl
+UPF_READER_FAULTS := \[(WARNING|ERROR) UPF-[0-9]+\]
+UPF_TOP_RTL := rtl/top/ack_engine.sv
+
+# The top is linked with the slice's abstract once layout has written it,
+# and with a stand-in made from the slice's ports before.
+UPF_SLICE_VIEW = $(if $(wildcard $(SLICE_BUILD)/ack_slice.lef),UPF_LEFS=$(SLICE_BUILD)/ack_slice.lef,UPF_BLACKBOX="ack_slice $(SLICE_SYNTH)/synth.v")
+
+# clamp_pass is isolation_open || test_mode in the top's RTL
+UPF_SIGNAL_CASES := {{u_sequencer.isolation_open* 0 test_mode 0} 0} {{u_sequencer.isolation_open* 1 test_mode 0} 1} \
+  {{u_sequencer.isolation_open* 0 test_mode 1} 1}
+UPF_TOP_ENV = UPF_TOP=ack_engine UPF_RTL=$(UPF_TOP_RTL) UPF_SWITCHED_MASTER=ack_slice UPF_BUMPS=flow/top/bumps.csv \
+  UPF_SIGNAL_CASES="$(UPF_SIGNAL_CASES)"
+
+# level, log, design variables
+define upf_check
+	mkdir -p $(UPF_BUILD)
+	UPF_FILE=upf/$(1).upf UPF_OUT=$(abspath $(UPF_BUILD))/$(2) THREADS=$(UPF_THREADS) $(3) \
+	  $(UPF_CHECK) > $(UPF_BUILD)/$(2).log 2>&1 \
+	  || { grep -E 'UPF fault|Error' $(UPF_BUILD)/$(2).log | head -20; grep 'UPF check' $(UPF_BUILD)/$(2).log; \
+	  mv $(UPF_BUILD)/$(2).log $(UPF_BUILD)/$(2).failed; exit 1; }
+	@if grep -E '$(UPF_READER_FAULTS)' $(UPF_BUILD)/$(2).log; then \
+	  echo "$(2): OpenROAD's UPF reader did not take the file"; mv $(UPF_BUILD)/$(2).log $(UPF_BUILD)/$(2).failed; exit 1; fi
+	grep 'UPF check' $(UPF_BUILD)/$(2).log
+endef
+
+.PHONY: upf-check upf-check-final upf-selftest
+upf-check: $(UPF_BUILD)/ack_slice_synth.log $(UPF_BUILD)/ack_engine_synth.log
+upf-check-final: $(UPF_BUILD)/ack_slice_final.log $(UPF_BUILD)/ack_engine_final.log
+
+$(UPF_BUILD)/ack_slice_synth.log: upf/ack_slice.upf upf/check.tcl $(SLICE_SYNTH)/synth.v
+	$(call upf_check,ack_slice,ack_slice_synth,UPF_TOP=ack_slice UPF_NETLIST=$(SLICE_SYNTH)/synth.v)
+
+$(UPF_BUILD)/ack_engine_synth.log: upf/ack_engine.upf upf/check.tcl $(TOP_SYNTH)/synth.v $(SLICE_SYNTH)/synth.v \
+  $(UPF_TOP_RTL) flow/top/bumps.csv
+	$(call upf_check,ack_engine,ack_engine_synth,$(UPF_TOP_ENV) UPF_NETLIST=$(TOP_SYNTH)/synth.v $(UPF_SLICE_VIEW))
+
+# on the final layouts, where the supply pins are checked too
+$(UPF_BUILD)/ack_slice_final.log: upf/ack_slice.upf upf/check.tcl $(SLICE_BUILD)/6_final.def
+	$(call upf_check,ack_slice,ack_slice_final,UPF_TOP=ack_slice UPF_DEF=$(SLICE_BUILD)/6_final.def)
+
+$(UPF_BUILD)/ack_engine_final.log: upf/ack_engine.upf upf/check.tcl $(TOP_BUILD)/6_final.def $(SLICE_BUILD)/ack_slice.lef \
+  $(UPF_TOP_RTL) flow/top/bumps.csv
+	$(call upf_check,ack_engine,ack_engine_final,$(UPF_TOP_ENV) UPF_DEF=$(TOP_BUILD)/6_final.def UPF_LEFS=$(SLICE_BUILD)/ack_slice.lef)
+
+# the check must fail on faulty copies of the power intent, netlist and RTL
+upf-selftest: upf/ack_engine.upf upf/check.tcl upf/selftest.sh $(TOP_SYNTH)/synth.v $(SLICE_SYNTH)/synth.v
+	$(UPF_TOP_ENV) UPF_NETLIST=$(TOP_SYNTH)/synth.v $(UPF_SLICE_VIEW) THREADS=$(UPF_THREADS) \
+	  upf/selftest.sh $(abspath $(UPF_BUILD))/faults
+
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift sleep
+
+# The kit's extraction rules hold one RC corner, so every corner is
+# extracted with the same file until the kit has more.
+HANDOFF_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_RULES_slow ?= $(HANDOFF_RULES)
+HANDOFF_RULES_typical ?= $(HANDOFF_RULES)
+HANDOFF_RULES_fast ?= $(HANDOFF_RULES)
+
+HANDOFF_RUN = HANDOFF_OUT=$(abspath $(dir $@)) HANDOFF_FLOW=$(abspath flow) THREADS=$(PNR_THREADS) $(PNR_RUN) handoff/views.tcl
+
+# level, layout folder, extra Liberty for timing, netlist outputs, netlist variables
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(2)/6_final.gds
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(4) &: $(2)/6_final.odb handoff/views.tcl
+	mkdir -p $$(dir $$@)
+	HANDOFF_DESIGN=$(1) HANDOFF_VIEW=netlist HANDOFF_DB=$$(abspath $$<) $(5) $$(HANDOFF_RUN) \
+	  > $(HANDOFF)/$(1)/netlist.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/netlist.log; rm -f $(4); exit 1; }
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.odb handoff/views.tcl
+	mkdir -p $$(dir $$@)
+	HANDOFF_DESIGN=$(1) HANDOFF_VIEW=spef HANDOFF_CORNER=$$* HANDOFF_RULES=$$(HANDOFF_RULES_$$*) \
+	  HANDOFF_DB=$$(abspath $$<) $$(HANDOFF_RUN) > $(HANDOFF)/$(1)/spef_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/spef_$$*.log; rm -f $$@; exit 1; }
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_slow.spef $(3) $(wildcard constraints/$(1)*.sdc) handoff/views.tcl
+	mkdir -p $$(dir $$@)
+	HANDOFF_DESIGN=$(1) HANDOFF_VIEW=sdc HANDOFF_MODE=$$* HANDOFF_DB=$$(abspath $$<) \
+	  HANDOFF_SPEF=$$(abspath $(HANDOFF)/$(1)/$(1)_slow.spef) HANDOFF_LIBS="$(abspath $(3))" \
+	  HANDOFF_SDC=$$(abspath constraints/$(1)$$(if $$(filter func,$$*),,_$$*).sdc) $$(HANDOFF_RUN) \
+	  > $(HANDOFF)/$(1)/sdc_$$*.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/sdc_$$*.log; rm -f $$@; exit 1; }
+	@if grep -E '$$(PNR_SDC_FAULTS)' $(HANDOFF)/$(1)/sdc_$$*.log; then \
+	  echo "$$*: the constraints name objects that do not exist"; rm -f $$@; exit 1; fi
+
+$(HANDOFF)/$(1)/$(1).upf: upf/$(1).upf $(UPF_BUILD)/$(1)_final.log
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).gds $(4) $(HANDOFF)/$(1)/$(1).upf \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+endef
+
+$(eval $(call handoff_level,ack_slice,$(SLICE_BUILD),,$(HANDOFF)/ack_slice/ack_slice.v $(HANDOFF)/ack_slice/ack_slice_power.v,))
+$(eval $(call handoff_level,ack_engine,$(TOP_BUILD),$(SLICE_BUILD)/ack_slice_slow.lib,\
+  $(HANDOFF)/ack_engine/ack_engine.v $(HANDOFF)/ack_engine/ack_engine_power.v $(HANDOFF)/ack_engine/ack_engine.lef,HANDOFF_ABSTRACT=1))
+
+# block views of the slice, as its layout wrote them
+$(HANDOFF)/ack_slice/ack_slice.lef: $(SLICE_BUILD)/ack_slice.lef
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/ack_slice/ack_slice_%.lib: $(SLICE_BUILD)/ack_slice_%.lib
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/ack_engine/bumps.csv: flow/top/bumps.csv
+	mkdir -p $(dir $@)
+	cp $< $@
+
+HANDOFF_FILES += $(HANDOFF)/ack_slice/ack_slice.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ack_slice/ack_slice_$(corner).lib) \
+  $(HANDOFF)/ack_engine/bumps.csv
+
+.PHONY: handoff handoff-slice handoff-top
+handoff: $(HANDOFF)/MANIFEST.sha256
+handoff-slice: $(filter $(HANDOFF)/ack_slice/%,$(HANDOFF_FILES))
+handoff-top: $(filter $(HANDOFF)/ack_engine/%,$(HANDOFF_FILES))
+
+$(HANDOFF)/README.rst: handoff/README.rst
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/MANIFEST.sha256: $(HANDOFF_FILES) $(HANDOFF)/README.rst
+	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > MANIFEST.sha256
+	@echo "hand-off: $(words $^) files in $(HANDOFF)"
+
+# sign-off
+# Every level is built to GDS, the slice first and the top from the
+# slice's views, then judged one at a time, then checked by the project's
+# own benches and checks on the routed netlists.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
+SIGNOFF_JOBS ?= 8
+SIGNOFF_VERIF := $(SIGNOFF_OUT)/verif
+SIGNOFF_SLICE_LIB ?= $(SLICE_BUILD)/ack_slice_slow.lib
+SIGNOFF_VARS := SLICE_LIB=$(SIGNOFF_SLICE_LIB) \
+  VERIF=$(SIGNOFF_VERIF) VERIF_SLICE_DEF=$(SLICE_BUILD)/6_final.def VERIF_TOP_DEF=$(TOP_BUILD)/6_final.def \
+  XCHECK_SLICE_NETLIST=$(SIGNOFF_VERIF)/ack_slice/layout.v XCHECK_TOP_NETLIST=$(SIGNOFF_VERIF)/ack_engine/layout.v \
+  ISOLATION_TOP_NETLIST=$(SIGNOFF_VERIF)/ack_engine/layout.v EQ_TOP_NETLIST=$(SIGNOFF_VERIF)/ack_engine/layout.v
+
+SIGNOFF_MAKEFLAGS = --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# step:what it needs, run in this order
+SIGNOFF_STEPS := \
+  build-slice: signoff-slice:build-slice build-top:build-slice signoff-top:build-top \
+  upf-check-final:build-top equivalence-slice:build-slice equivalence-top:build-top \
+  xcheck-slice:build-slice xcheck-top:build-top isolation-sim:build-top \
+  scan-sim-slice:build-slice scan-sim-top:build-top \
+  check-floorplan-slice:build-slice check-floorplan-top:build-top
+
+.PHONY: signoff signoff-clean signoff-step-build-slice signoff-step-build-top signoff-step-signoff-slice signoff-step-signoff-top
+signoff-step-build-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/ack_slice.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_BUILD)/ack_slice_$(corner).lib)
+signoff-step-build-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.def
+
+signoff-step-signoff-slice:
+	signoff run signoff/ack_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ack_slice
+
+signoff-step-signoff-top:
+	signoff run signoff/ack_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ack_engine
+
+signoff-step-%:
+	$(MAKE) $(SIGNOFF_MAKEFLAGS) $*
+
+signoff-clean:
+	rm -rf $(SLICE_SYNTH) $(TOP_SYNTH) $(SLICE_BUILD) $(TOP_BUILD) $(SIGNOFF_OUT)
+
+# A step whose build failed is skipped, and a target that the flow does not
+# define yet is reported as missing. Both fail the sign-off, except for the
+# optional checks. A dry run (make -n) keeps its step logs apart.
+SIGNOFF_OPTIONAL := check-floorplan-top
+SIGNOFF_DRY := $(findstring n,$(firstword -$(MAKEFLAGS)))
+SIGNOFF_LOGS := $(SIGNOFF_STEPS_DIR)$(if $(SIGNOFF_DRY),_dry)
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/status; \
+	for entry in $(SIGNOFF_STEPS); do \
+	  step=$${entry%%:*}; need=$${entry#*:}; log=$(SIGNOFF_LOGS)/$$step.log; start=$$(date +%s); \
+	  if [ -n "$$need" ] && ! grep -q "^$$need pass" $(SIGNOFF_LOGS)/status; then \
+	    echo "$$step skipped 0" >> $(SIGNOFF_LOGS)/status; continue; fi; \
+	  if ! $(MAKE) $(SIGNOFF_MAKEFLAGS) -n $(SIGNOFF_VARS) signoff-step-$$step > $$log 2>&1 \
+	    && grep -q "No rule to make target '$$step'" $$log; then \
+	    case " $(SIGNOFF_OPTIONAL) " in *" $$step "*) result=absent;; *) result=missing;; esac; \
+	    echo "$$step $$result 0" >> $(SIGNOFF_LOGS)/status; continue; fi; \
+	  echo "sign-off: $$step"; \
+	  if $(MAKE) $(SIGNOFF_MAKEFLAGS) $(SIGNOFF_VARS) signoff-step-$$step > $$log 2>&1; then result=pass; else result=fail; fi; \
+	  $(if $(SIGNOFF_DRY),cat $$log;) \
+	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> $(SIGNOFF_LOGS)/status; \
+	done; \
+	echo; printf '%-24s %-8s %8s  %s\n' step result seconds verdict; \
+	failed=0; while read step result seconds; do \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/$$step.log 2>/dev/null | tail -1); \
+	  case "$$verdict" in ""|"SIGNOFF PASS"*) ;; *) result=fail;; esac; \
+	  case "$$result" in pass|absent) ;; *) failed=$$((failed + 1));; esac; \
+	  printf '%-24s %-8s %8s  %s\n' $$step $$result $$seconds "$$verdict"; \
+	done < $(SIGNOFF_LOGS)/status; \
+	echo "logs in $(SIGNOFF_LOGS)"; \
+	[ $$failed -eq 0 ]
+
+endif

@@ -182,17 +182,17 @@ Item              Meaning
 ``retry``         retry pending, see below
 ``una``           oldest unacknowledged PSN
 ``nxt``           next PSN: ``last_psn + 1`` of the newest post
-``erp``           expected read-response PSN
 ``msn``           count of WQEs that left the ring, modulo 2\ :sup:`24`
 ring              up to 8 WQE entries, oldest first (``E[0]`` is the head)
 ================= ============================================================
 
 A connection init (register ``INIT_CMD``) with PSN ``P`` sets ``valid``,
-clears ``error`` and ``retry``, sets ``una``, ``nxt`` and ``erp`` to ``P``,
+clears ``error`` and ``retry``, sets ``una`` and ``nxt`` to ``P``,
 ``msn`` to 0, and empties the ring without completions.
 
 For a READ entry ``R`` at the place where retirement stops, the first missing
-response is ``missing(R) = later(erp, R.first_psn)``.
+response, which is also the expected read-response PSN, is
+``missing(R) = later(una, R.first_psn)``.
 
 Descriptor processing
 ---------------------
@@ -228,26 +228,27 @@ error             ``una`` becomes the restart PSN. A sequence-error request is
 NAK, RNR          Restart as for a sequence error. ``una`` becomes the
                   restart PSN. An RNR request with the timer field is
                   always sent. ``retry`` is unchanged.
-NAK, fatal        ``R`` leaves the ring with the NAK syndrome as status, and
-                  every entry behind it with status 0xFF (flushed). ``error``
-                  is set. No request is sent.
+NAK, fatal        The entry that holds ``p`` leaves the ring with the NAK
+                  syndrome as status. Every other entry left in the ring
+                  (an incomplete READ at which the walk stopped below ``p``,
+                  and every entry behind) leaves with status 0xFF (flushed).
+                  ``error`` is set. No request is sent.
 Read response     If R is a READ that holds ``p`` and ``missing(R) = p``, the
-                  response is in order: ``erp = una = p + 1``, ``retry`` is
+                  response is in order: ``una = p + 1``, ``retry`` is
                   cleared, and R leaves the ring with status success when
                   ``p = R.last_psn``. Else if R blocks: implied NAK at
-                  ``missing(R)``. Else if R is a READ (``p`` is before
-                  ``missing(R)``) the response is a duplicate and has no
-                  further effect. Otherwise ``una = p``.
+                  ``missing(R)``. Otherwise ``una = p``.
 ================= ============================================================
 
 An implied NAK at PSN ``M`` sets ``una = M`` and sends an implied-NAK request
-with restart PSN ``M``, unless ``retry`` was already set, in which case no
-request is sent. Either way ``retry`` is set afterwards. Every WQE that leaves
+with restart PSN ``M``, unless ``retry`` was already set and ``una`` did not
+move. Either way ``retry`` is set afterwards. Every WQE that leaves
 the ring increments ``msn`` once, in ring order.
 
 The first implied or sequence-error NAK therefore produces exactly one
 request, and the past-expected read responses or repeated NAKs that follow it
 produce none until an in-order response or an advancing ACK clears ``retry``.
+A loss during the resend that moves ``una`` produces a new request.
 
 Throughput and latency
 ----------------------
@@ -261,9 +262,10 @@ no back-pressure the engine takes one descriptor per cycle.
 
 Latency is counted in edges, from the edge that transfers a descriptor at
 ``rx_desc_data`` to the first edge at which its retransmit request is seen
-with ``rtx_req_valid`` high. With no contention and an empty path it is 11
-when the request is found in the first cycle of the walk and 12 when it is
-found in the second, so never more than 12.
+with ``rtx_req_valid`` high. The request is written in the cycle in which the
+walk stops. With no contention and an empty path the latency is 11 when the
+walk stops in its first cycle and 12 when it stops in its second, so never
+more than 12.
 
 Completion order: CQEs of one connection leave in ring order. CQEs of one
 slice leave in the order the slice produced them. Between slices the order is
@@ -354,12 +356,10 @@ Requests that meet                 Outcome
 ================================== ============================================
 Lookup and map command             as above; the command waits at most 16
                                    cycles
-Descriptor and post, one           a descriptor sees every post whose ring
-connection                         entry was written before the descriptor
-                                   read its connection state, and no later
-                                   one
-Two writers of state word B        the descriptor pipeline wins; the post
-                                   waits one cycle
+Descriptor and post, one           a descriptor accepted by the slice after
+connection                         the post's ring entry was written sees
+                                   the post; for a descriptor accepted
+                                   earlier, whether it sees the post is free
 Ring slot read and written at      the read returns the old entry; a post is
 one edge                           made visible only after its write, so no
                                    retirement reads a slot being written

@@ -1,0 +1,29 @@
+MODEL_BUILD := $(BUILD)/model
+MODEL_THREADS ?= 4
+MODEL_SECONDS ?= 300
+MODEL_RUN = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) MODEL_SECONDS=$(MODEL_SECONDS) sh model/run.sh
+
+.PHONY: model model-tools
+
+# rumur comes from the Debian package of that name
+model-tools:
+	@command -v cc > /dev/null || { echo "model: a C compiler (cc) is needed"; exit 1; }
+	@command -v rumur > /dev/null || { echo "model: rumur is missing, installing the Debian package rumur"; \
+		apt-get update -qq && apt-get install -y -qq rumur; }
+	@command -v rumur > /dev/null || { echo "model: rumur could not be installed"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+
+# message exchange, with the recommended rules and with the text of each rule
+model: model-tools
+	$(MODEL_RUN) model/message.m message pass
+	$(MODEL_RUN) model/message.m message_fatal_text \
+		"fatal status on a WQE the responder did not reject" FATAL_TO_HOLDER=0
+	$(MODEL_RUN) model/message.m message_erp_text \
+		"restart PSN outside the outstanding WQEs" MISSING_FROM_UNA=0
+	$(MODEL_RUN) model/message.m message_implied_text \
+		"loss episode without a retransmit request" IMPLIED_WHEN_MOVED=0
+
+# state pipeline, and without the S1 hold register
+	$(MODEL_RUN) model/pipeline.m pipeline pass
+	$(MODEL_RUN) model/pipeline.m pipeline_no_hold \
+		"descriptor sees a state other than the reference" HOLD_REGISTER=0

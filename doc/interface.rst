@@ -120,6 +120,8 @@ PSN allocation, and keeps these rules:
 * WQEs of one connection are posted in PSN order with contiguous ranges: each
   post's ``first_psn`` is the previous post's ``last_psn + 1``, and the first
   post after a connection init starts at the init PSN.
+* The PSNs outstanding on one connection span less than 2\ :sup:`23`, so
+  that PSN order is defined between any two of them.
 * At most 8 WQEs of one connection are outstanding (posted and not yet
   completed). A post that breaks the rule waits in its slice until a
   retirement frees a slot, and every later post for that slice waits behind

@@ -7,6 +7,10 @@ module ack_engine_tb;
   localparam real AHB_DRIVE = 0.5;
   localparam int AHB_WAIT_LIMIT = 4000;
   localparam int WINDOW_CYCLES = 512;
+  localparam int TURN_BACKLOG = 16;
+  localparam int TURN_LIMIT = 4;
+  localparam int BIST_OFFERED = 40;
+  localparam int LONG_RUN_WQES = 192;
   localparam longint NEVER = 64'h7FFFFFFFFFFFFFFF;
 
   // ports
@@ -209,6 +213,9 @@ module ack_engine_tb;
   int rtx_latency_last;
   int rtx_latency_count;
   bit record_cqe_times;
+  bit check_turns;
+  int turn_slice;
+  int turn_length;
   longint cqe_times[$];
   longint cqe_transfers;
   longint rtx_transfers;
@@ -219,6 +226,8 @@ module ack_engine_tb;
   bit rtx_hold;
   bit [63:0] rtx_hold_data;
   longint ready_low_cycles;
+  bit bist_watch;
+  longint bist_ready_high;
 
   // bus
   ahb_op_t ahb_ops[$];
@@ -227,6 +236,7 @@ module ack_engine_tb;
   bit last_hready;
   bit last_hresp;
   bit ahb_random_upper;
+  int ahb_wait_limit;
 
   // regulator
   localparam real REGULATOR_RISE_NS = 97.3;
@@ -329,8 +339,13 @@ module ack_engine_tb;
       send(item);
     endfunction
 
+    // a read response carries no AETH, so its syndrome field is noise
+    function automatic bit [7:0] response_syndrome();
+      return rng.chance(50) ? 8'h00 : 8'(rng.next());
+    endfunction
+
     function automatic void read_resp(int handle, psn_t p);
-      send(make_desc(handle, p, 8'h00, 1'b1));
+      send(make_desc(handle, p, response_syndrome(), 1'b1));
     endfunction
 
     function automatic wqe_t new_wqe(int handle, int packets, bit [1:0] opcode, bit signaled);
@@ -378,7 +393,8 @@ module ack_engine_tb;
         if (post_queue[i].handle == handle && (any || psn_at_or_before(post_queue[i].wqe.first_psn, p)))
           return 1;
       foreach (model.held[i])
-        if (model.held[i].handle == handle && (any || psn_at_or_before(model.held[i].wqe.first_psn, p)))
+        if (model.held[i].handle == handle
+            && (any || !model.held[i].waits || psn_at_or_before(model.held[i].wqe.first_psn, p)))
           return 1;
       return 0;
     endfunction
@@ -598,7 +614,7 @@ module ack_engine_tb;
           int done;
           int choice;
           r = state.ring[read_at];
-          missing = psn_later(state.erp, r.first_psn);
+          missing = psn_later(state.una, r.first_psn);
           done = int'(psn_t'(missing - r.first_psn));
           choice = rng.below(100);
           if (choice < 65 && psn_at_or_before(missing, r.last_psn))
@@ -614,7 +630,7 @@ module ack_engine_tb;
         end else begin
           p = psn_in_span(low, size);
         end
-        item = make_desc(handle, p, 8'h00, 1'b1);
+        item = make_desc(handle, p, response_syndrome(), 1'b1);
         return 1;
       end
       roll -= mix_resp;
@@ -866,6 +882,27 @@ module ack_engine_tb;
       cqe_transfers++;
       if (record_cqe_times)
         cqe_times.push_back(cycle);
+      if (check_turns)
+        check_turn(slice);
+    endfunction
+
+    // Slices take turns at the CQE port. While every other slice still owes
+    // TURN_BACKLOG CQEs, one slice must not send more than TURN_LIMIT in a row.
+    function automatic void check_turn(int slice);
+      bit others_owe;
+      others_owe = 1;
+      for (int s = 0; s < 4; s++)
+        if (s != slice && model.cqe_queue[s].size() < TURN_BACKLOG)
+          others_owe = 0;
+      if (slice == turn_slice) begin
+        turn_length++;
+      end else begin
+        turn_slice = slice;
+        turn_length = 1;
+      end
+      if (others_owe && turn_length > TURN_LIMIT)
+        fail($sformatf("slice %0d sent %0d CQEs in a row while every other slice owed at least %0d",
+                       slice, turn_length, TURN_BACKLOG));
     endfunction
 
     function automatic void check_rtx(bit [63:0] data);
@@ -1023,6 +1060,8 @@ module ack_engine_tb;
       rtx_hold = rtx_req_valid === 1'b1 && !rtx_req_ready;
       rtx_hold_data = rtx_req_data;
 
+      if (bist_watch && rx_desc_ready === 1'b1 && bist_ready_high < 0)
+        bist_ready_high = cycle;
       if (rx_desc_valid && rx_desc_ready === 1'b1)
         accept_desc_edge();
       else if (rx_desc_valid)
@@ -1167,7 +1206,7 @@ module ack_engine_tb;
           end
         end else if (data_slot >= 0) begin
           ahb_ops[data_slot].waits++;
-          if (ahb_ops[data_slot].waits > AHB_WAIT_LIMIT)
+          if (ahb_ops[data_slot].waits > ahb_wait_limit)
             fail($sformatf("AHB access to %03h never completed", ahb_ops[data_slot].addr[11:0]));
         end
         #(AHB_DRIVE);
@@ -1251,6 +1290,33 @@ module ack_engine_tb;
           fail($sformatf("map read of index %0d: access %0d failed", index, i));
       data = ahb_ops[2].rdata;
       status = ahb_ops[3].rdata[1:0];
+      ahb_unlock();
+    endtask
+
+    // MAP_CMD with both bits, then the read's result
+    task automatic map_write_read_check(int index, bit [31:0] data, bit [31:0] flip);
+      bit [31:0] expected_data;
+      bit [1:0] expected_status;
+      ahb_lock();
+      ahb_ops.delete();
+      ahb_add(1, REG_MAP_FLIP, flip);
+      ahb_add(1, REG_MAP_INDEX, 32'(index));
+      ahb_add(1, REG_MAP_WDATA, data);
+      ahb_add(1, REG_MAP_CMD, 32'h3);
+      ahb_add(0, REG_MAP_RDATA, 0);
+      ahb_add(0, REG_MAP_RSTATUS, 0);
+      ahb_execute();
+      foreach (ahb_ops[i])
+        if (ahb_ops[i].error || ahb_ops[i].aborted)
+          fail($sformatf("map write and read of index %0d: access %0d failed", index, i));
+      model.map_write(index, data, flip);
+      model.map_read(index, expected_data, expected_status);
+      if (ahb_ops[5].rdata[1:0] != expected_status)
+        fail($sformatf("MAP_RSTATUS after write and read of index %0d is %0d, expected %0d",
+                       index, ahb_ops[5].rdata[1:0], expected_status));
+      if (expected_status != 2 && ahb_ops[4].rdata != expected_data)
+        fail($sformatf("MAP_RDATA after write and read of index %0d is %08h, expected %08h",
+                       index, ahb_ops[4].rdata, expected_data));
       ahb_unlock();
     endtask
 
@@ -1359,7 +1425,8 @@ module ack_engine_tb;
           break;
         @(posedge clk_core);
         if (cycle - start > limit)
-          fail("posts did not reach the rings");
+          fail($sformatf("posts did not reach the rings (post queue %0d, next to %02h, held %0d)", post_queue.size(),
+                         post_queue.size() > 0 ? post_queue[0].handle : -1, model.held.size()));
       end
     endtask
 
@@ -1390,17 +1457,41 @@ module ack_engine_tb;
     endfunction
 
     // exact when quiet, with CNT_POST_BLOCKED at zero unless a test broke the ring rule
+    // The counters are read back to back, so that each core access starts while
+    // the acknowledge of the one before is still falling.
     task automatic check_counters();
+      bit [31:0] values[NUM_COUNTERS];
       bit [31:0] value;
+      ahb_lock();
+      ahb_ops.delete();
+      for (int i = 0; i < NUM_COUNTERS; i++)
+        ahb_add(0, REG_CNT_BASE + 12'(4 * i), 0);
+      ahb_execute();
+      foreach (ahb_ops[i]) begin
+        if (ahb_ops[i].error || ahb_ops[i].aborted)
+          fail($sformatf("read of %s failed", counter_name(i)));
+        values[i] = ahb_ops[i].rdata;
+      end
+      ahb_unlock();
       for (int i = 0; i < NUM_COUNTERS; i++) begin
-        read_counter(i, value);
+        value = values[i];
         if (i == CNT_POST_BLOCKED) begin
           if (!blocked_allowed && value != 0)
             fail($sformatf("CNT_POST_BLOCKED is %0d with every post inside the ring rule", value));
+        end else if (i == CNT_POST_DROPPED) begin
+          check_dropped(value);
         end else if (value != model.count[i]) begin
           fail($sformatf("%s is %0d, expected %0d", counter_name(i), value, model.count[i]));
         end
       end
+    endtask
+
+    task automatic check_dropped(bit [31:0] value);
+      int unsigned high;
+      high = model.count[CNT_POST_DROPPED];
+      if (!model.settle_dropped(value))
+        fail($sformatf("CNT_POST_DROPPED is %0d, expected between %0d and %0d", value,
+                       high - model.dropped_slack, high));
     endtask
 
     // in traffic: at least what had settled before the read, at most what had arrived after it
@@ -1600,6 +1691,11 @@ module ack_engine_tb;
     `include "interleaved_acks.svh"
     `include "fatal_after_writes.svh"
     `include "implied_restart.svh"
+    `include "response_syndrome.svh"
+    `include "response_without_read.svh"
+    `include "response_meets_post.svh"
+    `include "read_far_ahead.svh"
+    `include "post_stop.svh"
 
     // runs
     `include "ack_engine_runs.svh"
@@ -1625,6 +1721,7 @@ module ack_engine_tb;
         "bist": run_bist();
         "review": run_review();
         "random": run_random();
+        "post_stop": run_post_stop();
         default: fail($sformatf("no test named %s", test_name));
       endcase
 
@@ -1791,6 +1888,9 @@ module ack_engine_tb;
     rtx_latency_last = 0;
     rtx_latency_count = 0;
     record_cqe_times = 0;
+    check_turns = 0;
+    turn_slice = -1;
+    turn_length = 0;
     cqe_transfers = 0;
     rtx_transfers = 0;
     desc_accepts = 0;
@@ -1798,11 +1898,14 @@ module ack_engine_tb;
     cqe_hold = 0;
     rtx_hold = 0;
     ready_low_cycles = 0;
+    bist_watch = 0;
+    bist_ready_high = -1;
     ahb_busy = 0;
     ahb_data_phase = 0;
     last_hready = 1;
     last_hresp = 0;
     ahb_random_upper = 0;
+    ahb_wait_limit = AHB_WAIT_LIMIT;
     b.ahb_stop = 0;
 
     wait (clocks_started);

@@ -30,6 +30,9 @@ package ack_ref_pkg;
   // a post or an init must be this many cycles old before traffic relies on it
   localparam int SETTLE_CYCLES = 24;
 
+  // cycles allowed for wqe_post_ready to fall once a post waits on a full ring
+  localparam int POST_STOP_CYCLES = 16;
+
   // register offsets
   localparam bit [11:0] REG_ID = 12'h000;
   localparam bit [11:0] REG_POWER_CMD = 12'h004;
@@ -90,6 +93,7 @@ package ack_ref_pkg;
   typedef struct {
     wqe_t wqe;
     int handle;
+    bit waits;
   } post_t;
 
   typedef struct {
@@ -258,7 +262,6 @@ package ack_ref_pkg;
     bit retry;
     psn_t una;
     psn_t nxt;
-    psn_t erp;
     bit [23:0] msn;
     wqe_t ring[$];
     int hidden;
@@ -269,7 +272,6 @@ package ack_ref_pkg;
       retry = 0;
       una = 0;
       nxt = 0;
-      erp = 0;
       msn = 0;
       ring.delete();
       hidden = 0;
@@ -287,6 +289,7 @@ package ack_ref_pkg;
     connection conn[256];
     int unsigned count[NUM_COUNTERS];
     post_t held[$];
+    int unsigned dropped_slack;
     expect_t cqe_queue[4][$];
     expect_t rtx_queue[4][$];
     longint produced_cqe;
@@ -311,6 +314,7 @@ package ack_ref_pkg;
         conn[h].clear();
       for (int i = 0; i < NUM_COUNTERS; i++)
         count[i] = 0;
+      dropped_slack = 0;
       held.delete();
       flush_expected();
     endfunction
@@ -322,9 +326,11 @@ package ack_ref_pkg;
       end
     endfunction
 
-    // power-down at ISOLATE
+    // power-down at ISOLATE. A held post for a slice that kept running may be
+    // in its ring already, so the count is known only within a range.
     function void slices_off();
       count[CNT_POST_DROPPED] += held.size();
+      dropped_slack += held.size() - held_waiting();
       held.delete();
       for (int h = 0; h < 256; h++)
         conn[h].clear();
@@ -344,7 +350,6 @@ package ack_ref_pkg;
       c.retry = 0;
       c.una = p;
       c.nxt = p;
-      c.erp = p;
       c.msn = 0;
       c.ring.delete();
       c.hidden = 0;
@@ -377,6 +382,47 @@ package ack_ref_pkg;
       return n;
     endfunction
 
+    function int held_waiting();
+      int n;
+      n = 0;
+      foreach (held[i])
+        if (held[i].waits)
+          n++;
+      return n;
+    endfunction
+
+    // a read of CNT_POST_DROPPED inside its range settles the value
+    function bit settle_dropped(int unsigned value);
+      if (value > count[CNT_POST_DROPPED] || value + dropped_slack < count[CNT_POST_DROPPED])
+        return 0;
+      count[CNT_POST_DROPPED] = value;
+      dropped_slack = 0;
+      return 1;
+    endfunction
+
+    // A held post waits for certain when its ring, with the earlier held posts
+    // of its connection, is full, or when an earlier post of its slice waits.
+    // Any other held post belongs to a slice that kept running, so it may be
+    // in its ring already.
+    function void mark_held();
+      bit stopped[4];
+      int ahead[int];
+      foreach (stopped[s])
+        stopped[s] = 0;
+      foreach (held[i]) begin
+        int handle;
+        int slice;
+        handle = held[i].handle;
+        slice = handle / 64;
+        if (!ahead.exists(handle))
+          ahead[handle] = 0;
+        if (stopped[slice] || occupancy(handle) + ahead[handle] >= RING_DEPTH)
+          stopped[slice] = 1;
+        held[i].waits = stopped[slice];
+        ahead[handle]++;
+      end
+    endfunction
+
     function void apply_post(post_t p);
       connection c;
       c = conn[p.handle];
@@ -388,16 +434,22 @@ package ack_ref_pkg;
       end
     endfunction
 
-    // a post to a full ring waits at the head and blocks every later post
+    // A post to a full ring stops the steering unit. Every post accepted after it
+    // is held here in order until the wait ends, also those for other slices,
+    // which the engine may write earlier. The bench sends no descriptor that such
+    // a post could change.
     function void accept_post(wqe_t wqe, int handle, longint cycle);
       post_t p;
       p.wqe = wqe;
       p.wqe.visible_cycle = cycle + SETTLE_CYCLES;
       p.handle = handle;
-      if (held.size() > 0 || occupancy(handle) >= RING_DEPTH)
+      p.waits = 0;
+      if (held.size() > 0 || occupancy(handle) >= RING_DEPTH) begin
         held.push_back(p);
-      else
+        mark_held();
+      end else begin
         apply_post(p);
+      end
     endfunction
 
     function void release_held(longint cycle);
@@ -407,6 +459,7 @@ package ack_ref_pkg;
         p.wqe.visible_cycle = cycle + SETTLE_CYCLES;
         apply_post(p);
       end
+      mark_held();
     endfunction
 
     function void retire(int handle, bit [7:0] status, bit [23:0] qpn, longint seq, longint cycle);
@@ -437,9 +490,11 @@ package ack_ref_pkg;
 
     function void implied_nak(int handle, psn_t missing, bit [23:0] qpn, longint seq, longint cycle);
       connection c;
+      bit moved;
       c = conn[handle];
+      moved = missing != c.una;
       c.una = missing;
-      if (!c.retry)
+      if (!(c.retry && !moved))
         request(handle, missing, qpn, REASON_IMPLIED, 5'd0, seq, cycle);
       c.retry = 1;
     endfunction
@@ -516,7 +571,7 @@ package ack_ref_pkg;
       if (have_r) begin
         r = c.ring[0];
         r_is_read = r.opcode == OP_READ;
-        missing = psn_later(c.erp, r.first_psn);
+        missing = psn_later(c.una, r.first_psn);
         if (r_is_read && psn_at_or_before(missing, p)) begin
           if (kind == KIND_SEQ || kind == KIND_RNR || kind == KIND_FATAL)
             blocks = psn_before(missing, p);
@@ -549,20 +604,19 @@ package ack_ref_pkg;
           request(handle, restart, qpn, REASON_RNR, syndrome[4:0], seq, cycle);
         end
         KIND_FATAL: begin
-          if (have_r) begin
-            retire(handle, syndrome, qpn, seq, cycle);
-            result.retired++;
-            while (c.ring.size() > 0) begin
+          // the rejected WQE carries the syndrome, everything else left is flushed
+          while (c.ring.size() > 0) begin
+            if (psn_at_or_before(c.ring[0].first_psn, p) && psn_at_or_before(p, c.ring[0].last_psn))
+              retire(handle, syndrome, qpn, seq, cycle);
+            else
               retire(handle, STATUS_FLUSHED, qpn, seq, cycle);
-              result.retired++;
-            end
+            result.retired++;
           end
           c.error = 1;
         end
         KIND_READ_RESP: begin
           if (have_r && r_is_read && psn_at_or_before(r.first_psn, p) && psn_at_or_before(p, r.last_psn)
               && missing == p) begin
-            c.erp = p + 24'd1;
             c.una = p + 24'd1;
             c.retry = 0;
             if (p == r.last_psn) begin
@@ -571,7 +625,7 @@ package ack_ref_pkg;
             end
           end else if (blocks) begin
             implied_nak(handle, missing, qpn, seq, cycle);
-          end else if (!(have_r && r_is_read)) begin
+          end else begin
             c.una = p;
           end
         end

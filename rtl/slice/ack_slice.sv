@@ -58,7 +58,8 @@ module ack_slice
   logic [CONNECTION_WIDTH-1:0]          post_write_connection;
   logic [PSN_WIDTH-1:0]                 post_write_next_psn;
   logic [RING_COUNT_WIDTH-1:0]          post_write_tail;
-  logic                                 state_hi_busy;
+  logic                                 init_write;
+  logic [PSN_WIDTH-1:0]                 init_psn;
 
   logic                                 state_rd_en;
   logic [CONNECTION_WIDTH-1:0]          state_rd_addr;
@@ -70,7 +71,6 @@ module ack_slice
   logic                                 state_hi_wr_en;
   logic [CONNECTION_WIDTH-1:0]          state_hi_wr_addr;
   logic [63:0]                          state_hi_wr_data;
-  logic [63:0]                          state_hi_wr_mask;
 
   logic                                 ring_rd_en;
   logic [3:0][6:0]                      ring_rd_addr;
@@ -135,7 +135,8 @@ module ack_slice
     .post_write_connection (post_write_connection),
     .post_write_next_psn   (post_write_next_psn),
     .post_write_tail       (post_write_tail),
-    .state_hi_busy         (state_hi_busy),
+    .init_write            (init_write),
+    .init_psn              (init_psn),
     .state_rd_en           (state_rd_en),
     .state_rd_addr         (state_rd_addr),
     .state_lo_rd_data      (state_lo_rd_data),
@@ -146,7 +147,6 @@ module ack_slice
     .state_hi_wr_en        (state_hi_wr_en),
     .state_hi_wr_addr      (state_hi_wr_addr),
     .state_hi_wr_data      (state_hi_wr_data),
-    .state_hi_wr_mask      (state_hi_wr_mask),
     .ring_rd_en            (ring_rd_en),
     .ring_rd_addr          (ring_rd_addr),
     .ring_rd_data          (ring_rd_data),
@@ -178,10 +178,12 @@ module ack_slice
     .accept_enable     (accept_enable),
     .pause             (walker_active || bist_running),
     .clear             (walker_active),
+    .clear_connection  (walker_connection),
     .post_valid        (post_valid),
     .post_data         (post_data),
     .post_ready        (post_ready),
-    .state_hi_busy     (state_hi_busy),
+    .init_write        (init_write),
+    .init_psn          (init_psn),
     .write_valid       (post_write_valid),
     .write_connection  (post_write_connection),
     .write_next_psn    (post_write_next_psn),
@@ -285,7 +287,7 @@ module ack_slice
     .wr_en        (state_hi_wr_en),
     .wr_addr      (state_hi_wr_addr),
     .wr_data      (state_hi_wr_data),
-    .wr_mask      (state_hi_wr_mask),
+    .wr_mask      ('1),
     .bist_en      (bist_running),
     .bist_rd_en   (bist_rd_en[1]),
     .bist_rd_addr (bist_addr[5:0]),

@@ -6,12 +6,14 @@ module slice_post_path
   input  logic                          accept_enable,
   input  logic                          pause,
   input  logic                          clear,
+  input  logic [CONNECTION_WIDTH-1:0]   clear_connection,
 
   input  logic                          post_valid,
   input  logic [SLICE_POST_WIDTH-1:0]   post_data,
   output logic                          post_ready,
 
-  input  logic                          state_hi_busy,
+  input  logic                          init_write,
+  input  logic [PSN_WIDTH-1:0]          init_psn,
   output logic                          write_valid,
   output logic [CONNECTION_WIDTH-1:0]   write_connection,
   output logic [PSN_WIDTH-1:0]          write_next_psn,
@@ -55,8 +57,9 @@ module slice_post_path
   assign occupancy_now = occupancy[connection];
   assign full = occupancy_now[RING_COUNT_WIDTH-1];
 
-  // the descriptor pipeline has priority on state word B
-  assign commit = held != 2'd0 && !full && !state_hi_busy && !pause;
+  // A post waits while an init is in s2, because the init takes its head
+  // from this cycle's tail and writes its word B through this port.
+  assign commit = held != 2'd0 && !full && !init_write && !pause;
 
   assign held_next = held + {1'b0, push} - {1'b0, commit};
 
@@ -82,11 +85,23 @@ module slice_post_path
     end
   end
 
-  // ring entry and state word B in the same cycle
-  assign write_valid = commit;
-  assign write_connection = connection;
-  assign write_next_psn = entry[0].entry.last_psn + 1'b1;
-  assign write_tail = tail_now + 1'b1;
+  // state word B: cleared, set by an init, or written with the post's ring entry
+  always_comb begin
+    write_valid = clear || init_write || commit;
+    write_connection = connection;
+    write_next_psn = entry[0].entry.last_psn + 1'b1;
+    write_tail = tail_now + 1'b1;
+    if (clear) begin
+      write_connection = clear_connection;
+      write_next_psn = '0;
+      write_tail = '0;
+    end else if (init_write) begin
+      write_connection = tail_connection;
+      write_next_psn = init_psn;
+      write_tail = tail_value;
+    end
+  end
+
   assign ring_wr_addr = {connection, tail_now[2]};
   assign ring_wr_data = entry[0].entry;
 
@@ -125,7 +140,7 @@ module slice_post_path
           occupancy[index] <= occupancy_now + 1'b1;
         end
         if (commit && connection == CONNECTION_WIDTH'(index)) begin
-          tail[index] <= write_tail;
+          tail[index] <= tail_now + 1'b1;
         end
       end
     end

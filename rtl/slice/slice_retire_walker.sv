@@ -13,7 +13,6 @@ module slice_retire_walker
   input  logic [PSN_WIDTH-1:0]                          psn_next,
   input  logic [SYNDROME_WIDTH-1:0]                     syndrome,
   input  logic [PSN_WIDTH-1:0]                          una,
-  input  logic [PSN_WIDTH-1:0]                          erp,
   input  logic                                          retry,
   input  logic                                          error,
   input  logic [RING_COUNT_WIDTH-1:0]                   head,
@@ -24,7 +23,6 @@ module slice_retire_walker
   output logic                                          walk_decided,
   output logic [RETIRE_WIDTH:0]                         leave_count,
   output logic [PSN_WIDTH-1:0]                          una_next,
-  output logic [PSN_WIDTH-1:0]                          erp_next,
   output logic                                          retry_next,
   output logic                                          error_next,
   output logic [RETIRE_WIDTH-1:0]                       slot_completion,
@@ -54,12 +52,9 @@ module slice_retire_walker
   logic [3:0]                   bank_blocks;
   logic [3:0]                   bank_blocks_strict;
   logic [3:0]                   bank_in_order;
-  logic [3:0]                   bank_missing_at_una;
+  logic [3:0]                   bank_holds_psn;
   logic [3:0][PSN_WIDTH-1:0]    bank_missing;
 
-  logic                         erp_covered;
-  logic                         erp_at_psn;
-  logic                         erp_at_una;
   logic                         psn_at_una;
 
   logic [RING_COUNT_WIDTH-1:0]  available;
@@ -71,7 +66,8 @@ module slice_retire_walker
   logic [W-1:0]                 slot_last_at_psn;
   logic [W-1:0]                 slot_blocks;
   logic [W-1:0]                 slot_in_order;
-  logic [W-1:0]                 slot_missing_at_una;
+  logic [W-1:0]                 slot_holds_psn;
+  logic [W-1:0]                 slot_first_later;
   logic [W-1:0][PSN_WIDTH-1:0]  slot_missing;
   logic [W-1:0]                 slot_signaled;
 
@@ -80,8 +76,8 @@ module slice_retire_walker
   logic [W-1:0]                 found;
   logic [W-1:0]                 behind;
   logic [W-1:0]                 success;
-  logic [W-1:0]                 stop_leaves;
-  logic [W-1:0]                 flushed;
+  logic [W-1:0]                 in_order_leaves;
+  logic [W-1:0]                 fatal_leaves;
   logic [W-1:0]                 leave;
 
   logic                         all_retired;
@@ -92,15 +88,11 @@ module slice_retire_walker
   logic                         stop_read;
   logic                         stop_blocks;
   logic                         stop_in_order;
-  logic                         stop_missing_at_una;
+  logic                         stop_first_later;
   logic [PSN_WIDTH-1:0]         missing;
   logic                         implied;
   logic                         restart_moved;
 
-  // comparisons that need no ring entry
-  assign erp_covered = at_or_before(erp, psn);
-  assign erp_at_psn = erp == psn;
-  assign erp_at_una = erp == una;
   assign psn_at_una = psn == una;
 
   // per bank, in parallel, straight from the macro outputs
@@ -111,27 +103,29 @@ module slice_retire_walker
     assign bank_last_at_bound[bank] = bank_entry[bank].last_psn == bound;
     assign bank_last_at_psn[bank] = bank_entry[bank].last_psn == psn;
 
-    // missing(R) = later(erp, R.first_psn)
+    // missing(R) = later(una, R.first_psn)
     logic first_covered;
     logic first_at_psn;
-    logic first_at_una;
     assign first_covered = at_or_before(bank_entry[bank].first_psn, psn);
     assign first_at_psn = bank_entry[bank].first_psn == psn;
-    assign first_at_una = bank_entry[bank].first_psn == una;
-    assign bank_first_later[bank] = at_or_before(erp, bank_entry[bank].first_psn)
-                                  && erp != bank_entry[bank].first_psn;
-    assign bank_missing[bank] = bank_first_later[bank] ? bank_entry[bank].first_psn : erp;
-    assign bank_missing_at_una[bank] = bank_first_later[bank] ? first_at_una : erp_at_una;
+    assign bank_first_later[bank] = at_or_before(una, bank_entry[bank].first_psn)
+                                  && una != bank_entry[bank].first_psn;
+    assign bank_missing[bank] = bank_first_later[bank] ? bank_entry[bank].first_psn : una;
 
-    // blocking read: missing at or before the psn, strictly before it for a nak
-    assign bank_blocks[bank] = bank_first_later[bank] ? first_covered : erp_covered;
-    assign bank_blocks_strict[bank] = bank_first_later[bank] ? (first_covered && !first_at_psn)
-                                                           : (erp_covered && !erp_at_psn);
+    // The walk stops at an entry that starts at or before psn + 1, and una
+    // lies at or before the psn inside the window. A stopping read therefore
+    // blocks an ack unless it starts at psn + 1, and always blocks a read
+    // response. A nak needs missing(R) strictly before the psn.
+    assign bank_blocks[bank] = first_covered;
+    assign bank_blocks_strict[bank] = bank_first_later[bank] ? !first_at_psn : !psn_at_una;
 
     // in order when the read holds the psn and misses exactly it. The bound
     // is psn - 1 for a response, so an uncovered last psn means psn <= last_psn.
-    assign bank_in_order[bank] = first_covered && !bank_last_covered[bank]
-                                 && (bank_first_later[bank] ? first_at_psn : erp_at_psn);
+    assign bank_in_order[bank] = !bank_last_covered[bank]
+                                 && (bank_first_later[bank] ? first_at_psn : psn_at_una);
+
+    // first_psn <= psn <= last_psn, for a nak's bound of psn - 1
+    assign bank_holds_psn[bank] = first_covered && !bank_last_covered[bank];
   end
 
   // slots in ring order from the head
@@ -149,7 +143,8 @@ module slice_retire_walker
       slot_last_at_psn[slot] = bank_last_at_psn[bank];
       slot_blocks[slot] = (is_sequence || is_rnr) ? bank_blocks_strict[bank] : bank_blocks[bank];
       slot_in_order[slot] = bank_in_order[bank];
-      slot_missing_at_una[slot] = bank_missing_at_una[bank];
+      slot_holds_psn[slot] = bank_holds_psn[bank];
+      slot_first_later[slot] = bank_first_later[bank];
       slot_missing[slot] = bank_missing[bank];
       slot_signaled[slot] = bank_entry[bank].signaled;
       slot_entry[slot] = bank_data[bank];
@@ -181,7 +176,7 @@ module slice_retire_walker
   assign stop_read = |(found & slot_read);
   assign stop_blocks = |(found & slot_read & slot_blocks);
   assign stop_in_order = |(found & slot_read & slot_in_order);
-  assign stop_missing_at_una = |(found & slot_missing_at_una);
+  assign stop_first_later = |(found & slot_first_later);
 
   always_comb begin
     missing = '0;
@@ -190,27 +185,28 @@ module slice_retire_walker
     end
   end
 
-  // entries that leave this cycle, always a prefix of the slots
+  // entries that leave this cycle, always a prefix of the slots. A fatal nak
+  // takes every entry from its stop to the tail, in this and later cycles.
   assign success = flush ? '0 : run[W:1];
-  assign stop_leaves = flush ? '0
-                     : found & {W{is_fatal}}
-                       | found & slot_in_order & slot_read & slot_last_at_psn & {W{is_response}};
-  assign flushed = flush ? slot_valid : behind & slot_valid & {W{is_fatal}};
-  assign leave = (success | stop_leaves | flushed) & {W{active}};
+  assign in_order_leaves = flush ? '0
+                         : found & slot_in_order & slot_read & slot_last_at_psn & {W{is_response}};
+  assign fatal_leaves = flush ? slot_valid : (found | behind) & slot_valid & {W{is_fatal}};
+  assign leave = (success | in_order_leaves | fatal_leaves) & {W{active}};
 
+  // only the entry that holds the psn carries the syndrome
   always_comb begin
     for (int slot = 0; slot < W; slot++) begin
-      if (flushed[slot]) begin
-        slot_status[slot] = STATUS_FLUSHED;
-      end else if (is_fatal && stop_leaves[slot]) begin
+      if (fatal_leaves[slot] && slot_holds_psn[slot]) begin
         slot_status[slot] = syndrome;
+      end else if (fatal_leaves[slot]) begin
+        slot_status[slot] = STATUS_FLUSHED;
       end else begin
         slot_status[slot] = STATUS_SUCCESS;
       end
     end
   end
 
-  assign slot_completion = leave & (slot_signaled | flushed | (stop_leaves & {W{is_fatal}}));
+  assign slot_completion = leave & (slot_signaled | fatal_leaves);
 
   // number of leaving entries, one-hot
   always_comb begin
@@ -227,12 +223,11 @@ module slice_retire_walker
   assign walk_decided = decide;
 
   // outcome of the walk
-  assign implied = (is_ack || (is_response && !stop_in_order)) && stop_blocks;
-  assign restart_moved = stop_blocks ? !stop_missing_at_una : !psn_at_una;
+  assign implied = (is_ack && stop_blocks) || (is_response && stop_read && !stop_in_order);
+  assign restart_moved = stop_blocks ? stop_first_later : !psn_at_una;
 
   always_comb begin
     una_next = una;
-    erp_next = erp;
     retry_next = retry;
     error_next = error;
     request_valid = 1'b0;
@@ -243,7 +238,7 @@ module slice_retire_walker
       if (implied) begin
         una_next = missing;
         retry_next = 1'b1;
-        request_valid = !retry;
+        request_valid = !(retry && !stop_first_later);
       end else if (is_ack) begin
         una_next = psn_next;
         retry_next = 1'b0;
@@ -264,9 +259,8 @@ module slice_retire_walker
       end else if (is_response) begin
         if (stop_in_order) begin
           una_next = psn_next;
-          erp_next = psn_next;
           retry_next = 1'b0;
-        end else if (!stop_read) begin
+        end else begin
           una_next = psn;
         end
       end

@@ -19,7 +19,8 @@ module slice_state_pipeline
   input  logic [CONNECTION_WIDTH-1:0]                   post_write_connection,
   input  logic [PSN_WIDTH-1:0]                          post_write_next_psn,
   input  logic [RING_COUNT_WIDTH-1:0]                   post_write_tail,
-  output logic                                          state_hi_busy,
+  output logic                                          init_write,
+  output logic [PSN_WIDTH-1:0]                          init_psn,
 
   output logic                                          state_rd_en,
   output logic [CONNECTION_WIDTH-1:0]                   state_rd_addr,
@@ -34,7 +35,6 @@ module slice_state_pipeline
   output logic                                          state_hi_wr_en,
   output logic [CONNECTION_WIDTH-1:0]                   state_hi_wr_addr,
   output logic [63:0]                                   state_hi_wr_data,
-  output logic [63:0]                                   state_hi_wr_mask,
 
   output logic                                          ring_rd_en,
   output logic [3:0][6:0]                               ring_rd_addr,
@@ -86,28 +86,32 @@ module slice_state_pipeline
     logic [PSN_WIDTH-1:0]        una;
   } word_a_t;
 
-  // state word B, bits 51:0 of u_state_hi, with nxt and tail written by the post path
+  // state word B, bits 27:0 of u_state_hi, written by the post path only
   typedef struct packed {
     logic [RING_COUNT_WIDTH-1:0] tail;
-    logic [PSN_WIDTH-1:0]        erp;
     logic [PSN_WIDTH-1:0]        nxt;
   } word_b_t;
 
-  // an s2 result is written to the macros from a register one cycle later
+  // An s2 result is written to word A from a register one cycle later. The
+  // post path writes an init's word B at the end of the init's s2 cycle, a
+  // cycle ahead of word A, so only this register forwards b.
   typedef struct packed {
     logic                        valid;
-    logic                        writes_erp;
     logic                        init;
     logic [CONNECTION_WIDTH-1:0] connection;
     word_a_t                     a;
     word_b_t                     b;
   } write_back_t;
 
+  // word A as written at the last edge
+  typedef struct packed {
+    logic                        valid;
+    logic [CONNECTION_WIDTH-1:0] connection;
+    word_a_t                     a;
+  } written_t;
+
   localparam int A_WIDTH = $bits(word_a_t);
   localparam int B_WIDTH = $bits(word_b_t);
-  localparam logic [63:0] ERP_MASK = 64'(word_b_t'{tail: '0, erp: '1, nxt: '0});
-  localparam logic [63:0] POST_MASK = 64'(word_b_t'{tail: '1, erp: '0, nxt: '1});
-  localparam logic [63:0] WORD_B_MASK = 64'(word_b_t'('1));
 
   // slot head + ((bank - head) mod 4) lives in this bank
   function automatic logic [6:0] bank_address(input logic [CONNECTION_WIDTH-1:0] connection,
@@ -175,15 +179,14 @@ module slice_state_pipeline
   logic                  s2_drop;
   logic                  s2_stall;
   logic                  s2_accept;
-  logic                  s2_writes_erp;
   logic                  in_window;
   word_a_t               s2_result_a;
-  word_b_t               s2_result_b;
+  word_b_t               init_b;
   logic [RING_COUNT_WIDTH-1:0] head_next;
   logic [MSN_WIDTH-1:0]  msn_next;
 
   write_back_t           pending;
-  write_back_t           written;
+  written_t              written;
   logic [W:1]            pending_count;
 
   logic                  walk_active;
@@ -191,14 +194,12 @@ module slice_state_pipeline
   logic                  walk_decided;
   logic [W:0]            leave_count;
   logic [PSN_WIDTH-1:0]  una_next;
-  logic [PSN_WIDTH-1:0]  erp_next;
   logic                  retry_next;
   logic                  error_next;
   logic                  request_valid;
   logic [PSN_WIDTH-1:0]  request_psn;
   logic [REASON_WIDTH-1:0] request_reason;
   logic [RNR_TIMER_WIDTH-1:0] request_timer;
-  logic                  descriptor_b_write;
 
   function automatic operation_t descriptor_operation(input logic [SLICE_DESC_WIDTH-1:0] data);
     slice_desc_t fields;
@@ -293,7 +294,8 @@ module slice_state_pipeline
 
   // s1: newest copy of the state, the s2 result first, then the write waiting
   // for the macro, then the word written at the last edge, then the macro
-  // output or the hold register
+  // output or the hold register. Word B changes only by an init here, and a
+  // post is seen once it is in the macro.
   assign s1_accept = !s1_valid || s2_accept;
 
   always_ff @(posedge clk) begin
@@ -329,22 +331,10 @@ module slice_state_pipeline
       s1_a_early = written.a;
     end
     s1_a = s2_hit ? s2_result_a : s1_a_early;
-    if (s2_hit && s2_writes_erp) begin
-      s1_b.erp = s2_result_b.erp;
-    end else if (pending_hit && pending.writes_erp) begin
-      s1_b.erp = pending.b.erp;
-    end else if (written_hit && written.writes_erp) begin
-      s1_b.erp = written.b.erp;
-    end
     if (s2_hit && s2_op.is_init) begin
-      s1_b.nxt = s2_result_b.nxt;
-      s1_b.tail = s2_result_b.tail;
+      s1_b = init_b;
     end else if (pending_hit && pending.init) begin
-      s1_b.nxt = pending.b.nxt;
-      s1_b.tail = pending.b.tail;
-    end else if (written_hit && written.init) begin
-      s1_b.nxt = written.b.nxt;
-      s1_b.tail = written.b.tail;
+      s1_b = pending.b;
     end
   end
 
@@ -439,7 +429,6 @@ module slice_state_pipeline
     .psn_next        (s2_psn_next),
     .syndrome        (s2_op.syndrome),
     .una             (s2_a.una),
-    .erp             (s2_b.erp),
     .retry           (s2_a.retry),
     .error           (s2_a.error),
     .head            (s2_a.head),
@@ -449,7 +438,6 @@ module slice_state_pipeline
     .walk_decided    (walk_decided),
     .leave_count     (leave_count),
     .una_next        (una_next),
-    .erp_next        (erp_next),
     .retry_next      (retry_next),
     .error_next      (error_next),
     .slot_completion (completion_valid),
@@ -482,11 +470,6 @@ module slice_state_pipeline
         msn:   '0,
         una:   s2_op.psn
       };
-      s2_result_b = '{
-        tail: post_tail,
-        erp:  s2_op.psn,
-        nxt:  s2_op.psn
-      };
     end else begin
       s2_result_a = '{
         retry: retry_next,
@@ -496,15 +479,10 @@ module slice_state_pipeline
         msn:   msn_next,
         una:   una_next
       };
-      s2_result_b = '{
-        tail: s2_b.tail,
-        erp:  erp_next,
-        nxt:  s2_b.nxt
-      };
     end
   end
 
-  assign s2_writes_erp = s2_op.is_init || s2_response;
+  assign init_b = '{tail: post_tail, nxt: s2_op.psn};
 
   // state write-back, every s2 cycle that is not held
   always_ff @(posedge clk) begin
@@ -518,43 +496,26 @@ module slice_state_pipeline
   end
 
   always_ff @(posedge clk) begin
-    pending.writes_erp <= s2_writes_erp;
     pending.init <= s2_op.is_init;
     pending.connection <= s2_op.connection;
     pending_count <= leave_count[W:1];
     pending.a <= s2_result_a;
-    pending.b <= s2_result_b;
-    written.writes_erp <= pending.writes_erp;
-    written.init <= pending.init;
+    pending.b <= init_b;
     written.connection <= pending.connection;
     written.a <= pending.a;
-    written.b <= pending.b;
   end
-
-  // a post waits while an init is in s2 as well, because the init's write of
-  // the whole of word B one cycle later would undo the post's tail and nxt
-  assign descriptor_b_write = pending.valid && pending.writes_erp;
-  assign state_hi_busy = descriptor_b_write || clear_valid || (s2_valid && s2_op.is_init);
 
   assign state_lo_wr_en = pending.valid || clear_valid;
   assign state_lo_wr_addr = clear_valid ? clear_connection : pending.connection;
   assign state_lo_wr_data = clear_valid ? '0 : 64'(pending.a);
 
-  always_comb begin
-    state_hi_wr_en = clear_valid || descriptor_b_write || post_write_valid;
-    state_hi_wr_addr = post_write_connection;
-    state_hi_wr_data = 64'(word_b_t'{tail: post_write_tail, erp: '0, nxt: post_write_next_psn});
-    state_hi_wr_mask = POST_MASK;
-    if (clear_valid) begin
-      state_hi_wr_addr = clear_connection;
-      state_hi_wr_data = '0;
-      state_hi_wr_mask = WORD_B_MASK;
-    end else if (descriptor_b_write) begin
-      state_hi_wr_addr = pending.connection;
-      state_hi_wr_data = 64'(pending.b);
-      state_hi_wr_mask = pending.init ? WORD_B_MASK : ERP_MASK;
-    end
-  end
+  // the post path writes every word B, an init's included
+  assign init_write = s2_valid && s2_op.is_init;
+  assign init_psn = s2_op.psn;
+
+  assign state_hi_wr_en = post_write_valid;
+  assign state_hi_wr_addr = post_write_connection;
+  assign state_hi_wr_data = 64'(word_b_t'{tail: post_write_tail, nxt: post_write_next_psn});
 
   // ring reads: a held s2 reads its slots again, a walking s2 reads the next
   // group, otherwise s1 reads from its forwarded head. The addresses for

@@ -2,13 +2,9 @@
   "top": "ack_slice",
   "files": [
     "rtl/common/ack_pkg.sv",
-    "rtl/common/clock_gate.sv",
     "rtl/common/march_bist.sv",
     "rtl/common/ram_1r1w_128x64.sv",
     "rtl/common/ram_1r1w_64x64.sv",
-    "rtl/common/ram_1rw_2048x39.sv",
-    "rtl/common/reset_sync.sv",
-    "rtl/common/sync_2ff.sv",
     "rtl/slice/ack_slice.sv",
     "rtl/slice/slice_bist.sv",
     "rtl/slice/slice_completion_queue.sv",
@@ -36,6 +32,10 @@
   "bench": {
     "top": "ack_engine_tb",
     "files": [
+      "rtl/common/clock_gate.sv",
+      "rtl/common/ram_1rw_2048x39.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sync_2ff.sv",
       "rtl/top/ack_engine.sv",
       "rtl/top/ahb_register_block.sv",
       "rtl/top/completion_merge.sv",

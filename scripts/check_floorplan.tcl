@@ -71,8 +71,8 @@ foreach inst [$block getInsts] {
 set width [expr {[$die dx] / $units}]
 set height [expr {[$die dy] / $units}]
 set faults {}
-if {$width > $max_width + 1e-6} {
-  lappend faults "width [um [$die dx]] um is over $max_width um"
+if {$width > $max_width + 1e-6 || $width < $min_width - 1e-6} {
+  lappend faults "width [um [$die dx]] um is outside $min_width to $max_width um"
 }
 if {$height / $width > $max_aspect + 1e-6 || $height / $width < $min_aspect - 1e-6} {
   lappend faults [format "aspect %.3f is outside %.2f to %.2f" [expr {$height / $width}] $min_aspect $max_aspect]

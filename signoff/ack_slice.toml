@@ -14,6 +14,11 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# the top's map, for the engine bench that tests the slice where it stands
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ack_slice.sdc"]

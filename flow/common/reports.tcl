@@ -1,7 +1,7 @@
 proc report_stage {title file {timing 1}} {
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]
-  set count [dict create cells 0 flops 0 buffers 0 ties 0 taps 0 macros 0 slvt 0]
+  set count [dict create cells 0 flops 0 buffers 0 ties 0 taps 0 macros 0 slvt 0 fill 0]
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -11,6 +11,10 @@ proc report_stage {title file {timing 1}} {
     if {[$master isBlock]} {
       dict incr count macros
       set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+      dict incr count fill
       continue
     }
     set cell_area [expr {$cell_area + $area}]
@@ -40,6 +44,9 @@ proc report_stage {title file {timing 1}} {
     [dict get $count cells] [dict get $count flops] [dict get $count buffers] [dict get $count ties] \
     [expr {100.0 * [dict get $count slvt] / max(1, [dict get $count cells])}] \
     [dict get $count taps] [dict get $count macros]]
+  if {[dict get $count fill]} {
+    puts $out "fill and decap cells [dict get $count fill], left out of the figures above"
+  }
   if {$timing} {
     puts $out [format "setup: worst slack %.1f ps, total negative slack %.1f ps" \
       [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
@@ -82,4 +89,30 @@ proc report_hold_estimate {file} {
   puts $out [format "fast corner, ideal clocks: %d endpoints miss hold, about %d buffers" $endpoints $buffers]
   puts $out [format "macro inputs: %d, %d buffers at five each" $macro_inputs [expr {5 * $macro_inputs}]]
   close $out
+}
+
+# worst and total slack of setup and hold at each corner
+proc report_corner_slacks {file} {
+  set out [open $file a]
+  puts $out "== slack by corner"
+  foreach scene [sta::scenes] {
+    set line [$scene name]
+    foreach {check side} {setup max hold min} {
+      append line [format ", %s %.1f ps (total %.1f ps)" $check \
+        [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+    }
+    puts $out $line
+  }
+  close $out
+}
+
+# extracted parasitics for every corner; ASAP7 has one set of rules
+proc extract_for_timing {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
 }

@@ -10,10 +10,16 @@ link_design $design
 read_sdc $::env(SLICE_SDC)
 set block [ord::get_db_block]
 
+# Every endpoint must be constrained. This is judged on the netlist as
+# synthesized, because the scan inputs stay open until the chains are
+# stitched after global placement.
+source $flow_dir/common/checks.tcl
+set faults [check_unconstrained_endpoints]
+
 # outline
 # The outline is frozen at RTL freeze, so it follows from the synthesized
 # netlist alone: core area = (cell area + macro area) / utilization, square
-# up to the width limit, the rest into height. The core ends a little below
+# within the width band, the rest into height. The core ends a little below
 # the north edge, because the M5 pins there cut the M5 straps short and the
 # top rail would get no vias.
 set cell_area 0.0
@@ -28,7 +34,7 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set width [expr {min(sqrt($core_area), $max_width)}]
+set width [expr {max($min_width, min(sqrt($core_area), $max_width))}]
 set width [expr {ceil($width / $width_step - 1e-6) * $width_step}]
 if {$width > $max_width} {
   set width [expr {floor($max_width / $width_step) * $width_step}]
@@ -36,8 +42,8 @@ if {$width > $max_width} {
 set height [expr {$core_area / $width + $top_margin}]
 set height [expr {ceil($height / $height_step - 1e-6) * $height_step}]
 set core_height [expr {$height - $top_margin}]
-if {$height / $width > $max_aspect} {
-  error [format "outline %.3f x %.3f um exceeds the aspect limit %.2f" $width $height $max_aspect]
+if {$height / $width > $max_aspect || $height / $width < $min_aspect} {
+  error [format "outline %.3f x %.3f um is outside the aspect band %.2f to %.2f" $width $height $min_aspect $max_aspect]
 }
 puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $core_height)}]]
@@ -50,10 +56,13 @@ source $flow_dir/slice/macros.tcl
 source $flow_dir/slice/pins.tcl
 
 # taps
-# Rows run up to the macro sides so that hold buffers can stand at the pins.
-# A vertical margin of two rows removes the slivers between stacked macros.
+# Rows run up to two sites from the macro sides so that hold buffers can
+# stand at the pins. Rows that touched a macro put their M1 and M2 rails
+# 10 nm from its obstructions, which the router's check counts as spacing
+# faults and shorts. A vertical margin of two rows removes the slivers
+# between stacked macros.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 0 -halo_width_y 0.54
+  -halo_width_x $row_halo_x -halo_width_y $row_halo_y
 
 source $flow_dir/slice/pdn.tcl
 
@@ -65,8 +74,10 @@ insert_tiecells TIEHIx1_ASAP7_75t_R/H
 source $flow_dir/common/scan.tcl
 replace_scan_flops scan_en
 
-# supplies of the cells added in this stage
-global_connect
+# stage checks
+lappend faults {*}[check_macros $macro_orients]
+lappend faults {*}[check_supply_pins {VDD VSS} -floorplanning]
+stop_on_faults floorplan $faults
 
 source $flow_dir/common/reports.tcl
 set report_file $out_dir/2_floorplan.rpt

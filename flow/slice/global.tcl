@@ -47,8 +47,12 @@ foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
   repair_tie_fanout [lindex [get_lib_pins */$tie] 0]
 }
 
-# supplies of the cells added in this stage
-global_connect
+# stage checks
+source $flow_dir/common/checks.tcl
+set faults [check_unconstrained_endpoints]
+lappend faults {*}[check_macros $macro_orients]
+lappend faults {*}[check_supply_pins {VDD VSS} -floorplanning]
+stop_on_faults "global placement" $faults
 
 write_db $out_dir/3_1_global.odb
 write_def $out_dir/3_1_global.def

@@ -22,10 +22,27 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
-# Macros go on sites in x, and in y on rows that are also M4 tracks, so that
-# their M4 pins stay on track in either orientation.
-set macro_x_step 0.054
+# Macros go in y on rows that are also M4 tracks, so that their M4 pins
+# stay on track in either orientation. The pins are 24 nm squares at the
+# pin edge, 24 nm from the macro's own M4 supply rails, and are entered from
+# M5 tracks (48 nm pitch, 12 nm offset). x is a whole number of sites, and
+# against it the M5 tracks repeat every 432 nm. R0 macros stand 108 nm past
+# a multiple of 432 nm, which puts a track on the outer edge of their pins,
+# and MY macros 162 nm past it, with a track 2 nm from the middle of theirs.
+# R0 banks with a track through the middle or on the inner edge of the pins
+# failed in two of three netlists: the router entered the pins from above,
+# and the via's M4 reached the supply rails (300 to 700 spacing faults). At
+# 108 nm three netlists routed clean. The state macros stand at the die
+# edge instead, where a track passes 4 nm outside their pins.
+set macro_x_step 0.432
+set macro_x_offset [dict create R0 0.108 MY 0.162]
 set macro_y_step 2.16
+
+proc snap_macro_x {value orient} {
+  global macro_x_step macro_x_offset
+  set offset [dict get $macro_x_offset $orient]
+  return [expr {$offset + [snap_down [expr {$value - $offset}] $macro_x_step]}]
+}
 
 set placed_macros {}
 proc put_macro {inst x y orient} {
@@ -72,8 +89,8 @@ put_macro $state_lo 0 [snap_up $state_height $macro_y_step] MY
 # retirement walker, near the output pins. The column takes both halos and
 # 9.7 um of walker, and its rows stay over 14 um long, so they get taps.
 set walker_column 16.2
-set east_x [snap_down [expr {$width - $ring_width}] $macro_x_step]
-set west_x [snap_down [expr {$east_x - $walker_column - $ring_width}] $macro_x_step]
+set east_x [snap_macro_x [expr {$width - $ring_width}] R0]
+set west_x [snap_macro_x [expr {$east_x - $walker_column - $ring_width}] MY]
 set upper_y [snap_up $ring_height $macro_y_step]
 put_macro [lindex $rings 2] $west_x 0 MY
 put_macro [lindex $rings 3] $east_x 0 R0

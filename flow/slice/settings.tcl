@@ -5,8 +5,12 @@ set site asap7sc7p5t
 # The die is a whole number of sites wide and rows high. The rows stop
 # three rows short of the north edge, where the pins are.
 set target_utilization 0.54
+# The slices stand on a 100 um pitch with channels of at most 12 um, so a
+# slice is 88 to 94 um wide. It keeps near-square, height over width from
+# 0.8 to 1.25.
+set min_width 88.0
 set max_width 94.0
-set min_aspect 0.95
+set min_aspect 0.80
 set max_aspect 1.25
 set width_step 0.054
 set height_step 0.27
@@ -32,6 +36,10 @@ set macro_orients {R0 MY}
 # 28 to 34 um of edge, 1.7 to 3.7 um of rows at half density.
 set halo_width 3.24
 
+# rows stop this far from the macro sides and ends
+set row_halo_x 0.108
+set row_halo_y 0.54
+
 # rows beside a macro get taps only from this length, and narrower gaps
 # between macros stay empty
 set min_row_beside_macro 14.0
@@ -46,3 +54,41 @@ set min_clock_layer M4
 set scan_chains 4
 set scan_flop_pattern {^SDFH}
 set sync_first_stage_pattern {first_stage}
+
+# clock tree
+set clock_estimate_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+
+# Timing repair aims past zero. Hold keeps 20 ps in hand, because the
+# slice times 4 to 6 ps worse in flat timing at the top than alone.
+set setup_margin 10
+set hold_margin 20
+
+# Every SRAM input needs 50 ps of hold at every corner. Hold repair stopped
+# at its default cap of 20% of the cells (3,103 buffers) on the first tree,
+# so the cap is raised. The final layout takes about 2,300.
+set hold_buffer_percent 30
+
+# global routing
+# Each layer keeps a share of its tracks back from the global router, so
+# that the detailed router finds room at the pins. M6 keeps less, because
+# its straps already take a tenth of it and no cell pin lies there. With a
+# quarter on every layer 86 edges overflowed, most on M6. A quarter below
+# M6 then left two edges over at the mouth between two ring banks.
+set routing_adjustment 0.20
+set top_routing_adjustment 0.10
+
+# fill
+# A gap takes fill of the threshold flavour of its neighbours, so every
+# flavour is offered.
+set decap_cells {}
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,0 +1,28 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+slice_grt_quarter,2026-12-20,ack_slice,global_route,0.0179,0,0.0200,86,,2522.4,a quarter of the tracks held back on M2 to M6 (slice_global_route.rst)
+slice_rails,2026-12-20,ack_slice,route,0.0154,0,0.0200,1,1920,2528.7,rails of rows that touch the macros (slice_supply_rails.rst)
+slice_clock_leaf,2026-12-20,ack_slice,final,0.0199,0,0.0182,0,0,,SRAM clocks on register leaves: 33 slew misses up to 406 ps (slice_macro_clocks.rst)
+slice_clock_buffer,2026-12-20,ack_slice,final,0.0376,0,0.0156,0,0,2456.2,one clock buffer for each SRAM; sign-off timing checks pass (slice_macro_clocks.rst)
+slice_pin_access,2026-12-20,ack_slice,route,,,,0,306,2454.9,new netlist; east banks at 71.172 um off the M5 tracks (slice_macro_pins.rst)
+slice_macro_grid,2026-12-20,ack_slice,final,0.0314,0,0.0188,0,0,2447.3,macros on 432 nm steps (slice_macro_pins.rst)
+slice_signoff_1,2026-12-20,ack_slice,signoff,0.0363,0,0.0181,0,0,2409.7,FAIL: buffer and net of one name stop the netlist reader (slice_signoff.rst)
+slice_signoff_2,2026-12-20,ack_slice,signoff,0.0350,0,0.0179,0,0,2409.7,FAIL: layout and timing pass; bench has no fakeram7_2048x39 model; no record row (slice_signoff.rst)
+top_power_nets,2026-12-20,ack_engine,pdn,,,,,,,switched rail as four nets VDD_SW0 to VDD_SW3; grid check passes on all six supply nets (top_power_nets.rst)
+top_ir_standin,2026-12-20,ack_engine,ir,,,,,,,88 um stand-in at 45 mW a slice: VSS 12.28 mV (1.75%); VDD_SWk 11.25 mV (1.61%) (top_power_nets.rst)
+top_cts_first_views,2026-12-20,ack_engine,cts,0.0017,0,0.0150,,,3761.1,slice views from its clock tree stage: top registers at 477 ps; slices 44 to 51 ps early (top_clock_tree.rst)
+top_cts_routed_views,2026-12-20,ack_engine,cts,0.0214,0,0.0150,,,3450.0,views of the routed slice: top registers at 374 ps; slices 8 to 22 ps early (top_clock_tree.rst)
+top_noise_cures,2026-12-20,ack_engine,global_route,,,,,,,crosstalk cures on: 10052 buffers in the repair on global routes; off: 1 (top_route.rst)
+top_staging_pins,2026-12-20,ack_engine,route,,,,1,952,,slice at 79.5 um; staging SRAMs 0.540 um past the M5 strap period (top_route.rst)
+top_final_1,2026-12-20,ack_engine,final,0.0766,0,0.0014,1,0,3579.4,staging SRAMs 0.324 um past the strap period (top_route.rst)
+top_signoff_1,2026-12-20,ack_engine,signoff,0.0728,0,-0.0344,1,0,3579.4,FAIL: port hold against a reference picked on bare pins; 42 ports without a buffer (top_signoff_timing.rst)
+top_signoff_2,2026-12-20,ack_engine,signoff,0.0964,0,0.0106,1,0,3573.9,PARTIAL: the eight timing; grid and drop checks pass; slices drew no power (top_signoff_timing.rst)
+slice_ir_first_grid,2026-12-20,ack_slice,signoff,,,,0,0,,IR 1.33% VDD at the state macros against 0.7% (scratch configuration with the QPN map model; slice_ir.rst)
+slice_ir_dense_pins,2026-12-20,ack_slice,route,,,,0,625,,M5 every 1.35 um over the ring banks blocks their pins (slice_ir.rst)
+slice_ir_state_grid,2026-12-20,ack_slice,final,0.0346,0,0.0177,0,0,2438.3,state macro grid and M7 every 2.7 um: IR 0.58% passes (slice_ir.rst)
+slice_signoff_3,2026-12-20,ack_slice,signoff,0.0482,0,0.0166,0,18,2400.7,FAIL: M7 width and V6 spacing from the new M7 straps; coverage and mutants of the bench; no record row (slice_ir.rst)
+slice_layout_checks,2026-12-20,ack_slice,final,0.0316,0,0.0185,0,0,2443.8,M7 straps off the tracks (flow figures); sign-off drc (two draws) grid routing lvs power ir pass; IR 0.584% (slice_ir.rst)
+slice_pin_access_2,2026-12-20,ack_slice,route,,,,0,674,2339.7,third netlist and 88 um outline; east banks at 79.488 um (slice_macro_pins.rst)
+slice_r0_outer_track,2026-12-20,ack_slice,final,0.0392,0,0.0181,0,0,2310.6,R0 banks 108 nm past the 432 nm grid; 15684 cells (slice_macro_pins.rst)
+slice_signoff_4,2026-12-20,ack_slice,signoff,0.0422,0,0.0182,0,0,2406.1,FAIL: layout checks pass; rtl fails because the RTL changed after synthesis (slice_signoff.rst)
+slice_signoff_5,2026-12-20,ack_slice,signoff,0.0491,0,0.0179,0,0,2275.9,FAIL 25 passed: layout timing power IR pass (IR 0.54%); coverage mutants and record fail (slice_signoff.rst)
+slice_timing_final,2026-12-20,ack_slice,signoff,0.0491,0,0.0179,,,,timing checks on the final layout: all pass (slice_signoff.rst)

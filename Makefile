@@ -4,6 +4,15 @@ THREADS ?= 4
 .PHONY: all
 all: synth
 
+# A stage depends on stamps of its inputs' content, which are rewritten only
+# when the content changes, so a new date alone redoes nothing.
+STAMPS := $(BUILD)/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+.PHONY: FORCE
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum $< | cmp -s - $@ 2>/dev/null || sha1sum $< > $@
+
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk

@@ -23,14 +23,14 @@ slice-final: $(SLICE_BUILD)/6_final.gds doc/img/ack_slice.png
 slice-views: $(SLICE_VIEWS)
 
 # each stage starts from the database of the one before
-$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_CONSTRAINTS) $(SLICE_SCRIPTS) \
-  flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl flow/slice/pdn.tcl
-$(SLICE_BUILD)/3_1_global.odb: $(SLICE_BUILD)/2_floorplan.odb flow/slice/global.tcl
-$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/3_1_global.odb flow/slice/place.tcl
-$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/3_place.odb flow/slice/cts.tcl flow/common/clock.tcl
-$(SLICE_BUILD)/5_1_global_route.odb: $(SLICE_BUILD)/4_cts.odb flow/slice/route_global.tcl
-$(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/5_1_global_route.odb flow/slice/route.tcl
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_route.odb flow/slice/final.tcl
+$(SLICE_BUILD)/2_floorplan.odb: $(call stamp,$(SLICE_NETLIST) $(SLICE_CONSTRAINTS) $(SLICE_SCRIPTS) \
+  flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl flow/slice/pdn.tcl)
+$(SLICE_BUILD)/3_1_global.odb: $(call stamp,$(SLICE_BUILD)/2_floorplan.odb flow/slice/global.tcl)
+$(SLICE_BUILD)/3_place.odb: $(call stamp,$(SLICE_BUILD)/3_1_global.odb flow/slice/place.tcl)
+$(SLICE_BUILD)/4_cts.odb: $(call stamp,$(SLICE_BUILD)/3_place.odb flow/slice/cts.tcl flow/common/clock.tcl)
+$(SLICE_BUILD)/5_1_global_route.odb: $(call stamp,$(SLICE_BUILD)/4_cts.odb flow/slice/route_global.tcl)
+$(SLICE_BUILD)/5_route.odb: $(call stamp,$(SLICE_BUILD)/5_1_global_route.odb flow/slice/route.tcl)
+$(SLICE_BUILD)/6_final.odb: $(call stamp,$(SLICE_BUILD)/5_route.odb flow/slice/final.tcl)
 
 $(SLICE_BUILD)/2_floorplan.odb: slice_script = flow/slice/floorplan.tcl
 $(SLICE_BUILD)/3_1_global.odb: slice_script = flow/slice/global.tcl
@@ -57,8 +57,8 @@ SLICE_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_64x64 fakeregfile_128x64,$(SLICE_PLATFORM)/lef/$(macro).lef)
 SLICE_CELL_GDS := $(foreach flavour,R L SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd def_file=$< -rd gds_file=$@ \
+$(SLICE_BUILD)/6_final.gds: $(call stamp,$(SLICE_BUILD)/6_final.def flow/common/gds.py)
+	klayout -zz -r flow/common/gds.py -rd def_file=$(SLICE_BUILD)/6_final.def -rd gds_file=$@ \
 	  -rd tech_file=$(SLICE_PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(SLICE_LEFS)" \
 	  -rd cell_gds_files="$(SLICE_CELL_GDS)" -rd empty_cells='fakeregfile_.*' \
 	  > $(SLICE_BUILD)/6_final_gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/6_final_gds.log; rm -f $@; exit 1; }
@@ -66,7 +66,7 @@ $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def flow/common/gds.py
 
 # block views for the top, each Liberty corner in a session of its own
 slice_view = $(if $(filter %.lef,$@),abstract,$(patsubst ack_slice_%.lib,%,$(notdir $@)))
-$(SLICE_VIEWS): $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_VIEW_SDC) flow/slice/views.tcl
+$(SLICE_VIEWS): $(call stamp,$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_VIEW_SDC) flow/slice/views.tcl)
 	$(SLICE_ENV) SLICE_VIEW=$(slice_view) $(PNR_RUN) flow/slice/views.tcl > $(SLICE_BUILD)/view_$(slice_view).log 2>&1 \
 	  || { tail -20 $(SLICE_BUILD)/view_$(slice_view).log; exit 1; }
 	@if grep -E '$(PNR_SDC_FAULTS)' $(SLICE_BUILD)/view_$(slice_view).log; then \

@@ -59,19 +59,19 @@ synth-top: $(TOP_SYNTH)/timing.txt
 
 # level, output folder, sources, include folders, black boxes, their views
 define synth_level
-$(2)/synth.v: $(3) $(6) $(wildcard designs/$(1).json) $(filter-out %_shift.sdc %_sleep.sdc %_flow.sdc,$(wildcard constraints/$(1)*.sdc)) $(SYNTH_SCRIPTS)
+$(2)/synth.v: $(call stamp,$(3) $(6) $(wildcard designs/$(1).json) $(filter-out %_shift.sdc %_sleep.sdc %_flow.sdc,$(wildcard constraints/$(1)*.sdc)) $(SYNTH_SCRIPTS))
 	rm -rf $(2) && mkdir -p $(2)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) THREADS=$(THREADS) SYNTH_SDC=constraints/$(1).sdc \
 	SYNTH_SOURCES="$(3)" SYNTH_INCLUDES="$(4)" SYNTH_BLACKBOXES="$(5)" SYNTH_BLOCK_LIBS="$(6)" \
 	SYNTH_ASYNC_INPUTS="$(SYNTH_ASYNC_$(1))" \
 	gatesyn tools/synth_block.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 
-$(2)/slvt.txt: $(2)/synth.v
-	tclsh tools/slvt_share.tcl $$< $(SLVT_LIMIT_PCT) > $$@.new || { cat $$@.new; exit 1; }
+$(2)/slvt.txt: $(call stamp,$(2)/synth.v)
+	tclsh tools/slvt_share.tcl $(2)/synth.v $(SLVT_LIMIT_PCT) > $$@.new || { cat $$@.new; exit 1; }
 	mv $$@.new $$@
 	cat $$@
 
-$(2)/timing.txt: $(2)/synth.v $(2)/slvt.txt $(wildcard constraints/$(1)*.sdc)
+$(2)/timing.txt: $(call stamp,$(2)/synth.v $(2)/slvt.txt $(wildcard constraints/$(1)*.sdc))
 	for mode in func shift sleep; do \
 	  sdc=constraints/$(1)$$$$( [ $$$$mode = func ] || echo _$$$$mode ).sdc; \
 	  SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_MODE=$$$$mode SYNTH_MODE_SDC=$$$$sdc SYNTH_BLOCK_LIBS="$(6)" \

@@ -26,3 +26,6 @@ slice_r0_outer_track,2026-12-20,ack_slice,final,0.0392,0,0.0181,0,0,2310.6,R0 ba
 slice_signoff_4,2026-12-20,ack_slice,signoff,0.0422,0,0.0182,0,0,2406.1,FAIL: layout checks pass; rtl fails because the RTL changed after synthesis (slice_signoff.rst)
 slice_signoff_5,2026-12-20,ack_slice,signoff,0.0491,0,0.0179,0,0,2275.9,FAIL 25 passed: layout timing power IR pass (IR 0.54%); coverage mutants and record fail (slice_signoff.rst)
 slice_timing_final,2026-12-20,ack_slice,signoff,0.0491,0,0.0179,,,,timing checks on the final layout: all pass (slice_signoff.rst)
+top_signoff_3,2026-12-20,ack_engine,signoff,0.0596,0,0.0080,,0,3619.5,FAIL: VSS 1.70% at the upper staging SRAM with the slices at 46.1 mW (top_signoff_timing.rst)
+top_final_88,2026-12-20,ack_engine,final,0.0892,0,0.0135,17,0,3571.5,slice views at 88.02 x 71.01 um; bump map written again; staging SRAM straps at 1.08 um pairs (top_route.rst)
+top_signoff_5,2026-12-20,ack_engine,signoff,0.0904,0,0.0125,17,0,3571.5,PARTIAL: all eight checks pass; VSS 1.677% at the north-east corner; slices at 45.9 mW (top_signoff_timing.rst)

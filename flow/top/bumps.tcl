@@ -40,6 +40,7 @@ set low_row [expr {int(ceil(([um [$die yMin]] + $half + 0.5 - $origin_y) / $pitc
 set high_row [expr {int(floor(([um [$die yMax]] - $half - 0.5 - $origin_y) / $pitch))}]
 
 # checkerboard of power and ground
+# A bump over a slice feeds that slice's own switched net.
 set bumps {}
 for {set row $low_row} {$row <= $high_row} {incr row} {
   for {set column $low_column} {$column <= $high_column} {incr column} {
@@ -48,7 +49,7 @@ for {set row $low_row} {$row <= $high_row} {incr row} {
     set power VDD
     foreach inst $slices {
       if {[inside [$inst getBBox] $x $y]} {
-        set power VDD_SW
+        set power VDD_SW[lsearch -exact $slice_names [$inst getName]]
       }
     }
     set net [expr {($row + $column) % 2 == 0 ? $power : "VSS"}]
@@ -77,7 +78,19 @@ if {[info exists ::env(TOP_BUMP_MAP_OUT)]} {
 # feed points for sign-off
 # M9 is thin, so each bump feeds the straps of its net under the whole pad:
 # every strap gets a point at the pad's centre line and two more 5 um to
-# either side.
+# either side. The points follow the committed bump map, from which the
+# grid's bump pins were made, even where this floorplan would give another.
+if {[info exists ::env(TOP_BUMP_MAP)]} {
+  set bump_map [open $::env(TOP_BUMP_MAP)]
+  set bumps {}
+  foreach line [split [read $bump_map] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
+      continue
+    }
+    lappend bumps [lrange [split $line ","] 0 3]
+  }
+  close $bump_map
+}
 set straps {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {

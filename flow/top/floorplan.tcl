@@ -100,12 +100,17 @@ foreach name $slice_names {
 }
 
 # staging buffer stacked at the north-east corner, pins east
-# Their M4 pins land on M4 tracks when the origin is on the 48 nm pitch.
+# The M4 pins land on M4 tracks when the origin is on the 48 nm pitch in y.
+# They are 24 nm squares on the east edge, between the ends of the SRAM's
+# own M4 supply pins. The router reached them cleanly with the origin
+# 0.324 um past a whole M5 strap period (2.16 um) from the core edge, and
+# left 950 violations there at 0.540 um past it.
 set staging [instances_of $staging_macro]
 if {[llength $staging] != 2} {
   utl::error FLW 5 "expected two $staging_macro, found [llength $staging]"
 }
-set staging_x [snap [expr {$core_right - $east_channel - $staging_width}] 0.054]
+set staging_x [expr {$core_left + $staging_phase + floor(($core_right - $east_channel - $staging_width -
+  $core_left - $staging_phase) / $m5_strap_pitch) * $m5_strap_pitch}]
 set staging_y [expr {floor(($core_top - $staging_height) / 0.048) * 0.048}]
 foreach inst $staging {
   place_macro -macro_name [$inst getName] -location [list $staging_x $staging_y] -orientation MY -exact
@@ -172,6 +177,19 @@ foreach inst $slices {
     }
   }
   set clamps [lsort -unique $clamps]
+
+  # A clamp must stay the first gate on every slice output, so that no
+  # always-on cell's input floats while the slice is off: repair may
+  # neither resize, merge nor buffer them.
+  foreach clamp $clamps {
+    $clamp setDoNotTouch 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+
   if {[llength $clamps] < $outputs} {
     utl::error FLW 7 "[$inst getName] has $outputs connected outputs but only [llength $clamps] clamps"
   }

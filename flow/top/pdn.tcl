@@ -13,24 +13,35 @@ proc um {value} {
   return [expr {double($value) / $::units}]
 }
 
+proc switched_net_of {slice_name} {
+  return VDD_SW[lsearch -exact $::slice_names $slice_name]
+}
+
 # supply nets
-# The slices' VDD pins go to the switched rail, every other VDD pin to the
-# always-on one.
+# Each slice's VDD pins go to a switched net of its own, which only the bumps
+# over that slice feed, and the package joins the four. Every other VDD pin
+# is on the always-on rail.
 set slice_pattern "^([join $slice_names |])\$"
 add_global_connection -net VDD -inst_pattern "^(?!([join $slice_names |])\$).*" -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD_SW -inst_pattern $slice_pattern -pin_pattern {^VDD$} -power
-set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+set switched_nets {}
+foreach name $slice_names {
+  set switched_net [switched_net_of $name]
+  add_global_connection -net $switched_net -inst_pattern "^$name\$" -pin_pattern {^VDD$} -power
+  lappend switched_nets $switched_net
+}
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power $switched_nets
 
 # strap sizes
-# M8 and M9 carry power only. Over a slice each of VDD_SW and VSS takes a
+# M8 and M9 carry power only. Over a slice each of its VDD_SWk and VSS takes a
 # third of M8 (2.0 um at a 6.0 um pair pitch, 2.0 being the layer's widest
 # wire) and 32% of M9 (2.0 um at 6.25 um), with the 1.0 um spacing that
 # wide wires need. The M9 pitch divides the 50 um bump pitch, so that every
 # 16 um pad covers at least two whole straps of its own net. The north strip
 # uses the same pattern for VDD, and its VSS straps continue those over the
-# slices. This is as much metal as the two layers take, and at 45 mW a slice
-# the drop from bump to slice pins still exceeds the top's 11.9 mV share.
+# slices. This is as much metal as the two layers take. With 45.9 mW a
+# slice, sign-off reads 9.6 mV on each switched net and 11.7 mV on VSS, at
+# the north-east corner, against the top's 11.9 mV share.
 set m8_width 2.0
 set m8_pitch 6.0
 set m8_spacing 1.0
@@ -76,11 +87,21 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories, supply pins on M4
-define_pdn_grid -macro -name memories -cells [list $map_macro $staging_macro] -halo $macro_halo \
+define_pdn_grid -macro -name memories -cells [list $map_macro] -halo $macro_halo \
   -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54 -nets {VSS VDD}
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# The staging SRAMs stand in the corner farthest from VSS bumps, and each
+# draws its current through thin M4 pins. At the pair pitch of the map
+# (2.16 um) the upper one's VSS dropped 11.9 mV, the top's whole share, so
+# their straps come twice as close.
+define_pdn_grid -macro -name staging -cells [list $staging_macro] -halo $macro_halo \
+  -voltage_domains CORE -starts_with GROUND
+add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.54 -nets {VSS VDD}
+add_pdn_connect -grid staging -layers {M4 M5}
+add_pdn_connect -grid staging -layers {M5 M6}
 
 # slices, VDD_SW islands
 # Each slice's grid stops at its own outline, and its halo covers the
@@ -106,9 +127,9 @@ foreach inst $slices next [lrange $slices 1 end] {
   define_pdn_grid -macro -name $name -instances [list "^$name\$"] -halo [list $west_halo 0 $east_halo $macro_halo] \
     -voltage_domains CORE -starts_with GROUND
   add_pdn_stripe -grid $name -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
-    -offset [phase [expr {$core_y + $m8_offset - [um [$box yMin]]}] $m8_pitch] -nets {VSS VDD_SW}
+    -offset [phase [expr {$core_y + $m8_offset - [um [$box yMin]]}] $m8_pitch] -nets [list VSS [switched_net_of $name]]
   add_pdn_stripe -grid $name -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
-    -offset [phase [expr {$vss_m9_x - $left}] $m9_pitch] -nets {VSS VDD_SW}
+    -offset [phase [expr {$vss_m9_x - $left}] $m9_pitch] -nets [list VSS [switched_net_of $name]]
   add_pdn_connect -grid $name -layers {M7 M8}
   add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
 }
@@ -118,7 +139,8 @@ pdngen
 # common ground
 # The island grids end below the core grid's north halo, which leaves a gap
 # in every strap. VSS is one net, so its M9 straps are bridged across that
-# gap; VDD_SW and VDD stay apart.
+# gap. The switched nets and VDD stay apart, and a slice's straps may end
+# inside its north halo.
 proc boxes_on {net_name layer_name} {
   set found {}
   foreach wire [[$::block findNet $net_name] getSWires] {
@@ -133,11 +155,12 @@ proc boxes_on {net_name layer_name} {
 set m9 [[ord::get_db_tech] findLayer M9]
 set bridge_wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
 set vss_m9 [boxes_on VSS M9]
+set halo_top [expr {round($macro_halo * $units)}]
 foreach inst $slices {
   set box [$inst getBBox]
   set bridges 0
   foreach lower $vss_m9 {
-    if {[$lower xMin] < [$box xMin] || [$lower xMax] > [$box xMax] || [$lower yMax] > [$box yMax]} {
+    if {[$lower xMin] < [$box xMin] || [$lower xMax] > [$box xMax] || [$lower yMax] > [$box yMax] + $halo_top} {
       continue
     }
     set nearest ""
@@ -160,10 +183,10 @@ foreach inst $slices {
 
 # bump pins
 # Every bump becomes a pin of its net on the M9 straps under its pad, so that
-# each VDD_SW island has its own feed.
+# each switched net has its own feed.
 set per_slice {}
 foreach inst $slices {
-  dict set per_slice "[$inst getName] VDD_SW" 0
+  dict set per_slice "[$inst getName] [switched_net_of [$inst getName]]" 0
   dict set per_slice "[$inst getName] VSS" 0
 }
 foreach bump $bumps {
@@ -186,7 +209,9 @@ foreach bump $bumps {
   if {$over_slice ne ""} {
     dict incr per_slice "$over_slice $net_name"
   }
-  if {$net_name eq "VDD_SW" && $over_slice eq "" || $net_name eq "VDD" && $over_slice ne ""} {
+  set switched [string match VDD_SW* $net_name]
+  if {$switched && ($over_slice eq "" || $net_name ne [switched_net_of $over_slice]) ||
+      $net_name eq "VDD" && $over_slice ne ""} {
     utl::error FLW 32 "bump $name ($net_name) does not match the floorplan; regenerate the bump map"
   }
   set net [$block findNet $net_name]
@@ -221,6 +246,6 @@ dict for {key count} $per_slice {
 write_db $out_dir/2_pdn.odb
 write_def $out_dir/2_pdn.def
 
-foreach net_name {VDD VDD_SW VSS} {
+foreach net_name [concat VDD $switched_nets VSS] {
   check_power_grid -net $net_name -floorplanning -fed_at_ports
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a PPM screenshot as an indexed PNG, colours cut to three bits a channel."""
+"""Write a PPM screenshot as an indexed PNG, colours cut to three or two bits a channel."""
 import struct
 import sys
 import zlib
@@ -29,14 +29,23 @@ def chunk(kind, body):
     return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body))
 
 
+def cut_colours(pixels):
+    # three bits a channel, or two where a routed layout blends more colours
+    for bits in (3, 2):
+        levels = pixels >> (8 - bits)
+        mask = (1 << bits) - 1
+        codes = (levels[..., 0].astype(np.uint16) << (2 * bits)) | (levels[..., 1].astype(np.uint16) << bits) | levels[..., 2]
+        used, index = np.unique(codes, return_inverse=True)
+        if len(used) <= 256:
+            scale = 255 // mask
+            palette = np.stack([(used >> (2 * bits)) & mask, (used >> bits) & mask, used & mask], axis=1) * scale
+            return palette, index
+    raise SystemExit("more than 256 colours after the cut")
+
+
 def write_indexed_png(path, pixels):
     height, width, _ = pixels.shape
-    levels = pixels >> 5
-    codes = (levels[..., 0].astype(np.uint16) << 6) | (levels[..., 1].astype(np.uint16) << 3) | levels[..., 2]
-    used, index = np.unique(codes, return_inverse=True)
-    if len(used) > 256:
-        raise SystemExit("more than 256 colours after the cut")
-    palette = np.stack([(used >> 6) & 7, (used >> 3) & 7, used & 7], axis=1) * 36
+    palette, index = cut_colours(pixels)
     rows = index.reshape(height, width).astype(np.uint8)
     raw = np.hstack([np.zeros((height, 1), np.uint8), rows]).tobytes()
     with open(path, "wb") as out:

@@ -5,6 +5,12 @@ set_thread_count $::env(THREADS)
 
 read_db $out_dir/2_pdn.odb
 source $flow_dir/common/physical.tcl
+
+# settings of the layout tool, kept in the database for the later stages
+if {[info exists ::env(TOP_PNR_SETUP)]} {
+  eval $::env(TOP_PNR_SETUP)
+}
+
 source $flow_dir/common/timing.tcl
 foreach corner {slow fast} {
   set view $::env(SLICE_LIB_[string toupper $corner])
@@ -18,6 +24,7 @@ set block [ord::get_db_block]
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/top/scan.tcl
+source $flow_dir/top/ports.tcl
 set report_file $out_dir/3_place.rpt
 file delete $report_file
 
@@ -47,12 +54,13 @@ stitch_top_chains $scan_domains $scan_flop_pattern $sync_first_stage_pattern
 foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
   repair_tie_fanout [lindex [get_lib_pins */$tie] 0]
 }
+
+# a buffer at each port that meets logic
+buffer_bare_ports $port_buffer $clock_ports
 global_connect
 report_stage "global placement" $report_file
 
 # electrical repair
-# No buffer goes onto the ports: the RX input registers must see their pins
-# directly to meet the 65% budget.
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -15,7 +15,12 @@ set staging_macro fakeregfile_128x64
 set slice_macro ack_slice
 set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
 set macro_halo 0.54
+set m5_strap_pitch 2.16
+set staging_phase 0.324
 set row_halo 1.08
+
+# supplies, a switched net for each slice
+set supply_nets {VDD VSS VDD_SW0 VDD_SW1 VDD_SW2 VDD_SW3}
 
 # bumps
 set bump_pitch 50.0
@@ -36,6 +41,8 @@ set pin_edges {
   top {wqe_post_* rtx_req_* ahb_* pwr_sw_* scan_* test_mode clk_core rst_n hclk hresetn}
 }
 set horizontal_pin_layer M4
+set clock_ports {clk_core hclk}
+set port_buffer BUFx2_ASAP7_75t_R
 set vertical_pin_layer M5
 
 # routing
@@ -50,3 +57,35 @@ set scan_domains {
 }
 set scan_flop_pattern {^SDFH}
 set sync_first_stage_pattern {first_stage}
+
+# clock tree
+# The SRAMs hang on the register tree. The slices' clock pins stay on the
+# gates in front of them, and the tree allows for the insertion delay that
+# their timing views give.
+set sram_masters {fakeram7_2048x39 fakeregfile_128x64}
+set clock_estimate_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# timing repair, ps
+set setup_margin 10
+set hold_margin 15
+set hold_buffer_percent 40
+
+# global routing
+set routing_adjustment 0.25
+set top_routing_adjustment 0.10
+
+# fill
+# Decap and fill come in every threshold flavour, so that each gap can take
+# the flavour of the cells beside it.
+set decap_cells {}
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,13 +1,13 @@
 Protocol models
 ===============
 
-Two Murphi models check the go-back-N rules of the engine ahead of the state
-pipeline RTL. The message model runs the requester rules of the interface
-specification against a responder over lossy channels. The pipeline model
-runs the state pipeline of one slice cycle by cycle against a reference that
-applies each descriptor to the connection state in one step. Both are
-checked with rumur, which generates a C verifier that is then compiled and
-run.
+Two Murphi models check the go-back-N rules of the engine and the state
+pipeline of a slice. The message model runs the requester rules of the
+interface specification against a responder over lossy channels. The
+pipeline model runs the state pipeline of one slice, as the slice RTL builds
+it, cycle by cycle against a reference that applies each descriptor and each
+connection init in one step. Both are checked with rumur, which generates a
+C verifier that is then compiled and run.
 
 Running the models
 ------------------
@@ -30,8 +30,9 @@ Part             Behaviour
 ================ =============================================================
 Engine           Connection state and descriptor processing as the interface
                  specification states them (sections *Connection state* and
-                 *Descriptor processing*). Three recommended rule changes sit
-                 behind constants, see *Findings*.
+                 *Descriptor processing*). No expected read-response PSN is
+                 stored. Each rule that the specification has replaced can
+                 be put back with a constant, see *Findings*.
 Send scheduler   Posts WQEs in PSN order and sends request packets from a
                  send pointer, a READ as one request. A retransmit request
                  moves the pointer back to its restart PSN. A timer moves it
@@ -94,6 +95,8 @@ the retry limit.
      - ``second request in one loss episode``
    * - A request that is left out is covered by the open episode (same restart PSN)
      - ``loss episode without a retransmit request``
+   * - A read response whose walk stops at a READ is in order or blocks, so the last case of the read response rule (``una = p``) is reached only without a READ
+     - ``read response at a READ neither in order nor blocking``
    * - Messages that no state expects
      - ``read response for a request that is not a READ``, ``read response whose walk stops outside every READ``, ``fatal NAK with an empty ring``
    * - No deadlock, so from every state all WQEs can still leave the ring
@@ -104,48 +107,60 @@ Pipeline model
 
 The pipeline model (``model/pipeline.m``) holds one slice with two
 connections. One rule is one rising edge of ``clk_core`` with every choice of
-inputs: a descriptor, a post, and a refusal of the completion or retransmit
-record that S2 offers in that cycle. A queue can refuse for any number of
-cycles, which stands for a full queue of any depth. The design is modelled as
-follows.
+inputs: a descriptor or a connection init, a post, and a full completion or
+retransmit queue. A full queue holds S2 in any cycle but an init's, for any
+number of cycles, which stands for a queue of any depth. The design is
+modelled as the slice RTL builds it.
 
-* S0 holds the descriptor and addresses both state macros. They are read at
-  the edge where the descriptor moves into S1, and their output holds while
-  S1 is held.
-* State word A (``una``, head pointer, ``retry``) is written by S2 alone.
-  State word B holds ``erp``, written by S2, and the tail pointer with the
-  next PSN, written by posts. B is written with a mask and by one writer per
-  edge.
+* S0 holds the operation, a descriptor or an init in a descriptor slot, and
+  addresses both state macros. Their output register is loaded at every edge
+  at which S0 is full, so it moves on while S1 is held.
+* State word A (``una``, head pointer, ``retry``) is written only from the
+  write-back register, one cycle after the S2 cycle that produced it. Every
+  S2 cycle that is not held writes it, including the cycles inside a walk
+  and a dropped descriptor's.
+* State word B (``nxt``, tail pointer) is written only by the post path: by
+  a post together with its ring entry, and by an init in the init's S2
+  cycle, in which the post path writes no post.
 * The state macros and the ring banks return the old word for a read and a
   write of one address at one edge.
-* S1 takes each field, newest first, from S2's write in this cycle, from the
-  write-back register (the words written at the previous edge) and from its
+* S1 takes word A, newest first, from S2's result in this cycle, from the
+  write-back register, from the word written at the last edge, and from its
   base. The base is the macro output in S1's first cycle and the hold
-  register after that. The hold register takes S1's forwarded state at every
-  edge at which S1 stays, so a write at that edge reaches it one cycle later
-  through the write-back register.
+  register after that. The hold register takes S1's merged words at every
+  edge at which S1 stays. Word B comes from the base, except that an init in
+  S2 or in the write-back register gives its own word B. Posts are not
+  forwarded.
 * A descriptor's state is fixed at the edge at which it leaves S1, and S1
-  issues the first ring reads at that edge.
-* S2 reads RETIRE_WIDTH entries per cycle, retires them and releases their
-  ring slots to the post path in the same cycle, and writes A and ``erp``
-  once, in its last cycle. An ACK or NAK whose walk ends on a WQE boundary
-  stops without reading the next entry, so it takes ceil(k/RETIRE_WIDTH)
-  cycles. A read response always reads the entry that holds its PSN.
-* S2 holds, with S1 and S0 behind it, while a queue refuses its record. The
-  retransmit record is written in the last S2 cycle, because its restart PSN
-  depends on the entry at which the walk stops.
-* The post path keeps its own tail and occupancy. A post writes its ring
-  entry and state word B at one edge. It waits while S2 writes B and while
-  the ring is full, and it is never forwarded before it is written.
+  issues the first ring reads at that edge. A descriptor outside the window
+  is dropped in its first S2 cycle.
+* S2 reads RETIRE_WIDTH entries per cycle and uses the terms of the retire
+  walker: a READ at the stop blocks an ACK when its first PSN is at or before
+  ``p``, a read response that stops at a READ and is not in order is an
+  implied NAK, and a request is sent unless ``retry`` is set and ``una``
+  stays. It retires entries and offers their completions in every cycle,
+  and the retransmit record in its last. An ACK or NAK whose walk ends on
+  a WQE boundary stops without reading the next entry.
+* The post path keeps its own tail and occupancy. The occupancy follows the
+  write-back register, one cycle behind S2, and an init sets it to 0 (1 when
+  a post is written at that edge). A post waits while its ring is full and
+  in an init's S2 cycle.
 
-The reference holds the state of each connection and applies a descriptor in
-one step when it leaves S1. A post is applied at the edge it is written,
-after a descriptor leaving S1 at that edge. A descriptor must see exactly the
-reference's state word A and ``erp``. Its tail must lie between the tail
-visible when it entered S0 and the current one, because the interface
-specification leaves free whether a post written in between is seen (see
-*Findings*). The reference walks the ring from the table of posted WQEs, the
-pipeline from the ring banks.
+The reference holds the state of each connection. It applies a descriptor in
+one step at the edge at which the descriptor leaves S1, before the post
+written at that edge, and an init at the edge at which it leaves S1, after
+that post, because the init takes its head from the tail in its S2 cycle. A
+post is applied at the edge it is written. A descriptor must see exactly the
+reference's word A, and a word B that the post path wrote from the
+descriptor's acceptance on, because the interface specification leaves free
+whether a post written in between is seen. The reference walks the ring from
+the table of posted WQEs with the rules of the specification, the pipeline
+from the ring banks with the walker's terms.
+
+The environment posts to a connection only while no init of it is in S0 or
+S1, and inits a connection only while no post to it waits in the post path.
+The variant ``pipeline_post_after_init`` drops the first rule (see
+*Findings*).
 
 ================ =============================================================
 Item             Size
@@ -153,22 +168,28 @@ Item             Size
 Connections      2 in one slice
 Ring             depth 3, so the fourth post of connection 0 reuses a slot
 RETIRE_WIDTH     2
-Connection 0     4 posts (SEND or READ), and ACKs, sequence-error NAKs and
-                 read responses at ``una`` + 0 to 2
-Connection 1     3 SEND posts, and ACKs covering every WQE it has
-Descriptors      3 per run
-PSN              one packet per WQE, no wrap
+Connection 0     4 posts (SEND or READ), ACKs, sequence-error NAKs and read
+                 responses at ``una`` + 0 to 2, and an init with PSN 0
+Connection 1     2 SEND posts, and ACKs covering every WQE it has
+Operations       3 descriptors or inits per run
+PSN              one packet per WQE, no wrap, restarting at 0 after an init
 ================ =============================================================
 
-Connection 1 only has to stall connection 0, with a walk of one or two S2
-cycles, and to put a different connection between two descriptors of
-connection 0. The model leaves out connection init, the fatal NAK and the
-error state, RNR NAKs (the path of a sequence-error NAK with another reason),
+Connection 1 has to put a different connection between two operations of
+connection 0, and its walk of one S2 cycle can be held by a full queue. The
+model leaves out the fatal NAK and the error state, RNR NAKs (the path of a
+sequence-error NAK with another outcome for ``retry``), malformed syndromes
+and the ``valid`` bit (a descriptor is dropped only outside the window),
 multi-packet WQEs, ``msn``, PSN wrap, the contents of CQEs and requests, the
-slice's port registers, and more than three descriptors per run. Two
-descriptors give 480,691 states and three give 5.7 million. A run with four
-had passed 13 million states, with 2.8 million still queued, when it was
-stopped at five minutes.
+ring's bank addressing (S2 reads ring positions), the input registers in
+front of S0 (an operation enters only when S0 is free at that edge), an init
+and a descriptor arriving together, the second entry of the post buffer, the
+connection clear and the memory test, inits of connection 1, and more than
+three operations per run. Two operations give 403,351 states and three give
+6.6 million. A run with four had passed 15.5 million states, with 3.3
+million still queued, when it was stopped at five minutes. With three posts
+on connection 1, three operations gave 11.0 million states in 269 s, too
+close to the limit.
 
 .. list-table::
    :header-rows: 1
@@ -176,128 +197,173 @@ stopped at five minutes.
 
    * - Check
      - Failure message
-   * - State word A and ``erp`` equal the reference when a descriptor leaves S1
+   * - When a descriptor leaves S1, word A equals the reference and word B is one that the post path wrote from the descriptor's acceptance on (its tail lies between the tail at acceptance and the reference's, and ``nxt`` belongs to that tail)
      - ``descriptor sees a state other than the reference``
-   * - Tail not below the one visible when the descriptor entered
-     - ``descriptor misses a post written before it entered``
-   * - Tail not above the reference
-     - ``descriptor sees a post not yet written``
+   * - An init keeps every post accepted after it
+     - ``init discards a post accepted after it``
+   * - Word B has one write port
+     - ``two writes of word B at one edge``
    * - Every ring entry read is the posted WQE for that slot
      - ``stale ring entry``, ``ring slot read before its entry was written``
    * - A post never overwrites a live entry
      - ``post overwrites a live ring entry``
    * - Completions of a connection in order, each once
      - ``completion lost or duplicated``
-   * - The walk retires as many WQEs and sends the same retransmit record as the reference
-     - ``walk retired a different count``, ``retransmit record lost or added``, ``retransmit record differs``
-   * - Memories equal the reference when idle
+   * - The walk retires as many WQEs, leaves the same word A and sends the same retransmit record as the reference
+     - ``walk retired a different count``, ``walk leaves a state other than the reference``, ``retransmit record lost or added``, ``retransmit record differs``
+   * - Memories and occupancy equal the reference when idle
      - invariant ``idle memories equal the reference``
    * - No deadlock
      - ``pipeline makes no progress without input``
 
 The deadlock check is a ranking argument checked in every state. In a cycle
-without input and without refusal, a weighted count of the work in S0, S1,
-S2 and the post register must fall. The exception is a slice that is empty
-apart from a post waiting on a ring whose entries are all live, which waits
-for an ACK as specified. rumur's liveness check proved about 3,500 states a
-second on an earlier version of this model, far too slow for five minutes,
-so it is not used here.
+without input and without a full queue, a weighted count of the work in S0,
+S1, S2, the write-back register and the post register must fall. The
+exception is a slice that is empty apart from a post waiting on a ring whose
+entries are all live, which waits for an ACK as specified. rumur's liveness
+check proved about 3,500 states a second on an earlier version of this
+model, far too slow for five minutes, so it is not used here.
 
 Runs
 ----
 
-Figures from one run of ``make model`` with 4 threads on the shared 15-core
-machine, which took 4 min 26 s in all. Times vary with the load. The state
-count at which a variant fails varies from run to run, because four threads
-search at once.
+Figures from ``make model`` on 2026-12-20, with 4 threads on the shared
+15-core machine, which took 3 min 37 s in all, the compiles included. Times
+vary with the load. The state count at which a variant fails varies from run
+to run, because four threads search at once.
 
-======================== ======================== =========== ========= =====
-Run                      Constants                Result      States    Time
-======================== ======================== =========== ========= =====
-``message``              recommended rules        pass        1,845,716 16 s
-``message_fatal_text``   ``FATAL_TO_HOLDER`` 0    fails on    679       <1 s
-                                                  fatal
-                                                  status
-``message_erp_text``     ``MISSING_FROM_UNA`` 0   fails on    9,771     <1 s
-                                                  restart PSN
-``message_implied_text`` ``IMPLIED_WHEN_MOVED`` 0 fails on    69,355    <1 s
-                                                  loss
-                                                  episode
-``pipeline``             ``HOLD_REGISTER`` 1      pass        5,704,441 162 s
-``pipeline_no_hold``     ``HOLD_REGISTER`` 0      fails on    2,595,831 40 s
-                                                  state
-======================== ======================== =========== ========= =====
+============================== ======================== =========== ========= =====
+Run                            Constants                Result      States    Time
+============================== ======================== =========== ========= =====
+``message``                    current rules            pass        1,845,716 15 s
+``message_superseded_fatal``   ``SUPERSEDED_FATAL`` 1   fails on    1,964     <1 s
+                                                        fatal
+                                                        status
+``message_superseded_erp``     ``SUPERSEDED_ERP`` 1     fails on    32,783    <1 s
+                                                        restart PSN
+``message_superseded_implied`` ``SUPERSEDED_IMPLIED`` 1 fails on    44,288    <1 s
+                                                        loss
+                                                        episode
+``pipeline``                   as the RTL               pass        6,644,320 150 s
+``pipeline_no_hold``           ``HOLD_REGISTER`` 0      fails on    170,300   1 s
+                                                        state
+``pipeline_post_after_init``   ``POST_AFTER_INIT`` 1    fails on    85,228    <1 s
+                                                        init
+============================== ======================== =========== ========= =====
 
 Findings
 --------
 
-The message model fails with the text of the interface specification. Each
-of the three rules below fails alone, and the model passes with all three
-changed. Each counterexample is a bench case in ``tests/cases/``.
+The message model failed with three rules of the first interface
+specification. Each failed alone, and the model passed with all three
+changed. The specification and the slice RTL now follow the changed rules,
+and each superseded rule is kept as a variant that must fail. Each
+counterexample is written up in ``tests/cases/`` and run by a case of the
+engine bench.
 
 **Fatal NAK behind an incomplete READ** (``model_fatal_behind_read``). A
 READ's response is lost, and the responder rejects the next request with a
-fatal NAK. The walk stops at the READ, so the READ leaves with the NAK
-syndrome and the rejected WQE leaves flushed. Recommended rule: the entry
-that holds ``p`` leaves with the NAK syndrome, and every entry before it that
-is still in the ring, as well as every entry behind it, leaves flushed.
+fatal NAK. The walk stops at the READ, and under the superseded rule the
+READ left with the NAK syndrome and the rejected WQE left flushed. The
+specification now gives the syndrome to the entry that holds ``p`` and
+flushes every other entry left in the ring. The retire walker marks the
+holder by its first and last PSN, also in the cycles that flush behind the
+stop. Bench cases: ``fatal_behind_read``, and ``fatal_after_writes`` for a
+NAK at a WRITE with and without entries behind it.
 
-**Stale erp** (``model_erp_stale``). ``erp`` is written only by an in-order
-read response. After half the PSN space of traffic without one, ``erp`` is
-taken as later than the first PSN of a new READ, ``missing(R)`` returns it,
-and the READ never completes. At a distance of exactly 2\ :sup:`23`
-``later()`` is undefined. Recommended rule: ``missing(R) = later(una,
-R.first_psn)``. While a READ is partly answered ``una`` equals ``erp``, and
-``una`` never leaves the window. ``erp`` is then no longer read and can leave
-the connection state, which also removes the pipeline's writes of state word
-B.
+**Stale erp** (``model_erp_stale``). Under the superseded rule ``erp`` was
+stored and written only by an in-order read response. After half the PSN
+space of traffic without one, ``erp`` was taken as later than the first PSN
+of a new READ, ``missing(R)`` returned it, and the READ never completed. At
+a distance of exactly 2\ :sup:`23` ``later()`` is undefined. The
+specification now derives ``missing(R) = later(una, R.first_psn)`` and
+stores no ``erp``. While a READ is partly answered, ``una`` is its next
+expected response, and ``una`` never leaves the window. In the RTL ``erp``
+has left state word B, each ring bank forms ``missing(R)`` from ``una`` and
+its entry's first PSN, and the pipeline no longer writes word B. Bench
+cases: ``read_after_half_space`` (the counterexample, behind a SEND and
+straight after the WRITE), ``read_far_ahead`` (a READ up to 2\ :sup:`12`
+packets past ``una``, in every ring bank) and ``implied_restart`` (an
+implied NAK restarting at a READ's first PSN above ``una``).
 
 **Implied NAK after una moved** (``model_implied_after_retry``). A sequence
 error sets ``retry``, and during the resend a response of a later READ is
-lost. The implied NAK sends no request, because ``retry`` is still set,
-although ``una`` has moved past the first restart PSN. Only the timer
-recovers. Recommended rule: an implied NAK sends its request unless ``retry``
-was set and ``una`` did not move, as for a sequence error. One lost response
-in a long READ still gives exactly one request.
+lost. Under the superseded rule the implied NAK sent no request because
+``retry`` was still set, although ``una`` had moved past the first restart
+PSN, and only the timer recovered. The specification now sends the request
+unless ``retry`` was set and ``una`` did not move, as for a sequence error.
+While ``retry`` is set, the walker sends it only when the READ's first PSN is
+after ``una``. Bench cases:
+``implied_after_retry`` (the counterexample, and one lost response in a
+4-packet READ giving exactly one request) and ``r5_lost_response`` (one
+request for one lost response of 64).
 
-The pipeline model passes with the design above, and fails without the S1
-hold register (``model_s1_hold``). A and C are on one connection. C waits in
-S1 behind a walk of two S2 cycles or a refused record, A's write leaves the
-write-back register, and C takes the macro word that was read in the edge of
-A's write. With RETIRE_WIDTH 4 the walk is an ACK over 8 WQEs on another
-connection.
+With the current rules the message model also shows that a read response
+whose walk stops at a READ is either in order or blocks. The last case of the
+read response rule (``una = p``) is therefore reached only when no READ stops
+the walk, and the walker, which takes every other response that stops at a
+READ as an implied NAK, agrees with the rule. Bench case:
+``response_without_read`` (a response at a SEND's PSN).
 
-Two rows of the meeting-point table in the interface specification do not
-hold for this design. Both were found with model variants that are not part
-of the target.
+The pipeline model passes with the design above. Its findings are below.
 
-**Descriptor and post** (``model_post_meets_descriptor``). The row says that
-a descriptor entering earlier than the post's ring write does not see the
-post. A descriptor accepted in the same cycle as a post is read in the edge
-of the post's write, gets the post through the write-back register, and sees
-it. A descriptor held in S1 sees every post written before it leaves.
-Recommended wording: a post is seen by every descriptor accepted after its
-ring entry is written, and whether an earlier descriptor sees it is free.
+**S1 hold register** (``model_s1_hold``). Without the hold register a
+descriptor held in S1 takes its state from the macro output register. The
+shortest trace holds S2 with a full queue while S0 holds a descriptor of
+another connection. The macros are read again for that descriptor, and the
+one in S1 takes the other connection's words. In a longer trace an earlier
+write to the same connection leaves the write-back register while the
+descriptor waits. The RTL keeps the hold register. Bench cases:
+``interleaved_acks`` (A and C on one connection, B over eight WQEs on
+another), ``r3_back_to_back``, and ``r2_queues_full`` and ``r1_ready_toggle``
+for full queues.
 
-**Two writers of state word B** (``model_post_waits_b``). The post waits one
-cycle for each cycle in which the pipeline writes B, so in-order read
-responses on consecutive cycles hold it for as many cycles. If ``erp`` is
-dropped with the recommended ``missing(R)`` rule, the pipeline no longer
-writes B and the row can go.
+**Descriptor and post** (``model_post_meets_descriptor``). The first wording
+of this meeting point said that a descriptor entering earlier than a post's
+ring write never sees the post, which the pipeline did not keep. The
+specification now says that a descriptor accepted after the post's ring
+entry was written sees the post, and that for one accepted earlier it is
+free. Posts are not forwarded into S1, so a descriptor sees a post when it
+reads word B after the post's write. One accepted in the same cycle as the
+post into an empty pipeline reads word B at the edge of the write and does
+not see it. Bench cases:
+``r7_post_meets_ack`` and ``response_meets_post``.
+
+**Two writers of state word B** (``model_post_waits_b``). With ``erp`` in
+word B, every in-order read response wrote B, and a post waited one cycle
+for each such write. The specification no longer has this meeting point.
+The post path is now the only writer of word B, and a post waits only on a
+full ring and in an init's S2 cycle. Bench case: ``response_meets_post``.
+
+**Post accepted behind an init** (``model_post_after_init``). With posts
+allowed to follow an init into the slice at once, the variant
+``pipeline_post_after_init`` fails. The init takes its head from the post
+path's tail in its S2 cycle, so a post written into the ring between the
+init's acceptance and that cycle is discarded without a CQE. The slice takes
+the init into its input register while S1 and S2 are held, and the
+``INIT_CMD`` access completes then, so with a full completion queue a post
+that software makes after the access has completed can be discarded. This
+breaks the meeting point of init and post in the interface specification.
+Neither the specification nor the RTL has been changed for it yet. The
+engine bench posts to a connection only after its init has settled, so no
+bench case covers it.
 
 The pipeline model also settled the points below.
 
-* The retransmit record is written in the last S2 cycle, not the first,
+* The retransmit record is written in the S2 cycle in which the walk stops,
   because the restart PSN of a NAK, and whether an ACK or read response
-  implies a NAK, depends on where the walk stops. This agrees with the
-  latency of 11 or 12 edges in the interface specification.
-* An ACK or NAK that ends on a WQE boundary may stop without reading the next
-  entry, as the ceil(k/4) cycle count needs, only because that entry cannot
-  block. Under the text of ``missing(R)`` a stale ``erp`` can make it block,
-  so the cycle count depends on the recommended rule.
-* S2's result is forwarded field by field. The tail always comes from the
-  post path, because a post can write it while S2 walks.
-* The whole post waits when S2 writes B, so its ring entry and B word land at
-  one edge and no descriptor sees one without the other.
-* The hold register needs no separate merge of a post's write, because the
-  write reaches it through the write-back register one cycle later.
+  implies a NAK, depends on that entry. This agrees with the latency of 11
+  or 12 edges in the interface specification.
+* An ACK or NAK that ends on a WQE boundary stops without reading the next
+  entry, as the ceil(k/4) cycle count needs, because under the current
+  ``missing(R)`` rule that entry cannot block. Under the superseded rule a
+  stale ``erp`` could make it block.
+* S2's result and the write-back register forward the whole of word A. Word
+  B needs forwarding only for an init, because no descriptor writes it and
+  posts are not forwarded.
+* A post writes its ring entry and word B at one edge, so no descriptor sees
+  one without the other. The init's word B goes through the post path, which
+  takes no post in that cycle.
+* The occupancy follows the write-back register, so a slot freed by a walk
+  reaches the post path a cycle later. A post can only wait longer, and no
+  post overwrites a live entry.

@@ -10,10 +10,10 @@ const
   RTX_DEPTH : 2;
   RNR_LIMIT : 1;
 
-  -- recommended rule changes, 0 keeps the text of the interface specification
-  FATAL_TO_HOLDER : 1;
-  MISSING_FROM_UNA : 1;
-  IMPLIED_WHEN_MOVED : 1;
+  -- 1 puts back a rule that the interface specification has replaced
+  SUPERSEDED_FATAL : 0;
+  SUPERSEDED_ERP : 0;
+  SUPERSEDED_IMPLIED : 0;
 
 type
   psn_t : 0..PSN_MOD-1;
@@ -56,6 +56,7 @@ var
   retry : boolean;
   una : psn_t;
   nxt : psn_t;
+  -- kept only under the superseded rule for missing(R)
   erp : psn_t;
   ring : array[wqe_t] of wqe_t;
   ring_count : count_t;
@@ -220,7 +221,7 @@ procedure implied_nak(missing : psn_t);
 var
   moved : boolean;
 begin
-  moved := IMPLIED_WHEN_MOVED = 1 & una != missing;
+  moved := SUPERSEDED_IMPLIED = 0 & una != missing;
   una := missing;
   if !retry | moved then
     check_restart(missing, IMPLIED, retry);
@@ -283,11 +284,11 @@ begin
     head_first := to_psn(wqe[head].first);
     head_last := to_psn(wqe[head].last);
     read_r := wqe[head].opcode = READ;
-    if MISSING_FROM_UNA = 1 then
+    if SUPERSEDED_ERP = 1 then
       -- erp goes stale over half the PSN space of traffic without READs
-      missing := later(una, head_first);
-    else
       missing := later(erp, head_first);
+    else
+      missing := later(una, head_first);
     end;
     blocks := read_r & at_or_before(missing, p);
     if message.kind = NAK_SEQ | message.kind = NAK_RNR | message.kind = NAK_FATAL then
@@ -330,7 +331,7 @@ begin
 
   case NAK_FATAL:
     assert has_r "fatal NAK with an empty ring";
-    if FATAL_TO_HOLDER = 1 then
+    if SUPERSEDED_FATAL = 0 then
       -- an incomplete READ below p did not fail at the responder
       while !(at_or_before(to_psn(wqe[ring[0]].first), p) & at_or_before(p, to_psn(wqe[ring[0]].last))) do
         leave(FLUSHED);
@@ -344,18 +345,24 @@ begin
 
   case READ_RESP:
     if read_r & at_or_before(head_first, p) & at_or_before(p, head_last) & missing = p then
-      erp := (p + 1) % PSN_MOD;
-      una := erp;
+      una := (p + 1) % PSN_MOD;
+      if SUPERSEDED_ERP = 1 then
+        erp := una;
+      end;
       clear_retry();
       if p = head_last then
         leave(SUCCESS);
       end;
     elsif blocks then
       implied_nak(missing);
-    elsif read_r then
+    elsif !read_r then
+      error "read response whose walk stops outside every READ";
+    elsif SUPERSEDED_ERP = 1 then
       -- duplicate response
     else
-      error "read response whose walk stops outside every READ";
+      -- The specification sets una = p here. With una at or before p a READ
+      -- at the stop always blocks or is in order, which the slice relies on.
+      error "read response at a READ neither in order nor blocking";
     end;
   end;
 end;
@@ -407,7 +414,11 @@ begin
   retry := false;
   una := START_PSN;
   nxt := START_PSN;
-  erp := START_PSN;
+  if SUPERSEDED_ERP = 1 then
+    erp := START_PSN;
+  else
+    undefine erp;
+  end;
   undefine ring;
   ring_count := 0;
 

@@ -13,17 +13,19 @@ model-tools:
 	@command -v rumur > /dev/null || { echo "model: rumur could not be installed"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
 
-# message exchange, with the recommended rules and with the text of each rule
+# message exchange with the specification's rules, then each superseded rule
 model: model-tools
 	$(MODEL_RUN) model/message.m message pass
-	$(MODEL_RUN) model/message.m message_fatal_text \
-		"fatal status on a WQE the responder did not reject" FATAL_TO_HOLDER=0
-	$(MODEL_RUN) model/message.m message_erp_text \
-		"restart PSN outside the outstanding WQEs" MISSING_FROM_UNA=0
-	$(MODEL_RUN) model/message.m message_implied_text \
-		"loss episode without a retransmit request" IMPLIED_WHEN_MOVED=0
+	$(MODEL_RUN) model/message.m message_superseded_fatal \
+		"fatal status on a WQE the responder did not reject" SUPERSEDED_FATAL=1
+	$(MODEL_RUN) model/message.m message_superseded_erp \
+		"restart PSN outside the outstanding WQEs" SUPERSEDED_ERP=1
+	$(MODEL_RUN) model/message.m message_superseded_implied \
+		"loss episode without a retransmit request" SUPERSEDED_IMPLIED=1
 
-# state pipeline, and without the S1 hold register
+# state pipeline, without the S1 hold register, and with a post right behind an init
 	$(MODEL_RUN) model/pipeline.m pipeline pass
 	$(MODEL_RUN) model/pipeline.m pipeline_no_hold \
 		"descriptor sees a state other than the reference" HOLD_REGISTER=0
+	$(MODEL_RUN) model/pipeline.m pipeline_post_after_init \
+		"init discards a post accepted after it" POST_AFTER_INIT=1

@@ -4,46 +4,50 @@ const
   DEPTH : 3;
   WIDTH : 2;
   POSTS : 4;
-  OTHER_POSTS : 3;
+  OTHER_POSTS : 2;
   OFFSETS : 3;
-  DESCRIPTORS : 3;
+  OPERATIONS : 3;
 
-  -- 0 takes S1's state from the macro output and forwarding alone
+  -- 0 takes S1's base from the macro output register in every cycle
   HOLD_REGISTER : 1;
+
+  -- 1 lets a post to a connection arrive while that connection's init is
+  -- still in S0 or S1
+  POST_AFTER_INIT : 0;
 
   KINDS : 3;
   DESC_CHOICES : KINDS * OFFSETS + 1;
+  INIT_CHOICE : DESC_CHOICES + 1;
   POST_CHOICES : 3;
 
 type
   conn_t : 0..CONNS-1;
-  -- one packet per WQE and no wrap, so a PSN is also a WQE number
+  -- one packet per WQE and no wrap, and an init restarts the PSNs at 0
   psn_t : 0..POSTS;
+  -- ring position, which never wraps here, and its slot is position mod DEPTH
   pointer_t : 0..POSTS;
   lane_t : 0..WIDTH-1;
   slot_t : 0..DEPTH-1;
   level_t : 0..DEPTH;
   opcode_t : enum { SEND, READ };
-  kind_t : enum { ACK, NAK, RESP };
+  kind_t : enum { ACK, NAK, RESP, INIT };
   reason_t : enum { SEQUENCE, IMPLIED };
-  field_t : enum { ERP, TAIL };
-  refusal_t : enum { NONE, CPL_FULL, RTX_FULL };
 
   entry_t : record
     psn : psn_t;
     opcode : opcode_t;
   end;
 
-  -- state word A, written by the descriptor pipeline only
+  -- state word A, written from the write-back register only
   word_a : record
     una : psn_t;
     head : pointer_t;
     retry : boolean;
   end;
 
-  -- state word B, erp from the pipeline and tail (next PSN) from posts
+  -- state word B, written by the post path only
   word_b : record
-    erp : psn_t;
+    nxt : psn_t;
     tail : pointer_t;
   end;
 
@@ -52,35 +56,40 @@ type
     b : word_b;
   end;
 
-  desc_t : record
+  -- a descriptor, or an init with its PSN
+  op_t : record
     conn : conn_t;
     kind : kind_t;
     psn : psn_t;
   end;
 
   outcome_t : record
-    retired : level_t;
     a : word_a;
-    erp : psn_t;
-    erp_written : boolean;
     rtx : boolean;
     rtx_psn : psn_t;
     rtx_reason : reason_t;
   end;
 
+  -- one S2 cycle, where a is the word A that S2 passes on in that cycle
   step_t : record
     retired : level_t;
     final : boolean;
-    outcome : outcome_t;
+    a : word_a;
+    rtx : boolean;
+    rtx_psn : psn_t;
+    rtx_reason : reason_t;
   end;
 
 var
-  -- send scheduler and RX parser
+  -- send scheduler, RX parser and configuration
   opcode_of : array[conn_t] of array[0..POSTS-1] of opcode_t;
+  psn_of : array[conn_t] of array[0..POSTS-1] of psn_t;
   posted : array[conn_t] of pointer_t;
-  sent : 0..DESCRIPTORS;
+  next_psn : array[conn_t] of psn_t;
+  psn_base : array[conn_t] of pointer_t;
+  sent : 0..OPERATIONS;
 
-  -- reference, one atomic update per descriptor
+  -- reference, one atomic update per descriptor or init
   ref : array[conn_t] of view_t;
 
   -- memories
@@ -95,51 +104,53 @@ var
   occupancy : array[conn_t] of level_t;
   tail_copy : array[conn_t] of pointer_t;
 
-  -- S0, where seen is the tail visible when the descriptor entered
+  -- S0, where seen is the tail visible when the operation was accepted
   s0_valid : boolean;
-  s0 : desc_t;
+  s0 : op_t;
   s0_seen : pointer_t;
+
+  -- output register of both state macros
+  dout : view_t;
 
   -- S1
   s1_valid : boolean;
-  s1 : desc_t;
-  s1_first : boolean;
+  s1 : op_t;
+  s1_fresh : boolean;
   s1_seen : pointer_t;
-  dout : view_t;
   hold : view_t;
 
   -- S2
   s2_valid : boolean;
-  s2 : desc_t;
+  s2 : op_t;
   s2_drop : boolean;
   s2_view : view_t;
-  s2_pos : level_t;
   s2_data : array[lane_t] of entry_t;
   s2_expect : outcome_t;
 
-  -- write-back register, the words written at the previous edge
-  wb_a_valid : boolean;
-  wb_a_conn : conn_t;
-  wb_a : word_a;
-  wb_b_valid : boolean;
-  wb_b_conn : conn_t;
-  wb_b_field : field_t;
-  wb_b_value : psn_t;
+  -- write-back register, and word A as written at the last edge
+  pending_valid : boolean;
+  pending_conn : conn_t;
+  pending_init : boolean;
+  pending_a : word_a;
+  pending_b : word_b;
+  pending_count : level_t;
+  written_valid : boolean;
+  written_conn : conn_t;
+  written_a : word_a;
 
   -- checker
   cpl_next : array[conn_t] of pointer_t;
 
   -- derived from the rest of the state, kept so that guards stay cheap
   step : step_t;
-  offer_cpl : boolean;
-  offer_rtx : boolean;
-  s0_opens : array[refusal_t] of boolean;
-  post_opens : array[refusal_t] of boolean;
-  desc_allowed : array[1..DESC_CHOICES] of boolean;
+  stall_allowed : boolean;
+  commit_now : boolean;
+  s0_opens : array[boolean] of boolean;
+  op_allowed : array[1..INIT_CHOICE] of boolean;
   post_allowed : array[1..POST_CHOICES] of boolean;
 
 -- descriptor rule of the specification
-function bound_of(d : desc_t) : 0..POSTS+1;
+function bound_of(d : op_t) : 0..POSTS+1;
 begin
   -- one above the bound, so that a bound below PSN 0 stays in range
   if d.kind = ACK then
@@ -148,9 +159,9 @@ begin
   return d.psn;
 end;
 
-function in_window(v : view_t; d : desc_t) : boolean;
+function in_window(v : view_t; d : op_t) : boolean;
 begin
-  return v.a.una <= d.psn & d.psn < v.b.tail;
+  return v.a.una <= d.psn & d.psn < v.b.nxt;
 end;
 
 function later(a : psn_t; b : psn_t) : psn_t;
@@ -161,34 +172,31 @@ begin
   return a;
 end;
 
-function finish(v : view_t; d : desc_t; retired : level_t; has_r : boolean; r : entry_t) : outcome_t;
+function finish(v : view_t; d : op_t; retired : level_t; has_r : boolean; r : entry_t) : outcome_t;
 var
   o : outcome_t;
   missing : psn_t;
   blocks : boolean;
   restart : psn_t;
 begin
-  o.retired := retired;
   o.a := v.a;
   o.a.head := v.a.head + retired;
-  o.erp := v.b.erp;
-  o.erp_written := false;
   o.rtx := false;
   undefine o.rtx_psn;
   undefine o.rtx_reason;
 
   blocks := false;
   if has_r & r.opcode = READ then
-    missing := later(v.b.erp, r.psn);
+    missing := later(v.a.una, r.psn);
     blocks := missing <= d.psn & (d.kind != NAK | missing < d.psn);
   end;
 
   switch d.kind
   case ACK:
     if blocks then
-      o.a.una := missing;
-      o.rtx := !v.a.retry;
+      o.rtx := !(v.a.retry & v.a.una = missing);
       o.rtx_reason := IMPLIED;
+      o.a.una := missing;
       o.a.retry := true;
     else
       o.a.una := d.psn + 1;
@@ -208,19 +216,14 @@ begin
 
   case RESP:
     if has_r & r.opcode = READ & r.psn = d.psn & missing = d.psn then
-      o.erp := d.psn + 1;
-      o.erp_written := true;
       o.a.una := d.psn + 1;
       o.a.retry := false;
-      o.retired := retired + 1;
       o.a.head := o.a.head + 1;
     elsif blocks then
-      o.a.una := missing;
-      o.rtx := !v.a.retry;
+      o.rtx := !(v.a.retry & v.a.una = missing);
       o.rtx_reason := IMPLIED;
+      o.a.una := missing;
       o.a.retry := true;
-    elsif has_r & r.opcode = READ then
-      -- duplicate response
     else
       o.a.una := d.psn;
     end;
@@ -234,20 +237,20 @@ begin
   return o;
 end;
 
--- reference: the whole walk in one step
-function reference_outcome(v : view_t; d : desc_t) : outcome_t;
+-- reference: the whole walk in one step, from the table of posts
+function reference_outcome(v : view_t; d : op_t) : outcome_t;
 var
   index : pointer_t;
   r : entry_t;
   has_r : boolean;
 begin
   index := v.a.head;
-  while index < v.b.tail & opcode_of[d.conn][index] != READ & index + 1 <= bound_of(d) do
+  while index < v.b.tail & opcode_of[d.conn][index] != READ & psn_of[d.conn][index] + 1 <= bound_of(d) do
     index := index + 1;
   end;
   has_r := index < v.b.tail;
   if has_r then
-    r.psn := index;
+    r.psn := psn_of[d.conn][index];
     r.opcode := opcode_of[d.conn][index];
   else
     undefine r;
@@ -255,76 +258,167 @@ begin
   return finish(v, d, index - v.a.head, has_r, r);
 end;
 
--- S2: this cycle's part of the walk, up to WIDTH entries
+-- S2 as the retire walker computes it, WIDTH entries a cycle from the ring banks
 function s2_step() : step_t;
 var
-  step : step_t;
-  stop : boolean;
-  has_r : boolean;
-  r : entry_t;
+  st : step_t;
+  p : psn_t;
+  una : psn_t;
   q : pointer_t;
+  e : entry_t;
+  run : boolean;
+  found : boolean;
+  r : entry_t;
+  boundary : boolean;
+  first_later : boolean;
+  missing : psn_t;
+  read : boolean;
+  blocks : boolean;
+  in_order : boolean;
+  implied : boolean;
+  moved : boolean;
 begin
-  step.retired := 0;
-  step.final := true;
-  undefine step.outcome;
-  if !s2_valid | s2_drop then
-    return step;
+  undefine st;
+  if !s2_valid then
+    return st;
+  end;
+  st.retired := 0;
+  st.final := true;
+  st.a := s2_view.a;
+  st.rtx := false;
+
+  -- an init empties the ring by moving the head to the post path's tail
+  if s2.kind = INIT then
+    st.a.una := s2.psn;
+    st.a.head := tail_copy[s2.conn];
+    st.a.retry := false;
+    return st;
+  end;
+  if s2_drop then
+    return st;
   end;
 
-  stop := false;
-  has_r := false;
+  -- leading entries that are not READs and are covered by the bound
+  p := s2.psn;
+  una := s2_view.a.una;
+  run := true;
+  found := false;
   undefine r;
   for lane : lane_t do
-    if !stop then
-      q := s2_view.a.head + s2_pos + lane;
-      if q >= s2_view.b.tail then
-        stop := true;
+    q := s2_view.a.head + lane;
+    if run & q < s2_view.b.tail then
+      e := s2_data[lane];
+      assert !isundefined(e.psn) "ring slot read before its entry was written";
+      assert e.psn = psn_of[s2.conn][q] & e.opcode = opcode_of[s2.conn][q] "stale ring entry";
+      if e.opcode != READ & e.psn + 1 <= bound_of(s2) then
+        st.retired := st.retired + 1;
       else
-        assert !isundefined(s2_data[lane].psn) "ring slot read before its entry was written";
-        assert s2_data[lane].psn = q & s2_data[lane].opcode = opcode_of[s2.conn][q] "stale ring entry";
-        if s2_data[lane].opcode != READ & q + 1 <= bound_of(s2) then
-          step.retired := step.retired + 1;
-          -- an ACK or NAK ending on a WQE boundary needs no further entry
-          if s2.kind != RESP & q + 1 = bound_of(s2) then
-            stop := true;
-          end;
-        else
-          stop := true;
-          has_r := true;
-          r := s2_data[lane];
-        end;
+        run := false;
+        found := true;
+        r := e;
       end;
+    else
+      run := false;
     end;
   end;
-  if !stop & s2_view.a.head + s2_pos + WIDTH >= s2_view.b.tail then
-    stop := true;
+
+  -- an ACK or NAK ending on the last lane cannot be blocked by the next entry
+  if st.retired = WIDTH then
+    boundary := s2.kind != RESP & s2_data[WIDTH-1].psn + 1 = bound_of(s2);
+    if s2_view.b.tail - s2_view.a.head > WIDTH & !boundary then
+      st.final := false;
+      st.a.head := s2_view.a.head + WIDTH;
+      return st;
+    end;
   end;
 
-  step.final := stop;
-  if stop then
-    step.outcome := finish(s2_view, s2, s2_pos + step.retired, has_r, r);
-    step.retired := step.outcome.retired - s2_pos;
+  -- the entry at which the walk stops
+  read := found & r.opcode = READ;
+  blocks := false;
+  in_order := false;
+  first_later := false;
+  undefine missing;
+  if read then
+    first_later := una < r.psn;
+    if first_later then
+      missing := r.psn;
+    else
+      missing := una;
+    end;
+    if s2.kind = NAK then
+      if first_later then
+        blocks := r.psn != p;
+      else
+        blocks := p != una;
+      end;
+    else
+      blocks := r.psn <= p;
+    end;
+    if first_later then
+      in_order := !(r.psn + 1 <= bound_of(s2)) & r.psn = p;
+    else
+      in_order := !(r.psn + 1 <= bound_of(s2)) & p = una;
+    end;
   end;
-  return step;
-end;
 
-function s2_done(refusal : refusal_t) : boolean;
-begin
-  return step.final & !(refusal = CPL_FULL & offer_cpl) & !(refusal = RTX_FULL & offer_rtx);
+  implied := s2.kind = ACK & blocks | s2.kind = RESP & read & !in_order;
+  if implied then
+    st.a.una := missing;
+    st.a.retry := true;
+    st.rtx := !(s2_view.a.retry & !first_later);
+    st.rtx_psn := missing;
+    st.rtx_reason := IMPLIED;
+  elsif s2.kind = ACK then
+    st.a.una := p + 1;
+    st.a.retry := false;
+  elsif s2.kind = NAK then
+    if blocks then
+      st.a.una := missing;
+      moved := first_later;
+    else
+      st.a.una := p;
+      moved := p != una;
+    end;
+    st.a.retry := true;
+    st.rtx := !(s2_view.a.retry & !moved);
+    st.rtx_psn := st.a.una;
+    st.rtx_reason := SEQUENCE;
+  elsif in_order then
+    st.a.una := p + 1;
+    st.a.retry := false;
+    if r.psn = p then
+      st.retired := st.retired + 1;
+    end;
+  else
+    st.a.una := p;
+  end;
+  st.a.head := s2_view.a.head + st.retired;
+  if !st.rtx then
+    undefine st.rtx_psn;
+    undefine st.rtx_reason;
+  end;
+  return st;
 end;
 
 -- inputs
--- every kind on connection 0, and on connection 1 an ACK of all it has
-function desc_of(choice : 1..DESC_CHOICES) : desc_t;
+-- every kind on connection 0, an ACK of all it has on connection 1, and an
+-- init of connection 0 with PSN 0
+function op_of(choice : 1..INIT_CHOICE) : op_t;
 var
-  d : desc_t;
+  d : op_t;
 begin
   undefine d.psn;
+  if choice = INIT_CHOICE then
+    d.conn := 0;
+    d.kind := INIT;
+    d.psn := 0;
+    return d;
+  end;
   if choice = DESC_CHOICES then
     d.conn := 1;
     d.kind := ACK;
-    if ref[1].b.tail > 0 then
-      d.psn := ref[1].b.tail - 1;
+    if ref[1].b.nxt > 0 then
+      d.psn := ref[1].b.nxt - 1;
     end;
     return d;
   end;
@@ -340,25 +434,33 @@ begin
   return d;
 end;
 
-function desc_ok(choice : 0..DESC_CHOICES) : boolean;
-var
-  d : desc_t;
+function init_pending(c : conn_t) : boolean;
 begin
-  if choice = 0 then
-    return true;
-  end;
-  if sent = DESCRIPTORS then
+  return s0_valid & s0.kind = INIT & s0.conn = c | s1_valid & s1.kind = INIT & s1.conn = c;
+end;
+
+function op_ok(choice : 1..INIT_CHOICE) : boolean;
+var
+  d : op_t;
+  position : 0..2*POSTS;
+begin
+  if sent = OPERATIONS then
     return false;
   end;
-  d := desc_of(choice);
+  d := op_of(choice);
+  if d.kind = INIT then
+    -- a post accepted before the init may be discarded by it, so none is in flight
+    return !(post_valid & post_conn = d.conn);
+  end;
   if isundefined(d.psn) then
     return false;
   end;
   if d.kind = RESP then
-    if d.psn >= posted[d.conn] then
+    position := psn_base[d.conn] + d.psn;
+    if position >= posted[d.conn] then
       return false;
     end;
-    return opcode_of[d.conn][d.psn] = READ;
+    return opcode_of[d.conn][position] = READ;
   end;
   return true;
 end;
@@ -380,12 +482,15 @@ begin
   return SEND;
 end;
 
-function post_ok(choice : 0..POST_CHOICES) : boolean;
+function post_ok(choice : 1..POST_CHOICES) : boolean;
+var
+  c : conn_t;
 begin
-  if choice = 0 then
-    return true;
+  c := post_conn_of(choice);
+  if POST_AFTER_INIT = 0 & init_pending(c) then
+    return false;
   end;
-  if choice = 3 then
+  if c = 1 then
     return posted[1] < OTHER_POSTS;
   end;
   return posted[0] < POSTS;
@@ -394,53 +499,53 @@ end;
 procedure derive();
 begin
   step := s2_step();
-  offer_cpl := s2_valid & !s2_drop & step.retired > 0;
-  offer_rtx := s2_valid & !s2_drop & step.final & step.outcome.rtx;
-  for refusal : refusal_t do
-    s0_opens[refusal] := !s0_valid | !s1_valid | !s2_valid | s2_done(refusal);
-    if !post_valid then
-      post_opens[refusal] := true;
-    elsif occupancy[post_conn] = DEPTH then
-      post_opens[refusal] := false;
-    else
-      -- the post loses state word B to a pipeline write of erp
-      post_opens[refusal] := !(s2_valid & !s2_drop & s2_done(refusal) & step.outcome.erp_written);
-    end;
+  -- a full completion or retransmit queue holds every S2 cycle but an init's
+  stall_allowed := s2_valid & s2.kind != INIT;
+  for stall : boolean do
+    s0_opens[stall] := !s0_valid | !s1_valid | !s2_valid | step.final & !(stall & stall_allowed);
   end;
-  for choice : 1..DESC_CHOICES do
-    desc_allowed[choice] := desc_ok(choice);
+  -- the post path waits while an init in S2 writes word B through it
+  commit_now := post_valid & occupancy[post_conn] < DEPTH & !(s2_valid & s2.kind = INIT);
+  for choice : 1..INIT_CHOICE do
+    op_allowed[choice] := op_ok(choice);
   end;
   for choice : 1..POST_CHOICES do
-    post_allowed[choice] := post_ok(choice);
+    post_allowed[choice] := post_ok(choice) & (!post_valid | commit_now);
   end;
 end;
 
 function idle() : boolean;
 begin
-  return !s0_valid & !s1_valid & !s2_valid & !post_valid;
+  return !s0_valid & !s1_valid & !s2_valid & !pending_valid & !post_valid;
 end;
 
 -- a post held by a ring whose entries are all live waits for an ACK, as specified
 function settled() : boolean;
 begin
-  return !s0_valid & !s1_valid & !s2_valid
+  return !s0_valid & !s1_valid & !s2_valid & !pending_valid
     & (!post_valid | tail_copy[post_conn] - cpl_next[post_conn] = DEPTH);
 end;
 
 -- work left, which every cycle without input or refusal must reduce
-function rank() : 0..16*DEPTH;
+function rank() : 0..32*DEPTH;
 var
-  total : 0..16*DEPTH;
+  total : 0..32*DEPTH;
 begin
   total := 0;
   if s0_valid then
-    total := total + 3 * (DEPTH + 2);
+    total := total + 3 * (POSTS + 2);
   end;
   if s1_valid then
-    total := total + 2 * (DEPTH + 2);
+    total := total + 2 * (POSTS + 2);
   end;
   if s2_valid then
-    total := total + (DEPTH + 2) + DEPTH - s2_pos;
+    total := total + POSTS + 2;
+    if s2.kind != INIT then
+      total := total + s2_view.b.tail - s2_view.a.head;
+    end;
+  end;
+  if pending_valid then
+    total := total + 1;
   end;
   if post_valid then
     total := total + 1;
@@ -462,16 +567,19 @@ begin
   return data;
 end;
 
-startstate "all connections initialized"
+startstate "all connections initialized with PSN 0"
 begin
   undefine opcode_of;
+  undefine psn_of;
   sent := 0;
   for c : conn_t do
     posted[c] := 0;
+    next_psn[c] := 0;
+    psn_base[c] := 0;
     ref[c].a.una := 0;
     ref[c].a.head := 0;
     ref[c].a.retry := false;
-    ref[c].b.erp := 0;
+    ref[c].b.nxt := 0;
     ref[c].b.tail := 0;
     mem_a[c] := ref[c].a;
     mem_b[c] := ref[c].b;
@@ -488,178 +596,273 @@ begin
   s0_valid := false;
   undefine s0;
   undefine s0_seen;
+  undefine dout;
   s1_valid := false;
   undefine s1;
-  s1_first := false;
+  s1_fresh := false;
   undefine s1_seen;
-  undefine dout;
   undefine hold;
   s2_valid := false;
   undefine s2;
   s2_drop := false;
   undefine s2_view;
-  s2_pos := 0;
   undefine s2_data;
   undefine s2_expect;
 
-  wb_a_valid := false;
-  undefine wb_a_conn;
-  undefine wb_a;
-  wb_b_valid := false;
-  undefine wb_b_conn;
-  undefine wb_b_field;
-  undefine wb_b_value;
+  pending_valid := false;
+  undefine pending_conn;
+  pending_init := false;
+  undefine pending_a;
+  undefine pending_b;
+  undefine pending_count;
+  written_valid := false;
+  undefine written_conn;
+  undefine written_a;
 
   derive();
 end;
 
--- one rising edge of clk_core, where a queue can refuse only a record offered to it
-ruleset desc_choice : 0..DESC_CHOICES; post_choice : 0..POST_CHOICES; refusal : refusal_t do
+-- one rising edge of clk_core, where a full completion or retransmit queue
+-- can hold S2 for any number of cycles
+ruleset op_choice : 0..INIT_CHOICE; post_choice : 0..POST_CHOICES; stall : boolean do
   rule "clock"
-    (refusal = NONE | refusal = CPL_FULL & offer_cpl | refusal = RTX_FULL & offer_rtx)
-    & (desc_choice = 0 | desc_allowed[desc_choice] & s0_opens[refusal])
-    & (post_choice = 0 | post_allowed[post_choice] & post_opens[refusal])
+    (!stall | stall_allowed)
+    & (op_choice = 0 | op_allowed[op_choice] & s0_opens[stall])
+    & (post_choice = 0 | post_allowed[post_choice]
+       & (POST_AFTER_INIT = 1 | !(op_choice = INIT_CHOICE & post_conn_of(post_choice) = 0)))
   ==>
   var
     c2 : conn_t;
-    progress : boolean;
+    s2_init : boolean;
+    held : boolean;
+    advance : boolean;
     done : boolean;
-    write_a : boolean;
-    write_erp : boolean;
-    view : view_t;
     s1_go : boolean;
     s0_go : boolean;
-    post_go : boolean;
+    view : view_t;
+    init_b : word_b;
     slot : slot_t;
-    new_tail : pointer_t;
     next_data : array[lane_t] of entry_t;
     first_data : array[lane_t] of entry_t;
     next_dout : view_t;
-    d : desc_t;
+    read_dout : boolean;
+    old_pending_valid : boolean;
+    old_pending_conn : conn_t;
+    old_pending_init : boolean;
+    old_pending_a : word_a;
+    old_pending_count : level_t;
+    d : op_t;
     draining : boolean;
-    work : 0..16*DEPTH;
+    work : 0..32*DEPTH;
   begin
-    draining := desc_choice = 0 & post_choice = 0 & refusal = NONE & !settled();
+    draining := op_choice = 0 & post_choice = 0 & !stall & !settled();
     work := rank();
     undefine d;
-    if desc_choice > 0 then
-      d := desc_of(desc_choice);
+    if op_choice > 0 then
+      d := op_of(op_choice);
     end;
 
-    -- S2 and the queues
+    -- S2
     undefine c2;
+    undefine init_b;
+    s2_init := s2_valid & s2.kind = INIT;
     if s2_valid then
       c2 := s2.conn;
     end;
-    progress := s2_valid & !(refusal = CPL_FULL & offer_cpl) & !(refusal = RTX_FULL & offer_rtx);
-    done := progress & step.final;
-    write_a := done & !s2_drop;
-    write_erp := write_a & step.outcome.erp_written;
-
-    -- S1 forwarded state, newest first
+    if s2_init then
+      init_b.nxt := s2.psn;
+      init_b.tail := tail_copy[c2];
+    end;
+    held := s2_valid & !s2_init & stall;
+    advance := s2_valid & !held;
+    done := advance & step.final;
     s1_go := s1_valid & (!s2_valid | done);
+    s0_go := s0_valid & (!s1_valid | s1_go);
+
+    -- S1: the S2 result, the write-back register, the word written at the
+    -- last edge, then the macro output in the first cycle or the hold register
     undefine view;
-    if s1_valid then
-      if s1_first | HOLD_REGISTER = 0 then
+    if s1_valid & s1.kind != INIT then
+      if s1_fresh | HOLD_REGISTER = 0 then
         view := dout;
       else
         view := hold;
       end;
-      if wb_a_valid & wb_a_conn = s1.conn then
-        view.a := wb_a;
+      if pending_valid & pending_conn = s1.conn then
+        view.a := pending_a;
+      elsif written_valid & written_conn = s1.conn then
+        view.a := written_a;
       end;
-      if wb_b_valid & wb_b_conn = s1.conn then
-        if wb_b_field = ERP then
-          view.b.erp := wb_b_value;
-        else
-          view.b.tail := wb_b_value;
-        end;
+      if s2_valid & c2 = s1.conn then
+        view.a := step.a;
       end;
-      if write_a & c2 = s1.conn then
-        view.a := step.outcome.a;
-      end;
-      if write_erp & c2 = s1.conn then
-        view.b.erp := step.outcome.erp;
+      if s2_init & c2 = s1.conn then
+        view.b := init_b;
+      elsif pending_valid & pending_init & pending_conn = s1.conn then
+        view.b := pending_b;
       end;
     end;
-    s0_go := s0_valid & (!s1_valid | s1_go);
 
-    -- post path, loses state word B to the pipeline
-    post_go := post_valid & occupancy[post_conn] < DEPTH & !write_erp;
-
-    -- the descriptor leaving S1 comes before the post written at this edge.
-    -- A post written after the descriptor entered may be seen or not.
-    if s1_go then
-      assert view.a = ref[s1.conn].a & view.b.erp = ref[s1.conn].b.erp "descriptor sees a state other than the reference";
-      assert view.b.tail >= s1_seen "descriptor misses a post written before it entered";
-      assert view.b.tail <= ref[s1.conn].b.tail "descriptor sees a post not yet written";
+    -- A descriptor's state is fixed at the edge at which it leaves S1, ahead
+    -- of the post written at that edge. Word B may be any that the post path
+    -- wrote from the descriptor's acceptance on, because whether a post
+    -- written in between is seen is free. Every post since the last init
+    -- moves nxt and tail together.
+    if s1_go & s1.kind != INIT then
+      assert view.a = ref[s1.conn].a
+        & s1_seen <= view.b.tail & view.b.tail <= ref[s1.conn].b.tail
+        & view.b.nxt + ref[s1.conn].b.tail = ref[s1.conn].b.nxt + view.b.tail
+        "descriptor sees a state other than the reference";
     end;
 
     -- reads at this edge return the old contents of anything written at it
     undefine next_data;
-    if progress & !step.final then
-      next_data := read_lanes(c2, s2_view, s2_view.a.head + s2_pos + WIDTH);
+    if held then
+      next_data := read_lanes(c2, s2_view, s2_view.a.head);
+    elsif advance & !step.final then
+      next_data := read_lanes(c2, s2_view, step.a.head);
     end;
     undefine first_data;
-    if s1_go & in_window(view, s1) then
+    if s1_go & s1.kind != INIT & in_window(view, s1) then
       first_data := read_lanes(s1.conn, view, view.a.head);
     end;
     undefine next_dout;
-    if s0_go then
+    read_dout := s0_valid;
+    if s0_valid then
       next_dout.a := mem_a[s0.conn];
       next_dout.b := mem_b[s0.conn];
     end;
 
     -- S2 records
-    if progress & !s2_drop then
+    if advance & !s2_init & !s2_drop then
       for k : level_t do
         if k < step.retired then
-          assert s2_view.a.head + s2_pos + k = cpl_next[c2] "completion lost or duplicated";
+          assert s2_view.a.head + k = cpl_next[c2] "completion lost or duplicated";
           cpl_next[c2] := cpl_next[c2] + 1;
-          undefine ring[c2][(s2_view.a.head + s2_pos + k) % DEPTH];
+          undefine ring[c2][(s2_view.a.head + k) % DEPTH];
         end;
       end;
-      occupancy[c2] := occupancy[c2] - step.retired;
       if step.final then
-        assert step.outcome.retired = s2_expect.retired "walk retired a different count";
-        assert step.outcome.rtx = s2_expect.rtx "retransmit record lost or added";
-        if step.outcome.rtx then
-          assert step.outcome.rtx_psn = s2_expect.rtx_psn & step.outcome.rtx_reason = s2_expect.rtx_reason "retransmit record differs";
+        assert step.a.head = s2_expect.a.head "walk retired a different count";
+        assert step.a = s2_expect.a "walk leaves a state other than the reference";
+        assert step.rtx = s2_expect.rtx "retransmit record lost or added";
+        if step.rtx then
+          assert step.rtx_psn = s2_expect.rtx_psn & step.rtx_reason = s2_expect.rtx_reason "retransmit record differs";
         end;
-      else
-        s2_pos := s2_pos + WIDTH;
-        s2_data := next_data;
       end;
     end;
 
-    -- S1 into S2
+    -- S2 register
     if done then
       s2_valid := false;
       undefine s2;
       s2_drop := false;
       undefine s2_view;
-      s2_pos := 0;
       undefine s2_data;
       undefine s2_expect;
+    elsif advance then
+      s2_view.a.head := step.a.head;
+      s2_data := next_data;
+    elsif held then
+      s2_data := next_data;
     end;
     if s1_go then
       s2_valid := true;
       s2 := s1;
       s2_view := view;
-      s2_pos := 0;
-      s2_drop := !in_window(view, s1);
-      if !s2_drop then
-        s2_data := first_data;
-        s2_expect := reference_outcome(view, s1);
-        ref[s1.conn].a := s2_expect.a;
-        ref[s1.conn].b.erp := s2_expect.erp;
+      s2_drop := false;
+      if s1.kind != INIT then
+        s2_drop := !in_window(view, s1);
+        if !s2_drop then
+          s2_data := first_data;
+          s2_expect := reference_outcome(view, s1);
+          ref[s1.conn].a := s2_expect.a;
+        end;
       end;
     end;
 
-    -- S1 register and its hold copy
+    -- write-back register, every S2 cycle that is not held
+    old_pending_valid := pending_valid;
+    old_pending_init := pending_init;
+    undefine old_pending_conn;
+    undefine old_pending_a;
+    undefine old_pending_count;
+    undefine written_conn;
+    undefine written_a;
+    written_valid := pending_valid;
+    if pending_valid then
+      old_pending_conn := pending_conn;
+      old_pending_a := pending_a;
+      if !pending_init then
+        old_pending_count := pending_count;
+      end;
+      written_conn := pending_conn;
+      written_a := pending_a;
+    end;
+    pending_valid := advance;
+    pending_init := s2_init & advance;
+    undefine pending_conn;
+    undefine pending_a;
+    undefine pending_b;
+    undefine pending_count;
+    if advance then
+      pending_conn := c2;
+      pending_a := step.a;
+      if s2_init then
+        pending_b := init_b;
+      else
+        pending_count := step.retired;
+      end;
+    end;
+
+    -- word A from the write-back register, and the occupancy one cycle
+    -- behind S2, so a post can only wait longer
+    if old_pending_valid then
+      mem_a[old_pending_conn] := old_pending_a;
+      if old_pending_init then
+        occupancy[old_pending_conn] := 0;
+      else
+        occupancy[old_pending_conn] := occupancy[old_pending_conn] - old_pending_count;
+      end;
+    end;
+
+    -- word B: an init's in its S2 cycle, else a post with its ring entry
+    if s2_init then
+      mem_b[c2] := init_b;
+    end;
+    if commit_now then
+      assert !s2_init "two writes of word B at one edge";
+      slot := tail_copy[post_conn] % DEPTH;
+      assert isundefined(ring[post_conn][slot].psn) "post overwrites a live ring entry";
+      ring[post_conn][slot] := post_entry;
+      tail_copy[post_conn] := tail_copy[post_conn] + 1;
+      occupancy[post_conn] := occupancy[post_conn] + 1;
+      mem_b[post_conn].nxt := post_entry.psn + 1;
+      mem_b[post_conn].tail := tail_copy[post_conn];
+      ref[post_conn].b := mem_b[post_conn];
+      post_valid := false;
+      undefine post_conn;
+      undefine post_entry;
+    end;
+
+    -- an init takes its head from the tail after the post written at this edge
+    if s1_go & s1.kind = INIT then
+      assert tail_copy[s1.conn] = s1_seen "init discards a post accepted after it";
+      for k := 0 to POSTS - 1 do
+        if cpl_next[s1.conn] <= k & k < tail_copy[s1.conn] then
+          undefine ring[s1.conn][k % DEPTH];
+        end;
+      end;
+      cpl_next[s1.conn] := tail_copy[s1.conn];
+      ref[s1.conn].a.una := s1.psn;
+      ref[s1.conn].a.head := tail_copy[s1.conn];
+      ref[s1.conn].a.retry := false;
+      ref[s1.conn].b.nxt := s1.psn;
+    end;
+
+    -- S1 register and its hold copy, which keeps the merged words
     if s1_valid & !s1_go then
-      s1_first := false;
-      -- a write at this edge reaches the copy next cycle through the write-back register
+      s1_fresh := false;
       if HOLD_REGISTER = 1 then
         hold := view;
       end;
@@ -667,80 +870,55 @@ ruleset desc_choice : 0..DESC_CHOICES; post_choice : 0..POST_CHOICES; refusal : 
     if s1_go then
       s1_valid := false;
       undefine s1;
-      s1_first := false;
+      s1_fresh := false;
       undefine s1_seen;
-      undefine dout;
       undefine hold;
     end;
     if s0_go then
       s1_valid := true;
       s1 := s0;
-      s1_first := true;
+      s1_fresh := true;
       s1_seen := s0_seen;
-      dout := next_dout;
       s0_valid := false;
       undefine s0;
       undefine s0_seen;
     end;
 
-    if desc_choice > 0 then
+    -- the macros are read at every edge with S0 full, and without the hold
+    -- register a held S1 uses that output
+    if HOLD_REGISTER = 0 then
+      if read_dout then
+        dout := next_dout;
+      end;
+    elsif s0_go & s1.kind != INIT then
+      dout := next_dout;
+    else
+      undefine dout;
+    end;
+
+    -- S0 and the scheduler
+    if op_choice > 0 then
       assert !s0_valid "input register still full";
       s0_valid := true;
       s0 := d;
+      s0_seen := tail_copy[d.conn];
       sent := sent + 1;
-    end;
-
-    -- memory writes and the write-back register
-    wb_a_valid := false;
-    undefine wb_a_conn;
-    undefine wb_a;
-    wb_b_valid := false;
-    undefine wb_b_conn;
-    undefine wb_b_field;
-    undefine wb_b_value;
-    if write_a then
-      mem_a[c2] := step.outcome.a;
-      wb_a_valid := true;
-      wb_a_conn := c2;
-      wb_a := step.outcome.a;
-    end;
-    if write_erp then
-      mem_b[c2].erp := step.outcome.erp;
-      wb_b_valid := true;
-      wb_b_conn := c2;
-      wb_b_field := ERP;
-      wb_b_value := step.outcome.erp;
-    end;
-    if post_go then
-      slot := tail_copy[post_conn] % DEPTH;
-      assert isundefined(ring[post_conn][slot].psn) "post overwrites a live ring entry";
-      ring[post_conn][slot] := post_entry;
-      new_tail := tail_copy[post_conn] + 1;
-      tail_copy[post_conn] := new_tail;
-      occupancy[post_conn] := occupancy[post_conn] + 1;
-      mem_b[post_conn].tail := new_tail;
-      wb_b_valid := true;
-      wb_b_conn := post_conn;
-      wb_b_field := TAIL;
-      wb_b_value := new_tail;
-      ref[post_conn].b.tail := new_tail;
-      post_valid := false;
-      undefine post_conn;
-      undefine post_entry;
+      if d.kind = INIT then
+        next_psn[d.conn] := d.psn;
+        psn_base[d.conn] := posted[d.conn];
+      end;
     end;
 
     if post_choice > 0 then
       assert !post_valid "post register still full";
       post_valid := true;
       post_conn := post_conn_of(post_choice);
-      post_entry.psn := posted[post_conn];
+      post_entry.psn := next_psn[post_conn];
       post_entry.opcode := post_opcode_of(post_choice);
-      opcode_of[post_conn][post_entry.psn] := post_entry.opcode;
+      opcode_of[post_conn][posted[post_conn]] := post_entry.opcode;
+      psn_of[post_conn][posted[post_conn]] := post_entry.psn;
       posted[post_conn] := posted[post_conn] + 1;
-    end;
-
-    if desc_choice > 0 then
-      s0_seen := ref[d.conn].b.tail;
+      next_psn[post_conn] := next_psn[post_conn] + 1;
     end;
 
     if draining then
@@ -754,4 +932,5 @@ end;
 invariant "idle memories equal the reference"
   idle() -> forall c : conn_t do
     mem_a[c] = ref[c].a & mem_b[c] = ref[c].b & cpl_next[c] = ref[c].a.head
+    & occupancy[c] = ref[c].b.tail - ref[c].a.head
   end;

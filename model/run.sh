@@ -50,7 +50,7 @@ fi
 
 # a variant that must fail, and on the named check
 if [ "$status" -ne 0 ] && [ -n "$found" ] && echo "$found" | grep -qF "$expect"; then
-  echo "$name: fails as expected after $states states, $expect"
+  echo "$name: fails as expected after $states states in $seconds s, $expect"
   exit 0
 fi
 echo "$name: FAIL, expected \"$expect\" but got: ${found:-exit status $status}"

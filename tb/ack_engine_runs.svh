@@ -85,6 +85,48 @@ task automatic run_workload();
   $display("FIGURE window_end_ns %0d", $rtoi(window_end_ns + 0.5));
   if (rate < 1000)
     fail($sformatf("%0d descriptors accepted in %0d cycles of full-rate traffic", window_count, WINDOW_CYCLES));
+
+  // one connection a slice runs past 128 completions, so that the high msn bits
+  // meet the CQE merge while the port takes one CQE in two cycles
+  active_list.delete();
+  for (int s = 0; s < 4; s++)
+    active_list.push_back(handle_at(s, 5));
+  foreach (active_list[i])
+    init_conn(active_list[i], psn_t'(rng.next()));
+  cqe_ready_mode = 1;
+  workload_posting = 1;
+  traffic_mode = 1;
+  do begin
+    @(posedge clk_core);
+    all_empty = 1;
+    foreach (active_list[i])
+      if (wqe_count[active_list[i]] < LONG_RUN_WQES)
+        all_empty = 0;
+  end while (!all_empty);
+  workload_posting = 0;
+  do begin
+    @(posedge clk_core);
+    all_empty = !post_presenting;
+    foreach (active_list[i])
+      if (model.conn[active_list[i]].ring.size() > 0 || wqe_count[active_list[i]] % 4 != 0)
+        all_empty = 0;
+  end while (!all_empty);
+  traffic_mode = 0;
+
+  // then eight signaled CQEs from every slice at once, so that the slices take
+  // turns at the merge
+  foreach (active_list[i])
+    for (int k = 0; k < RING_DEPTH; k++)
+      void'(post(active_list[i], 1, any_send_opcode(), 1));
+  wait_posts_visible();
+  check_turns = 1;
+  turn_slice = -1;
+  turn_backlog = 4;
+  foreach (active_list[i])
+    ack(active_list[i], sched_nxt[active_list[i]] - 24'd1);
+  wait_quiet();
+  check_turns = 0;
+  finish_run();
 endtask
 
 // descriptor to retransmit request latency
@@ -418,6 +460,7 @@ endtask
 
 task automatic run_ahb_reset();
   bit [31:0] value;
+  int spare_index;
   int unsigned low;
   bit open_done;
   int idle;
@@ -434,6 +477,16 @@ task automatic run_ahb_reset();
   random_flood = 1;
   random_desc_percent = 100;
   wait_cycles(40);
+
+  // every hclk register holds a value that hresetn must clear
+  spare_index = 1000;
+  while (index_in_use(spare_index))
+    spare_index++;
+  map_write(spare_index, 32'hC0FFEE00 | 32'(spare_index), 32'h00000100);
+  map_read_check(spare_index);
+  reg_write(REG_MAP_WDATA, 32'hA5A5A5A5);
+  reg_write(REG_MAP_FLIP, 32'h00010000);
+  reg_write(REG_INIT_PSN, 32'h005A5A5A);
 
   // a map command half way through its handshake
   open_done = 0;
@@ -477,9 +530,15 @@ task automatic run_ahb_reset();
   if (ahb_ops[1].error || ahb_ops[1].rdata != ID_VALUE)
     fail("ID read after hresetn failed");
   ahb_unlock();
-  reg_read(REG_INIT_PSN, value);
-  if (value[23:0] == 24'hABCDEF)
-    fail("a write during hresetn reached INIT_PSN");
+  begin
+    bit [11:0] cleared[$];
+    cleared = '{REG_MAP_INDEX, REG_MAP_WDATA, REG_MAP_RDATA, REG_MAP_RSTATUS, REG_MAP_FLIP, REG_INIT_PSN};
+    foreach (cleared[i]) begin
+      reg_read(cleared[i], value);
+      if (value != 0)
+        fail($sformatf("register %03h reads %08h after hresetn", cleared[i], value));
+    end
+  end
 
   // the register block works again, the core kept its traffic and counters
   reg_write(REG_MAP_FLIP, 0);
@@ -538,11 +597,17 @@ task automatic run_power();
   bit error;
   int waits;
   int state;
-  int stale;
-  watchdog_limit = 40000;
+  psn_t stale_psn[int];
+  int same_slice;
+  int other_slice;
+  watchdog_limit = 50000;
   set_active_interleaved(8);
   setup_active(0, 1);
   setup_spares();
+  same_slice = handle_at(0, 50);
+  other_slice = handle_at(2, 50);
+  init_conn(same_slice, psn_t'(rng.next()));
+  init_conn(other_slice, psn_t'(rng.next()));
 
   // half the rings full, half with room for a group of four
   foreach (active_list[i]) begin
@@ -564,10 +629,13 @@ task automatic run_power();
   traffic_mode = 1;
   wait_cycles(4);
 
-  // the post beyond the ring depth is the last one, so exactly one post is held
+  // the post beyond the ring depth is followed by one for its own slice and one
+  // for another, and these are the last posts
   blocked_allowed = 1;
   workload_post_enable = 0;
   void'(post_forced(violated, 1, OP_WRITE, 1, 1));
+  void'(post(same_slice, 1, OP_WRITE, 1));
+  void'(post(other_slice, 1, OP_WRITE, 1));
 
   // sleep while traffic flows
   reg_write(REG_POWER_CMD, 32'h1);
@@ -577,13 +645,21 @@ task automatic run_power();
   traffic_mode = 0;
   note($sformatf("POWER_STATUS down to OFF: %s", states_text(power_seen)));
   check_state_order(power_seen, PWR_ON, 5, "sleep");
+  if (post_presenting || post_queue.size() > 0)
+    fail("posts behind the one on a full ring were not taken before the sleep request");
+  if (model.held.size() != 3 || model.held_waiting() != 2)
+    fail($sformatf("%0d posts held at power-down, %0d of them waiting in their slice, the run meant 3 and 2",
+                   model.held.size(), model.held_waiting()));
   expected_dropped = model.held.size();
+  foreach (active_list[i]) begin
+    connection state;
+    state = model.conn[active_list[i]];
+    stale_psn[active_list[i]] = state.ring.size() > 0 ? state.ring[0].last_psn : state.una;
+  end
+  stale_psn[violated] = model.conn[violated].ring[0].last_psn;
   model.slices_off();
   for (int h = 0; h < 256; h++)
     init_settled[h] = 0;
-  note($sformatf("%0d held posts dropped at power-down", expected_dropped));
-  if (expected_dropped != 1)
-    fail($sformatf("%0d posts held at power-down, the run meant to hold one", expected_dropped));
   wait (pwr_sw_good === 1'b0);
   @(posedge clk_core);
   if (pwr_sw_req !== 1'b0 || rx_desc_ready !== 1'b0 || wqe_post_ready !== 1'b0)
@@ -599,8 +675,8 @@ task automatic run_power();
   expect_refused(REG_BIST_CMD, 32'h1E, "BIST of all slices while off");
   expect_refused(REG_POWER_CMD, 32'h1, "sleep request while off");
   read_counter(CNT_POST_DROPPED, value);
-  if (value != model.count[CNT_POST_DROPPED])
-    fail($sformatf("CNT_POST_DROPPED is %0d, expected %0d", value, model.count[CNT_POST_DROPPED]));
+  check_dropped(value);
+  note($sformatf("%0d of %0d held posts dropped at power-down", value, expected_dropped));
 
   // the top's CQEs leave while the slices are off
   cqe_ready_mode = 0;
@@ -631,9 +707,16 @@ task automatic run_power();
     fail("pwr_sw_req low after wake");
   wait_engine_ready();
   active_list.push_back(violated);
-  stale = active_list[1];
-  send(make_desc(stale, model.conn[stale].una, ack_syndrome(), 1'b0));
-  desc_queue[desc_queue.size() - 1].free = 1;
+
+  // connection state is lost while off, so an ACK into an old window finds nothing
+  foreach (active_list[i]) begin
+    desc_item_t item;
+    item = make_desc(active_list[i], stale_psn[active_list[i]], ack_syndrome(), 1'b0);
+    item.free = 1;
+    send(item);
+  end
+  while (desc_queue.size() > 0 || desc_presenting)
+    @(posedge clk_core);
   wait_cycles(40);
   foreach (active_list[i])
     init_conn(active_list[i], psn_t'(rng.next()));
@@ -641,6 +724,40 @@ task automatic run_power();
   traffic_mode = 2;
   cqe_ready_mode = 2;
   wait_cycles(500);
+
+  // a sleep request waits while slice 3 alone still queues retransmit requests
+  traffic_mode = 0;
+  cqe_ready_mode = 0;
+  wait_quiet();
+  for (int c = 0; c < 4; c++)
+    init_conn(handle_at(3, c), psn_t'(rng.next()));
+  rtx_ready_mode = 3;
+  for (int c = 0; c < 4; c++) begin
+    wqe_t wqe;
+    wqe = post(handle_at(3, c), 1, OP_WRITE, 1);
+    nak_rnr(handle_at(3, c), wqe.first_psn, 5'(c));
+    nak_rnr(handle_at(3, c), wqe.first_psn, 5'(c + 8));
+  end
+  while (desc_queue.size() > 0 || desc_presenting)
+    @(posedge clk_core);
+  wait_cycles(40);
+  reg_write(REG_POWER_CMD, 32'h1);
+  wait_cycles(200);
+  read_power_state(state);
+  if (state != PWR_DRAIN)
+    fail($sformatf("POWER_STATUS %0d with retransmit requests still queued in slice 3", state));
+  rtx_ready_mode = 0;
+  wait_power_state(PWR_OFF, 4000);
+  model.slices_off();
+  for (int h = 0; h < 256; h++)
+    init_settled[h] = 0;
+  reg_write(REG_POWER_CMD, 32'h2);
+  wait_power_state(PWR_ON, 4000);
+  wait_engine_ready();
+  foreach (active_list[i])
+    init_conn(active_list[i], psn_t'(rng.next()));
+  traffic_mode = 2;
+  wait_cycles(200);
 
   // a second cycle with posts in flight and no full ring drops nothing
   random_post_percent = 100;
@@ -750,11 +867,16 @@ task automatic run_errors();
   psn_t p;
   bit [11:0] undefined[$];
   bit [7:0] malformed[$];
+  int spare_index;
   undefined.push_back(12'h038);
   undefined.push_back(12'h03C);
   undefined.push_back(12'h05C);
   undefined.push_back(12'h100);
   undefined.push_back(12'hFFC);
+  undefined.push_back(12'h404);
+  undefined.push_back(12'h418);
+  undefined.push_back(12'h42C);
+  undefined.push_back(12'h858);
   malformed.push_back(8'h65);
   malformed.push_back(8'h6F);
   malformed.push_back(8'h7F);
@@ -809,6 +931,37 @@ task automatic run_errors();
   end
   wait_quiet();
 
+  // read-only registers ignore writes with OKAY, write-only registers read 0
+  begin
+    bit [11:0] read_only[$];
+    bit [11:0] write_only[$];
+    bit [31:0] original;
+    read_only = '{REG_ID, REG_POWER_STATUS, REG_CORE_STATUS, REG_MAP_RDATA, REG_MAP_RSTATUS, REG_BIST_STATUS};
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      read_only.push_back(REG_CNT_BASE + 12'(4 * i));
+    foreach (read_only[i]) begin
+      reg_read(read_only[i], original);
+      reg_write(read_only[i], ~original);
+      reg_read(read_only[i], value);
+      if (value != original)
+        fail($sformatf("read-only register %03h went from %08h to %08h on a write", read_only[i], original, value));
+    end
+    write_only = '{REG_POWER_CMD, REG_MAP_CMD, REG_INIT_CMD, REG_BIST_CMD};
+    foreach (write_only[i]) begin
+      reg_read(write_only[i], value);
+      if (value != 0)
+        fail($sformatf("write-only register %03h reads %08h", write_only[i], value));
+    end
+
+    // MAP_CMD with neither bit does nothing
+    reg_read(REG_MAP_RDATA, original);
+    reg_write(REG_MAP_INDEX, 32'(invalid_index));
+    reg_write(REG_MAP_CMD, 32'h0);
+    reg_read(REG_MAP_RDATA, value);
+    if (value != original)
+      fail($sformatf("MAP_CMD of 0 changed MAP_RDATA from %08h to %08h", original, value));
+  end
+
   // double-bit errors drop the descriptor
   for (int s = 0; s < 2; s++)
     ecc_double[s] = handle_at(s, 21);
@@ -822,11 +975,18 @@ task automatic run_errors();
   end
   wait_quiet();
   foreach (ecc_double[i]) begin
-    map_handle(ecc_double[i]);
-    map_read_check(map_index_of(ecc_double[i]));
+    map_write_read_check(map_index_of(ecc_double[i]), map_entry_of(ecc_double[i]), 0);
     ack(ecc_double[i], model.conn[ecc_double[i]].ring[0].last_psn);
   end
   wait_quiet();
+
+  // MAP_CMD with both bits reads back the word it has just written
+  spare_index = 1000;
+  while (index_in_use(spare_index) || spare_index == invalid_index)
+    spare_index++;
+  map_write_read_check(spare_index, rng.next(), 32'h1 << rng.below(32));
+  map_write_read_check(spare_index, rng.next(), 32'h3 << rng.below(31));
+  map_write_read_check(spare_index, rng.next(), 0);
 
   // map misses: an invalid entry and a tag that does not match
   send(make_raw_desc({13'h0ABC, 11'(invalid_index)}, 24'h10, 8'h00, 1'b0));
@@ -910,7 +1070,8 @@ endtask
 task automatic run_bist();
   bit [31:0] status;
   int removed[$];
-  watchdog_limit = 60000;
+  longint bist_from;
+  watchdog_limit = 110000;
   set_active_interleaved(2);
   setup_active(24'h010000, 1);
   setup_spares();
@@ -922,6 +1083,9 @@ task automatic run_bist();
     model.slice_clear(s);
   for (int h = 0; h < 256; h++)
     init_settled[h] = 0;
+  reg_read(REG_BIST_STATUS, status);
+  if (status[4:1] != 0)
+    fail($sformatf("slice done bits %04b right after the start of a run over every word", status[4:1]));
   wait_bist(5'b11110, 400, status);
   if (status[12:9] != 0)
     fail($sformatf("slice BIST failed: BIST_STATUS %08h", status));
@@ -932,8 +1096,9 @@ task automatic run_bist();
   traffic_mode = 2;
   wait_cycles(300);
 
-  // slice 2 alone while the others carry traffic
-  for (int s = 2; s < 3; s++) begin
+  // slices 2 and 3 alone while the others carry traffic, with descriptors
+  // offered to the slice under test that it must not take
+  for (int s = 2; s < 4; s++) begin
     removed.delete();
     for (int i = active_list.size() - 1; i >= 0; i--)
       if (active_list[i] / 64 == s) begin
@@ -950,6 +1115,25 @@ task automatic run_bist();
     reg_read(REG_BIST_STATUS, status);
     if (status[s + 1])
       fail($sformatf("slice %0d done bit not cleared by its start", s));
+    traffic_mode = 0;
+    for (int k = 0; k < BIST_OFFERED; k++) begin
+      desc_item_t item;
+      item = make_desc(removed[k % removed.size()], psn_t'(rng.next()), ack_syndrome(), 1'b0);
+      item.free = 1;
+      send(item);
+    end
+    begin
+      longint start;
+      start = cycle;
+      while ((desc_queue.size() > 0 || desc_presenting) && cycle - start < 8 * BIST_OFFERED)
+        @(posedge clk_core);
+    end
+    reg_read(REG_BIST_STATUS, status);
+    if (status[s + 1])
+      fail($sformatf("slice %0d BIST ended before the offered descriptors could meet it", s));
+    if (desc_queue.size() == 0 && !desc_presenting)
+      fail($sformatf("all %0d descriptors offered to slice %0d were taken during its BIST", BIST_OFFERED, s));
+    traffic_mode = 2;
     wait_bist(5'(1 << (s + 1)), 400, status);
     if (status[s + 9])
       fail($sformatf("slice %0d BIST failed", s));
@@ -964,6 +1148,8 @@ task automatic run_bist();
   wait_quiet();
 
   // the top waits for its staging buffer, then holds rx_desc_ready low
+  for (int i = 0; i < 4; i++)
+    init_conn(active_list[i], psn_t'(rng.next()));
   cqe_ready_mode = 3;
   for (int i = 0; i < 4; i++) begin
     wqe_t wqe;
@@ -975,27 +1161,39 @@ task automatic run_bist();
     @(posedge clk_core);
   wait_cycles(60);
   reg_write(REG_BIST_CMD, 32'h01);
+  bist_ready_high = -1;
+  bist_watch = 1;
+  bist_from = cycle;
+
+  // a second start while the first waits is ignored
+  reg_write(REG_BIST_CMD, 32'h01);
   reg_read(REG_BIST_STATUS, status);
   if (status[0])
     fail("top BIST done bit set while its start waits");
   cqe_ready_mode = 0;
   wait_quiet();
+
+  // rx_desc_ready must have stayed low up to every status read that still finds the run going
   begin
     int reads;
+    longint asked;
     reads = 0;
     forever begin
+      asked = cycle;
       reg_read(REG_BIST_STATUS, status);
       if (status[0])
         break;
-      @(posedge clk_core);
-      if (rx_desc_ready !== 1'b0)
-        fail("rx_desc_ready high during the top BIST");
+      if (bist_ready_high >= 0 && bist_ready_high <= asked)
+        fail($sformatf("rx_desc_ready high %0d cycles after the top BIST command, before the run ended",
+                       bist_ready_high - bist_from));
       reads++;
       if (reads > 5000)
         fail("top BIST never finished");
-      repeat (100) @(posedge hclk);
+      repeat (16) @(posedge hclk);
     end
+    note($sformatf("top BIST done within %0d cycles of its command", cycle - bist_from));
   end
+  bist_watch = 0;
   if (status[8])
     fail($sformatf("top BIST failed: BIST_STATUS %08h", status));
   if (status[4:1] != 4'hF || status[12:9] != 0)
@@ -1010,6 +1208,19 @@ task automatic run_bist();
       fail($sformatf("map index %0d kept its entry through the top BIST", map_index_of(active_list[i])));
   end
 
+  // a map command issued with a second run waits for its end, so its entry survives
+  reg_write(REG_BIST_CMD, 32'h01);
+  reg_read(REG_BIST_STATUS, status);
+  if (status[0])
+    fail("top BIST done bit not cleared by its start");
+  ahb_wait_limit = 40000;
+  map_write_read_check(map_index_of(active_list[0]), map_entry_of(active_list[0]), 0);
+  ahb_wait_limit = AHB_WAIT_LIMIT;
+  reg_read(REG_BIST_STATUS, status);
+  if (!status[0] || status[8])
+    fail($sformatf("BIST_STATUS %08h after a map command that waited for the top BIST", status));
+  map_read_check(map_index_of(active_list[0]));
+
   // the map is undefined after a top BIST
   reg_write(REG_MAP_FLIP, 0);
   foreach (active_list[i])
@@ -1021,6 +1232,26 @@ task automatic run_bist();
   cqe_ready_mode = 2;
   wait_cycles(400);
   finish_run();
+
+  // the slices' results are clamped to 0 while they are off, and lost with their power
+  reg_read(REG_BIST_STATUS, status);
+  if (status[4:0] != 5'b11111)
+    fail($sformatf("BIST_STATUS %08h before power-down, every unit has run", status));
+  reg_write(REG_POWER_CMD, 32'h1);
+  wait_power_state(PWR_OFF, 4000);
+  model.slices_off();
+  for (int h = 0; h < 256; h++)
+    init_settled[h] = 0;
+  reg_read(REG_BIST_STATUS, status);
+  if (status[12:0] != 13'h0001)
+    fail($sformatf("BIST_STATUS %08h while the slices are off, expected only the top's done bit", status));
+  reg_write(REG_POWER_CMD, 32'h2);
+  wait_power_state(PWR_ON, 4000);
+  wait_engine_ready();
+  reg_read(REG_BIST_STATUS, status);
+  if (status[12:0] != 13'h0001)
+    fail($sformatf("BIST_STATUS %08h after power-up, expected only the top's done bit", status));
+  check_counters();
 endtask
 
 // review cases
@@ -1041,7 +1272,24 @@ task automatic run_review();
   case_interleaved_acks();
   case_fatal_after_writes();
   case_implied_restart();
+  case_response_syndrome();
+  case_response_without_read();
+  case_response_meets_post();
+  case_read_far_ahead();
+  case_read_after_half_space();
+  case_fatal_behind_read();
+  case_implied_after_retry();
   case_r12_post_rule();
+  finish_run();
+endtask
+
+// a lone post on a full ring
+
+task automatic run_post_stop();
+  watchdog_limit = 20000;
+  set_active_interleaved(2);
+  setup_active(24'h300000, 0);
+  case_post_stop();
   finish_run();
 endtask
 

@@ -7,7 +7,6 @@ module ack_engine_tb;
   localparam real AHB_DRIVE = 0.5;
   localparam int AHB_WAIT_LIMIT = 4000;
   localparam int WINDOW_CYCLES = 512;
-  localparam int TURN_BACKLOG = 16;
   localparam int TURN_LIMIT = 4;
   localparam int BIST_OFFERED = 40;
   localparam int LONG_RUN_WQES = 192;
@@ -214,6 +213,7 @@ module ack_engine_tb;
   int rtx_latency_count;
   bit record_cqe_times;
   bit check_turns;
+  int turn_backlog;
   int turn_slice;
   int turn_length;
   longint cqe_times[$];
@@ -887,12 +887,12 @@ module ack_engine_tb;
     endfunction
 
     // Slices take turns at the CQE port. While every other slice still owes
-    // TURN_BACKLOG CQEs, one slice must not send more than TURN_LIMIT in a row.
+    // turn_backlog CQEs, one slice must not send more than TURN_LIMIT in a row.
     function automatic void check_turn(int slice);
       bit others_owe;
       others_owe = 1;
       for (int s = 0; s < 4; s++)
-        if (s != slice && model.cqe_queue[s].size() < TURN_BACKLOG)
+        if (s != slice && model.cqe_queue[s].size() < turn_backlog)
           others_owe = 0;
       if (slice == turn_slice) begin
         turn_length++;
@@ -902,7 +902,7 @@ module ack_engine_tb;
       end
       if (others_owe && turn_length > TURN_LIMIT)
         fail($sformatf("slice %0d sent %0d CQEs in a row while every other slice owed at least %0d",
-                       slice, turn_length, TURN_BACKLOG));
+                       slice, turn_length, turn_backlog));
     endfunction
 
     function automatic void check_rtx(bit [63:0] data);
@@ -1695,6 +1695,9 @@ module ack_engine_tb;
     `include "response_without_read.svh"
     `include "response_meets_post.svh"
     `include "read_far_ahead.svh"
+    `include "read_after_half_space.svh"
+    `include "fatal_behind_read.svh"
+    `include "implied_after_retry.svh"
     `include "post_stop.svh"
 
     // runs
@@ -1889,6 +1892,7 @@ module ack_engine_tb;
     rtx_latency_count = 0;
     record_cqe_times = 0;
     check_turns = 0;
+    turn_backlog = 16;
     turn_slice = -1;
     turn_length = 0;
     cqe_transfers = 0;

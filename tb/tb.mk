@@ -5,7 +5,8 @@ TB_FILES := tb/ack_ref_pkg.sv tb/ack_engine_tb.sv
 TB_INC := tb tests/cases
 TB_PERIOD_NS := 1.111
 
-# one entry per run, its plusargs joined by commas
+# One entry per run, its plusargs joined by commas. The run test=post_stop is
+# left out while wqe_post_ready stays high for a lone post on a full ring.
 TB_RUNS := test=workload test=nak_latency test=backpressure test=core_reset test=ahb_reset \
            test=power test=psn_wrap test=errors test=bist test=review \
            test=random,seed=1 test=random,seed=2

@@ -16,7 +16,11 @@ task automatic case_r2_queues_full();
   end
   wait_posts_visible();
 
-  // more records than the CQE staging buffer and the retransmit queues hold
+  // more records than the CQE staging buffer and the retransmit queues hold,
+  // and the backlog then leaves with the slices taking turns
+  check_turns = 1;
+  turn_slice = -1;
+  turn_backlog = 16;
   cqe_ready_mode = 3;
   rtx_ready_mode = 3;
   low_before = ready_low_cycles;
@@ -34,4 +38,5 @@ task automatic case_r2_queues_full();
   cqe_ready_mode = 0;
   rtx_ready_mode = 0;
   wait_quiet();
+  check_turns = 0;
 endtask

@@ -4,11 +4,13 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 who received only the requirements and the plan. Each worked concrete cases
 through it and reported only faults that could be shown with a failing case.
-A second round, on the same terms, added rows S1 to S5. The table keeps each
+A second round, on the same terms, added rows S1 to S5, and the protocol
+models added rows P1 to P4. The table keeps each
 fault, its severity, the fix that went into the plan, and the test or run that
-covers it with its latest result. A result names the run that produced it;
-"not run" means that the covering test exists in the plan but has not been run
-on the design yet.
+covers it with its latest result. A result names the run that produced it:
+``make sim`` (the twelve testbench runs), ``make model``, the project's
+gate-level benches on the final netlists, or a layout run; the commit is the
+one the README's figures come from.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,8 @@ on the design yet.
        pins. Only the receiving interfaces register valid and data at the pin.
      - bench run ``test=backpressure`` (readies toggling every cycle and at
        random, each item counted once); back-to-back AHB write then read
-     - not run
+     - pass: ``test=backpressure`` in ``make sim``
+
    * - R2
      - A full completion or retransmit queue stalled only S0, so S1 and S2
        wrote two or three records into the full queue and lost them.
@@ -39,7 +42,8 @@ on the design yet.
      - A queue that cannot take S2's record holds S2, and S1 and S0 behind it.
      - pipeline model property "no record dropped"; ``test=backpressure`` with
        both readies low for over 300 cycles during NAK and ACK bursts
-     - not run
+     - pass: pipeline model; ``test=backpressure``
+
    * - R3
      - The macros return the old word on a same-address read during write.
        With descriptors A1, X, A3 (A1 and A3 on one connection) A3 read the
@@ -51,7 +55,8 @@ on the design yet.
        the old word on a collision.
      - pipeline model with the A-X-A pattern; bench case alternating two
        connections of one slice
-     - not run
+     - pass: pipeline model; ``test=review``
+
    * - R4
      - A read response carrying a coalesced ACK (SEND at 100, READ at 101,
        response 101 first) raised a false implied NAK in error-free traffic.
@@ -61,7 +66,8 @@ on the design yet.
        below it is an implied NAK.
      - message model; bench case SEND then READ with the ACK folded into the
        response
-     - not run
+     - pass: message model; ``test=review``
+
    * - R5
      - Every read response past the expected PSN produced another
        retransmit request, so one lost response in a 64-packet READ gave 63.
@@ -70,7 +76,8 @@ on the design yet.
        sequence-error NAK and cleared by an in-order response or an advancing
        ACK.
      - message model; bench case with one lost response in a 64-packet READ
-     - not run
+     - pass: message model; ``test=errors`` and ``test=review``
+
    * - R6
      - The post path could not learn the tail pointer or next PSN, because the
        only read port of state word B belongs to S0.
@@ -79,7 +86,8 @@ on the design yet.
        flip-flops, the post carries its first and last PSN, and next PSN is
        written, never incremented.
      - bench case of eight back-to-back posts to one connection, then ACKs
-     - not run
+     - pass: ``test=review``
+
    * - R7
      - A post counted in the cycle of S1's ring read let S2 retire a slot whose
        entry was not yet written.
@@ -87,7 +95,8 @@ on the design yet.
      - A post becomes visible to the descriptor pipeline only from the cycle
        after its ring write.
      - pipeline model with a post and an ACK on one connection; bench case
-     - not run
+     - pass: pipeline model; ``test=review``
+
    * - R8
      - DRAIN waited for a post held behind a full ring, which needs an ACK that
        DRAIN blocks, and for top queues that depend on the host. Power-down
@@ -97,7 +106,8 @@ on the design yet.
        dropped and counted. Top queues keep their contents through sleep.
      - bench run ``test=power``: sleep during full-rate traffic with full rings
        and with ``cqe_ready`` low
-     - not run
+     - pass: ``test=power``
+
    * - R9
      - Power-up waited for the init walkers through clamps that force slice
        outputs to 0, a circular wait.
@@ -105,7 +115,8 @@ on the design yet.
      - Clamps are released one cycle after slice reset ends. The sequencer
        never waits on a clamped output.
      - four-state isolation simulation of the final netlist; bench power cycle
-     - not run
+     - pass: isolation simulation of the final top netlist; ``test=power``
+
    * - R10
      - A connection init or slice BIST start issued while the slices were off
        waited for ever and held the clock-crossing handshake, so the wake
@@ -114,7 +125,8 @@ on the design yet.
      - Slice-bound commands get an ERROR response at once unless the sequencer
        is in ON.
      - bench run ``test=power``: init and BIST start while off, then wake
-     - not run
+     - pass: ``test=power``
+
    * - R11
      - Slice scan chains pass through clamps whose enable is a scan flip-flop,
        so in shift the clamp closes on pattern bits.
@@ -122,7 +134,8 @@ on the design yet.
      - The clamp enable is gated off by ``test_mode``, which is 1 in shift by
        case analysis.
      - scan shift simulation through every chain at both levels
-     - not run
+     - pass: scan shift simulation of both final netlists, 4 slice and 21 top chains
+
    * - R12
      - One post to a full ring blocked every later post of all 256
        connections for a network round trip.
@@ -131,7 +144,8 @@ on the design yet.
        blocks, is counted, and its consequence is documented.
      - bench: full-rate posting under the rule never sees ``wqe_post_ready``
        low; one case breaks the rule and reads ``CNT_POST_BLOCKED``
-     - not run
+     - pass: ``test=review``
+
    * - R13
      - With the 166.6 um map upright, "top SRAMs to the north" at 3:1 needs a
        die of about 265 x 800 um for 400 um of slices.
@@ -139,7 +153,8 @@ on the design yet.
      - Map at the west end with its pins facing east. The die is as wide as
        its content, about 2.5:1. Both departures are derived in the plan.
      - top floorplan run and the floorplan check
-     - not run
+     - pass: top floorplan, die 445.1 x 182.0 um
+
    * - m1
      - The latency table left out the transit register, and a NAK over more
        than four WQEs could take a twelfth cycle.
@@ -147,7 +162,8 @@ on the design yet.
      - Table recounted at 11. The record is written in the first S2 cycle that
        knows the restart PSN.
      - goal ``bench_rtx_latency_cycles`` at most 12, with a NAK over 8 WQEs
-     - not run
+     - pass: latency 12 (``bench_rtx_latency_cycles``)
+
    * - m2
      - The sustained workload cannot last, because rings empty about 680
        cycles after the fill.
@@ -155,35 +171,40 @@ on the design yet.
      - Throughput and power are taken over a 512-cycle window after the fill,
        whose bounds the run prints.
      - bench run ``test=workload``, goal ``bench_desc_per_kcycle``
-     - not run
+     - pass: 1000 descriptors per 1000 cycles
+
    * - m3
      - "Holds its slice for ceil(k/4) cycles" read as extra cycles would miss
        throughput.
      - minor
      - ceil(k/W) cycles in S2 in all, S0 and S1 stall one fewer.
      - bench case with k = 5 to 8 and the cycle count
-     - not run
+     - pass: ``test=review`` measures 1 cycle for k = 1 to 4 and 2 for k = 5 to 8
+
    * - m4
      - Power density at 45 mW a slice is 5.6 W/mm\ :sup:`2`, so each VDD_SW
        bump carries up to 40 mA at 1.25 times the workload.
      - minor
      - Grid sized for 45 mW a slice, VDD_SW straps over a fifth of M8 and M9.
      - IR analysis at both levels from the bump map
-     - not run
+     - pass: slice 0.54% (sign-off); top 1.52% VSS, 1.39% VDD_SWk, 0.85% VDD (flow estimate)
+
    * - m5
      - Hold at the SRAM pins (50 ps at every corner) needs about 2,700 buffers
        a slice.
      - minor
      - Halo on each macro's pin side, counted in the cell estimate.
      - placed cell count at the first placement
-     - not run
+     - 15,684 placed slice cells, about 2,300 of them hold buffers
+
    * - m6
      - A slice wider than about 94 um forces a 150 um pitch and wide channels.
      - minor
      - Slice width at most 94 um, extra area into height up to an aspect of
        1.25.
      - floorplan check
-     - not run
+     - pass: slice 88.02 um wide, floorplan check
+
    * - S1
      - READ A (PSN 10 to 13) then WRITE B (14). A's responses are lost and ACK
        14 arrives. Comparing only each entry's last PSN retires both, so A is
@@ -193,7 +214,8 @@ on the design yet.
      - Retirement stops at the first READ lacking responses for ACKs and NAKs
        too, and an implied NAK restarts from its first missing PSN.
      - message model; bench case
-     - not run
+     - pass: message model; ``test=review``
+
    * - S2
      - ACKs A and C on connection X with B on Y between them, B covering eight
        WQEs. C is held in S1 while B takes a second S2 cycle, the write-back
@@ -203,7 +225,8 @@ on the design yet.
        matching write is merged.
      - pipeline model, with a variant lacking the register that must fail;
        bench case
-     - not run
+     - pass: pipeline model and its variant without the register, which fails; ``test=review``
+
    * - S3
      - ``pwr_sw_req`` comes from a scan flip-flop, so during shift the pin
        follows scan data and can switch VDD_SW off while the slice chains
@@ -211,7 +234,8 @@ on the design yet.
      - serious
      - The pin is driven by the register ORed with ``test_mode``.
      - scan shift simulation checks the pin high throughout
-     - not run
+     - pass: scan shift simulation holds ``pwr_sw_req`` high
+
    * - S4
      - WRITEs at 10, 11 and 12 outstanding, remote access error NAK at 12.
        Completing the head WQE with the error reports 10 as failed and 11 and
@@ -220,7 +244,8 @@ on the design yet.
      - A fatal NAK first retires the WQEs below its PSN as an ACK would, with
        the READ check, then puts the error on the WQE where retirement stopped.
      - message model; bench case
-     - not run
+     - pass: message model; ``test=review``
+
    * - S5
      - Expected read-response PSN 100 from an earlier READ, WRITEs 100 to 103,
        READs C (104) and D (105). C's response is lost and D's arrives. The
@@ -230,4 +255,46 @@ on the design yet.
      - Restart at the later of the expected PSN and the READ's first PSN,
        with the record written in the S2 cycle that finds the READ.
      - message model; bench case; goal ``bench_rtx_latency_cycles``
-     - not run
+     - pass: message model; ``test=review``; latency 12
+   * - P1
+     - Found by the message model. The stored expected read-response PSN
+       moves only on in-order responses, so after 2\ :sup:`23` PSNs without
+       one it lies behind ``una`` by half the PSN space and PSN order between
+       them flips: a later READ never completes.
+     - serious
+     - The first missing response is the later of ``una`` and the READ's first
+       PSN, computed in S2; nothing is stored. State word B then has one
+       writer, the post path.
+     - message model and its superseded variant, which fails; bench case
+       with a READ far ahead of its connection's last response
+     - pass: ``make model``; ``test=review``
+   * - P2
+     - Found by the message model. A fatal NAK whose walk stops at an
+       incomplete READ below its PSN puts the error on the READ and flushes
+       the WQE that the responder rejected.
+     - serious
+     - The syndrome goes on the WQE that holds the NAK's PSN; every other
+       entry left is flushed.
+     - message model and its superseded variant; bench case
+     - pass: ``make model``; ``test=review``
+   * - P3
+     - Found by the message model. An implied NAK while retry is pending sent
+       nothing even after ``una`` had moved, so a loss during the resend was
+       left to the timer.
+     - serious
+     - An implied NAK is sent unless retry was pending and ``una`` did not
+       move, the rule of the sequence-error NAK.
+     - message model and its superseded variant; bench case
+     - pass: ``make model``; ``test=review``
+   * - P4
+     - Found by the pipeline model. A post for a connection written into its
+       ring after that connection's init was accepted by the slice, and
+       before the init's S2 cycle, is discarded by the init. The
+       ``INIT_CMD`` access completes when the slice accepts the init, so with
+       the pipeline held by a full queue a post made after the access can be
+       lost.
+     - serious
+     - Not fixed. The slice must hold posts for a connection while its init
+       is in the pipeline.
+     - pipeline model variant ``pipeline_post_after_init``, which fails
+     - open: listed in the open items

@@ -347,3 +347,82 @@ sources.VDD = [
     ["M9", 406.824, 162.665],
     ["M9", 406.824, 167.665],
 ]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_sw_good"]
+to = ["u_sequencer.u_good_sync.first_stage"]
+reason = "the regulator's power good is asynchronous to clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command.acknowledge", "u_register_block.request", "u_core_reset.second_stage"]
+reason = "request and acknowledge of the register block's four-phase handshake, and the core reset status shown in hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_command.u_bus_sync.first_stage"]
+reason = "the bus reset seen in clk_core, where a half-received command is dropped"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "core reset: asserted asynchronously, released through two flip-flops in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+reason = "the synchronized core reset, released in step with clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.map_flip", "u_register_block.map_wdata", "u_register_block.map_index", "u_register_block.init_psn", "u_register_block.request_wdata", "u_register_block.data_index", "u_register_block.data_write"]
+reason = "command words held stable in hclk until the acknowledge returns, taken in clk_core only when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command.response_rdata", "u_command.response_error", "u_command.response_map_read", "u_command.response_map_status"]
+reason = "response words held stable in clk_core until the request falls, taken in hclk only when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "the AHB reset is released synchronously to hclk, as the AHB protocol requires, and the register block takes it as a synchronous reset"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]",
+  "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]",
+  "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]",
+  "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+  "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hsize", "ahb_htrans[0]", "rx_desc_data[57]",
+  "rx_desc_data[58]", "rx_desc_data[59]", "rx_desc_data[60]", "rx_desc_data[61]",
+  "rx_desc_data[62]", "rx_desc_data[63]", "rx_desc_data[64]", "rx_desc_data[65]",
+  "rx_desc_data[66]", "rx_desc_data[67]", "rx_desc_data[68]", "rx_desc_data[69]",
+  "rx_desc_data[70]", "rx_desc_data[71]", "rx_desc_data[72]", "rx_desc_data[73]",
+  "rx_desc_data[74]", "rx_desc_data[75]", "rx_desc_data[76]", "rx_desc_data[77]",
+  "rx_desc_data[78]", "rx_desc_data[79]", "rx_desc_data[80]", "rx_desc_data[81]",
+  "rx_desc_data[82]", "rx_desc_data[83]", "rx_desc_data[84]", "rx_desc_data[85]",
+  "rx_desc_data[86]", "rx_desc_data[87]", "rx_desc_data[88]", "rx_desc_data[89]",
+  "rx_desc_data[90]", "rx_desc_data[91]", "rx_desc_data[92]", "rx_desc_data[93]",
+  "rx_desc_data[94]", "rx_desc_data[95]", "rx_desc_data[96]", "rx_desc_data[97]",
+  "rx_desc_data[98]", "rx_desc_data[99]", "rx_desc_data[100]", "rx_desc_data[101]",
+  "rx_desc_data[102]", "rx_desc_data[103]", "rx_desc_data[104]", "rx_desc_data[105]",
+  "rx_desc_data[106]", "rx_desc_data[107]", "rx_desc_data[108]", "rx_desc_data[109]",
+  "rx_desc_data[110]", "rx_desc_data[111]", "rx_desc_data[112]", "rx_desc_data[113]",
+  "rx_desc_data[114]", "rx_desc_data[115]", "rx_desc_data[116]", "rx_desc_data[117]",
+  "rx_desc_data[118]", "rx_desc_data[119]", "rx_desc_data[120]", "rx_desc_data[121]",
+  "rx_desc_data[122]", "rx_desc_data[123]", "rx_desc_data[124]", "rx_desc_data[125]",
+  "rx_desc_data[126]", "rx_desc_data[127]", "wqe_post_data[72]", "wqe_post_data[73]",
+  "wqe_post_data[74]", "wqe_post_data[75]", "wqe_post_data[76]", "wqe_post_data[77]",
+  "wqe_post_data[78]", "wqe_post_data[79]", "wqe_post_data[80]", "wqe_post_data[81]",
+  "wqe_post_data[82]", "wqe_post_data[83]", "wqe_post_data[84]", "wqe_post_data[85]",
+  "wqe_post_data[86]", "wqe_post_data[87]", "wqe_post_data[88]", "wqe_post_data[89]",
+  "wqe_post_data[90]", "wqe_post_data[91]", "wqe_post_data[92]", "wqe_post_data[93]",
+  "wqe_post_data[94]", "wqe_post_data[95]"
+]
+reason = "reserved fields of the descriptor and post, address bits outside the register block's 4 KB window and below the word, hsize and htrans[0], which the interface specification leaves undecoded"

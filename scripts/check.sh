@@ -27,11 +27,12 @@ verdict() {
 }
 
 THREADS=${THREADS:-4}
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 mkdir -p build/ci
 
 step lock signoff lock
-step bench_top verdict signoff/ack_engine.toml --only "${CHECKS_TOP:-lock,design,bench}" --out build/ci/ack_engine
-step bench_slice verdict signoff/ack_slice.toml --only lock,design,bench --out build/ci/ack_slice
+step bench_top verdict signoff/ack_engine.toml --only "${CHECKS:-lock,design,bench,coverage,mutants}" -j "$SIGNOFF_JOBS" --out build/ci/ack_engine
+step bench_slice verdict signoff/ack_slice.toml --only "${CHECKS:-lock,design,bench,coverage,mutants}" -j "$SIGNOFF_JOBS" --out build/ci/ack_slice
 step slice_global_place make THREADS="$THREADS" slice-gpl
 step slice_floorplan_check make check-floorplan-slice
 step slice_equivalence make THREADS="$THREADS" equivalence-slice

@@ -65,7 +65,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=nak_latency",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=power",
+      "+test=psn_wrap",
+      "+test=errors",
+      "+test=bist",
+      "+test=review",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -18,6 +18,7 @@ $(STAMPS)/%.sum: % FORCE
 -include model/model.mk
 -include flow/flow.mk
 -include handoff/handoff.mk
+-include scripts/checks.mk
 
 .PHONY: check
 check:

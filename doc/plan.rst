@@ -322,6 +322,17 @@ north of that slice's pin edge.
 Pins are placed by edge: RX descriptors on the west edge, the CQE interface on
 the east edge, everything else on the north edge.
 
+Frozen outlines
+^^^^^^^^^^^^^^^
+
+The synthesized slice has 1,736.0 um\ :sup:`2` of cells and 1,591.7
+um\ :sup:`2` of macros, so at 54% its core is 6,163 um\ :sup:`2`: 88.02 um
+wide and 70.20 um high, with the die three rows (0.81 um) higher for the pins
+on the north edge. The slice is 88.02 x 71.01 um, aspect 0.81, and the
+channels between slices are 11.98 um. The top's die is 445.068 x 181.980 um
+with a 2.16 um margin to the core on every side, an aspect of 2.45. Both
+outlines are fixed at RTL freeze.
+
 Power grid and bumps
 --------------------
 
@@ -363,3 +374,49 @@ flip-flops after the floorplan and stitched by location after a first global
 placement. Clock gates are the kit's ICG, whose test enable is tied to
 ``scan_en``. ``test_mode`` opens the clamps and holds ``pwr_sw_req`` high.
 Every SRAM has a BIST multiplexer at its pins.
+
+Verification
+------------
+
+The reference model (``tb/ack_ref_pkg.sv``) is written from the Interface
+specification, and the self-checking testbench (``ack_engine_tb``) runs it
+against the whole engine at its ports. The slice is tested where it stands in
+the engine. The testbench has twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - sustained workload: all 256 rings filled, then back-to-back cumulative
+       ACKs retiring four WQEs each (one in four signaled) with posting at full
+       rate; throughput and the power window over 512 cycles after the fill
+   * - ``test=nak_latency``
+     - descriptor to retransmit request with no contention, including a NAK
+       over eight WQEs and an implied NAK found in the second walk cycle
+   * - ``test=backpressure``
+     - ready inputs toggling every cycle and at random, both held low for
+       over 300 cycles during ACK and NAK bursts
+   * - ``test=core_reset``, ``test=ahb_reset``
+     - each reset alone in mid-traffic, with an access in the first cycle
+       after it ends
+   * - ``test=power``
+     - power-down and power-up, sleep during full-rate traffic with full rings
+       and ``cqe_ready`` low, commands while off
+   * - ``test=psn_wrap``
+     - PSNs crossing from 2\ :sup:`24` - 1 to 0
+   * - ``test=errors``
+     - ECC single and double errors, map misses, every NAK kind, repeated
+       past-expected read responses, dropped descriptors
+   * - ``test=bist``
+     - March C- on all 27 SRAMs
+   * - ``test=review``
+     - one directed case for each review finding (``tests/cases/``)
+   * - ``test=random``
+     - constrained-random legal traffic on every interface, two seeds
+
+Two protocol models come before the RTL of the state pipeline (see Protocol
+models). The project's own gate-level benches are the four-state reset check
+of each level, the isolation simulation of the top, and the scan shift
+simulation through every chain of both levels.

@@ -151,7 +151,7 @@ SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
 SIGNOFF_JOBS ?= 8
 SIGNOFF_VERIF := $(SIGNOFF_OUT)/verif
 SIGNOFF_SLICE_LIB ?= $(SLICE_BUILD)/ack_slice_slow.lib
-SIGNOFF_VARS := SLICE_LIB=$(SIGNOFF_SLICE_LIB) \
+SIGNOFF_VARS := SLICE_LIB=$(SIGNOFF_SLICE_LIB) FLAT_SLICE_RUN=$(SIGNOFF_OUT)/ack_slice FLAT_TOP_RUN=$(SIGNOFF_OUT)/ack_engine \
   VERIF=$(SIGNOFF_VERIF) VERIF_SLICE_DEF=$(SLICE_BUILD)/6_final.def VERIF_TOP_DEF=$(TOP_BUILD)/6_final.def \
   XCHECK_SLICE_NETLIST=$(SIGNOFF_VERIF)/ack_slice/layout.v XCHECK_TOP_NETLIST=$(SIGNOFF_VERIF)/ack_engine/layout.v \
   ISOLATION_TOP_NETLIST=$(SIGNOFF_VERIF)/ack_engine/layout.v EQ_TOP_NETLIST=$(SIGNOFF_VERIF)/ack_engine/layout.v
@@ -164,7 +164,8 @@ SIGNOFF_STEPS := \
   upf-check-final:build-top equivalence-slice:build-slice equivalence-top:build-top \
   xcheck-slice:build-slice xcheck-top:build-top isolation-sim:build-top \
   scan-sim-slice:build-slice scan-sim-top:build-top \
-  check-floorplan-slice:build-slice check-floorplan-top:build-top
+  check-floorplan-slice:build-slice check-floorplan-top:build-top \
+  flat-timing:signoff-top port-clocks:signoff-top level-summary:signoff-top
 
 .PHONY: signoff signoff-clean signoff-step-build-slice signoff-step-build-top signoff-step-signoff-slice signoff-step-signoff-top
 signoff-step-build-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/ack_slice.lef \

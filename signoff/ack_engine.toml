@@ -373,9 +373,10 @@ to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 reason = "core reset: asserted asynchronously, released through two flip-flops in clk_core"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset.second_stage"]
-reason = "the synchronized core reset, released in step with clk_core"
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_register_block.u_core_sync.first_stage"]
+reason = "the core reset status shown in hclk"
 
 [[crossing]]
 scheme = "qualified"
@@ -386,6 +387,11 @@ reason = "command words held stable in hclk until the acknowledge returns, taken
 scheme = "qualified"
 from = ["u_command.response_rdata", "u_command.response_error", "u_command.response_map_read", "u_command.response_map_status"]
 reason = "response words held stable in clk_core until the request falls, taken in hclk only when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the core reset asserts through the reset synchronizer at once and releases in step with clk_core; every flip-flop behind it takes the reset synchronously, so one that samples the assertion edge holds an undefined value for one cycle and the reset value from the next, well inside the reset"
 
 [[crossing]]
 scheme = "other"

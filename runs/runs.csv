@@ -29,3 +29,7 @@ slice_timing_final,2026-12-20,ack_slice,signoff,0.0491,0,0.0179,,,,timing checks
 top_signoff_3,2026-12-20,ack_engine,signoff,0.0596,0,0.0080,,0,3619.5,FAIL: VSS 1.70% at the upper staging SRAM with the slices at 46.1 mW (top_signoff_timing.rst)
 top_final_88,2026-12-20,ack_engine,final,0.0892,0,0.0135,17,0,3571.5,slice views at 88.02 x 71.01 um; bump map written again; staging SRAM straps at 1.08 um pairs (top_route.rst)
 top_signoff_5,2026-12-20,ack_engine,signoff,0.0904,0,0.0125,17,0,3571.5,PARTIAL: all eight checks pass; VSS 1.677% at the north-east corner; slices at 45.9 mW (top_signoff_timing.rst)
+ack_slice_full,2026-12-20,ack_slice,signoff,0.0491,0,0.0179,0,0,2275.9,FAIL 24 passed: coverage and mutants open with the workload run alone; IR 0.54% (signoff_final.rst)
+ack_slice_function,2026-12-20,ack_slice,signoff,,,,,,,coverage passes with all twelve runs; mutants 24 of 30 against 26 (signoff_final.rst)
+ack_engine_full,2026-12-20,ack_engine,signoff,0.0747,0,0.0118,0,0,3370.6,FAIL 17 passed: timing DRC LVS routing grid pass; bench checks met an uncommitted bench edit (signoff_final.rst)
+ack_engine_rest,2026-12-20,ack_engine,signoff,,,,,,,bench coverage mutants gatesim power pass; IR VSS 1.82% VDD_SWk 1.77% against 1.7% (signoff_final.rst)

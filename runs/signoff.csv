@@ -1,0 +1,34 @@
+name,figure,value
+ack_engine,bench_desc_per_kcycle,1000
+ack_engine,bench_rtx_latency_cycles,12
+ack_engine,bench_window_end_ns,12158
+ack_engine,bench_window_start_ns,11589
+ack_engine,cell_area_um2,3370.56
+ack_engine,core_area_um2,78303.3
+ack_engine,die_area_um2,80993.5
+ack_engine,excepted_endpoints,5246
+ack_engine,exceptions,12
+ack_engine,hold_slack_ns,0.011757
+ack_engine,max_delays_ns,13.111
+ack_engine,period_ns,1.111
+ack_engine,power_mw,225.013
+ack_engine,setup_slack_ns,0.074733
+ack_engine,synth_cells,17573
+ack_engine,timed_endpoints,31109
+ack_engine,wire_length_um,340774
+ack_slice,bench_desc_per_kcycle,1000
+ack_slice,bench_rtx_latency_cycles,12
+ack_slice,bench_window_end_ns,12158
+ack_slice,bench_window_start_ns,11589
+ack_slice,cell_area_um2,2275.88
+ack_slice,core_area_um2,6179
+ack_slice,die_area_um2,6250.3
+ack_slice,excepted_endpoints,0
+ack_slice,exceptions,3
+ack_slice,hold_slack_ns,0.017875
+ack_slice,period_ns,1.111
+ack_slice,power_mw,47.8034
+ack_slice,setup_slack_ns,0.049103
+ack_slice,synth_cells,11703
+ack_slice,timed_endpoints,18462
+ack_slice,wire_length_um,112572

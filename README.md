@@ -18,17 +18,18 @@ items are listed below and, with their figures, in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit FIGURE_COMMIT. Slice figures are from the whole
-sign-off run `ack_slice_full`, top figures from the whole run
-`ack_engine_full`, bench figures from `make sim`; the run records in `runs/`
-give the details. SRAM timing and power rest on the kit's typical-only SRAM
-views and the specification's per-macro power estimates, so those parts are
-estimates.
+Figures come from commit 4c1c1af, whose RTL is the frozen RTL of commit
+8c820d2 and whose layouts were built at commit d8ec43b. Slice figures are
+from the sign-off runs `ack_slice_full` and `ack_slice_function`, top figures
+from `ack_engine_full`, `ack_engine_rest` and `ack_engine_cross`
+(`runs/signoff_final.rst`), bench figures from `make sim`. SRAM timing and
+power rest on the kit's typical-only SRAM views and the specification's
+per-macro power estimates, so those parts are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock `clk_core` | 1.111 ns at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +0.049 ns (slice), +0.075 ns (top), +0.049 ns flat | `ack_slice_full`, `ack_engine_full`, `make flat-timing` |
-| Hold, SS and FF, 10 ps uncertainty | not negative | +0.018 ns (slice), +0.012 ns (top), +0.003 ns flat | same |
+| Hold, SS and FF, 10 ps uncertainty | not negative | +0.018 ns (slice), +0.012 ns (top), +0.012 ns flat | same |
 | Modes | func, shift, sleep signed off | timing passes in all three at both levels | same |
 | Throughput | one descriptor a cycle (1000 a kcycle) | 1000 | `make sim`, `test=workload` |
 | Descriptor to retransmit request | at most 12 cycles | 12 (11 when the walk stops in its first cycle) | `make sim`, `test=nak_latency` |
@@ -39,7 +40,7 @@ estimates.
 | Top outline | about 3:1, slices along the south | 445.1 x 182.0 um (2.45:1, derived in the plan) | top layout |
 | SLVT share | at most 28% at each level | 5.5% (slice), 0.9% (top) | `make level-summary` |
 | Static IR drop, slice | 0.7% of its share | 0.54% | `ack_slice_full` |
-| Static IR drop, top | 1.7% of its share, each rail from its own bumps | VSS 1.52%, VDD_SWk 1.39%, VDD 0.85% (flow estimate at 45.9 mW a slice) | `make top-ir` |
+| Static IR drop, top | 1.7% of its share, each rail from its own bumps | VDD 1.47%; VSS 1.82% and VDD_SWk 1.77%, over the limit (225 mW in all, 47.8 mW a slice) | `ack_engine_rest` |
 | DRC and LVS | clean | clean at both levels | `ack_slice_full`, `ack_engine_full` |
 | Isolation simulation | no top flip-flop or output unknown, power-down and power-up complete | passes on the final netlist | `make isolation-sim` |
 | Scan | every chain shifts | 4 slice chains of 700 flops, 21 top chains, `pwr_sw_req` high in shift | `make scan-sim-slice scan-sim-top` |
@@ -47,7 +48,48 @@ estimates.
 
 ## Closed and open
 
-STATUS_TEXT
+Closed:
+
+- Specification (`doc/interface.rst`), plan with its derivations, review
+  table with a result for every finding, and both protocol models, which
+  pass (`make model`).
+- RTL of both levels at full size, `RETIRE_WIDTH` 4, frozen at commit 8c820d2
+  (`runs/rtl_freeze.rst`).
+- Testbench: all twelve runs pass; sign-off's coverage and mutants checks
+  pass at the engine level.
+- Layout of both levels to GDS. Sign-off passes, at each level, timing in
+  every mode at the slow, typical and fast corners, clocks, slew and load,
+  constraints and exceptions, placement, routing, grid, DRC, LVS,
+  equivalence with the synthesized netlist and with the RTL, structure,
+  gate-level simulation of every run, power and crossings; and IR drop on
+  the slice and on the top's VDD.
+- The project's own checks on the final netlists: isolation simulation,
+  scan shift through every chain of both levels, the four-state reset check,
+  flat timing across the hierarchy, port-register clocks, the SLVT share, the
+  floorplan check and the UPF check.
+- Hand-off views (`make handoff`), UPF, bump map, `make signoff`.
+
+Open (each in `signoff/pending` with its figure):
+
+- The top's static IR drop: VSS 1.82% and each VDD_SW net 1.77% against
+  1.7%, at the workload window's power (47.8 mW a slice). VDD passes at
+  1.47%. The straps are at their widest; more bumps over the slices or a
+  source model over each pad's whole area is the next step.
+- The slice's mutants check: 24 of 30 mutants caught, against 26. The
+  survivors need better directed tests.
+- The top's levels check, which needs a `SIGNOFF PASS` of the slice.
+- A post written between a connection init's acceptance in the slice and the
+  init's S2 cycle is discarded. The pipeline model shows it; the slice must
+  hold such posts. This is the first RTL change after the freeze.
+- The locked planned sizes are twice the specification's (52,000 and 34,000
+  cells against 26,000 and 17,000). The slice synthesizes to 11,703 cells, far
+  under its estimate, at the widest retirement width the specification
+  accepts.
+
+Not run: `make signoff` from a clean checkout as one command. Its steps were
+run one by one on the same commit, the top's sign-off as a whole run
+(`ack_engine_full`) and a second run of the checks that need the bench
+(`ack_engine_rest`).
 
 ## Documents
 

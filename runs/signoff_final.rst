@@ -3,8 +3,9 @@ Sign-off of the frozen RTL
 
 Both levels were signed off from the frozen RTL (commit 8c820d2) and the
 layouts built from it. The slice ran whole (``ack_slice_full``), then its
-function checks again with all twelve bench runs (``ack_slice_function``),
-because its bench had named the workload run alone. The top ran whole
+function checks and the gate-level runs again with all twelve bench runs
+(``ack_slice_function``, ``ack_slice_gatesim``), because its bench had named
+the workload run alone. The top ran whole
 (``ack_engine_full``) while a testbench edit was uncommitted, so the checks
 that build the bench ran again on the committed bench (``ack_engine_rest``),
 and the crossings once more after their entries were completed
@@ -30,8 +31,15 @@ From ``ack_slice_function``::
     FAIL  mutants      1 of 2 items passed
             fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
 
+From ``ack_slice_gatesim``, all twelve runs on the synthesized and the final
+netlist, and power and drop over the workload window::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+
 Setup slack +49 ps at SS, hold +18 ps at FF, in every mode. Power 47.8 mW over
-the workload window, IR drop 0.54% against 0.7%.
+the workload window, IR drop 0.55% against 0.7%.
 
 Top
 ---

@@ -20,7 +20,8 @@ items are listed below and, with their figures, in `signoff/pending`.
 
 Figures come from commit 4c1c1af, whose RTL is the frozen RTL of commit
 8c820d2 and whose layouts were built at commit d8ec43b. Slice figures are
-from the sign-off runs `ack_slice_full` and `ack_slice_function`, top figures
+from the sign-off runs `ack_slice_full`, `ack_slice_function` and
+`ack_slice_gatesim`, top figures
 from `ack_engine_full`, `ack_engine_rest` and `ack_engine_cross`
 (`runs/signoff_final.rst`), bench figures from `make sim`. SRAM timing and
 power rest on the kit's typical-only SRAM views and the specification's
@@ -39,7 +40,7 @@ per-macro power estimates, so those parts are estimates.
 | Slice outline | near-square, 54% start, channels at most 12 um | 88.02 x 71.01 um, 53.9% at the floorplan, 63.2% placed, 11.98 um channels | `ack_slice_full`, floorplan check |
 | Top outline | about 3:1, slices along the south | 445.1 x 182.0 um (2.45:1, derived in the plan) | top layout |
 | SLVT share | at most 28% at each level | 5.5% (slice), 0.9% (top) | `make level-summary` |
-| Static IR drop, slice | 0.7% of its share | 0.54% | `ack_slice_full` |
+| Static IR drop, slice | 0.7% of its share | 0.55% | `ack_slice_gatesim` |
 | Static IR drop, top | 1.7% of its share, each rail from its own bumps | VDD 1.47%; VSS 1.82% and VDD_SWk 1.77%, over the limit (225 mW in all, 47.8 mW a slice) | `ack_engine_rest` |
 | DRC and LVS | clean | clean at both levels | `ack_slice_full`, `ack_engine_full` |
 | Isolation simulation | no top flip-flop or output unknown, power-down and power-up complete | passes on the final netlist | `make isolation-sim` |

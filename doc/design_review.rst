@@ -144,7 +144,8 @@ one the README's figures come from.
        blocks, is counted, and its consequence is documented.
      - bench: full-rate posting under the rule never sees ``wqe_post_ready``
        low; one case breaks the rule and reads ``CNT_POST_BLOCKED``
-     - pass: ``test=review``
+     - pass: ``test=review``; open: ``test=post_stop`` fails, because
+       ``wqe_post_ready`` stays high while a lone post waits on a full ring
 
    * - R13
      - With the 166.6 um map upright, "top SRAMs to the north" at 3:1 needs a

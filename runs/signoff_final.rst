@@ -92,3 +92,21 @@ BIST controller's address end, the input skid buffer and two walker
 compares. They need directed tests; the design stays as it is.
 
 The top's levels check follows the slice's verdict.
+
+Afterwards
+----------
+
+Directed cases for the slice's surviving mutants (a NAK beside a READ, the
+walk-cycle case tightened) brought the slice's function checks to a pass with
+all twelve runs: 98.5% of lines, 97.0% of branches, 26 of 30 mutants and 18 of
+20 in control logic. The engine's: 99.0%, 98.0%, 29 of 30 and 17 of 20. The
+remaining survivors sit inside the March test (no memory fault can be
+injected at the ports), in the order of an init and a descriptor both waiting
+inside the slice (not visible at the ports), in the spare entry of post
+steering, in a 3-bit ECC error, and in two walker selections that cannot
+change the result. The slice has not had a new whole run since.
+
+A directed run, ``test=post_stop``, shows that ``wqe_post_ready`` stays high
+while a lone post waits on a full ring; the specification has it fall within
+a few cycles. The run stays out of the twelve until the RTL is fixed, and the
+miss is listed.

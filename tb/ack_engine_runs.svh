@@ -725,39 +725,42 @@ task automatic run_power();
   cqe_ready_mode = 2;
   wait_cycles(500);
 
-  // a sleep request waits while slice 3 alone still queues retransmit requests
-  traffic_mode = 0;
-  cqe_ready_mode = 0;
-  wait_quiet();
-  for (int c = 0; c < 4; c++)
-    init_conn(handle_at(3, c), psn_t'(rng.next()));
-  rtx_ready_mode = 3;
-  for (int c = 0; c < 4; c++) begin
-    wqe_t wqe;
-    wqe = post(handle_at(3, c), 1, OP_WRITE, 1);
-    nak_rnr(handle_at(3, c), wqe.first_psn, 5'(c));
-    nak_rnr(handle_at(3, c), wqe.first_psn, 5'(c + 8));
+  // A sleep request waits while slice 3 alone still holds retransmit requests.
+  // Five to seven requests leave a few in the slice's queue or output buffer
+  // once the top's path is full.
+  for (int requests = 5; requests <= 7; requests++) begin
+    traffic_mode = 0;
+    cqe_ready_mode = 0;
+    wait_quiet();
+    for (int c = 0; c < requests; c++)
+      init_conn(handle_at(3, c), psn_t'(rng.next()));
+    rtx_ready_mode = 3;
+    for (int c = 0; c < requests; c++) begin
+      wqe_t wqe;
+      wqe = post(handle_at(3, c), 1, OP_WRITE, 1);
+      nak_rnr(handle_at(3, c), wqe.first_psn, 5'(c));
+    end
+    while (desc_queue.size() > 0 || desc_presenting)
+      @(posedge clk_core);
+    wait_cycles(40);
+    reg_write(REG_POWER_CMD, 32'h1);
+    wait_cycles(200);
+    read_power_state(state);
+    if (state != PWR_DRAIN)
+      fail($sformatf("POWER_STATUS %0d with %0d retransmit requests held back in slice 3", state, requests));
+    rtx_ready_mode = 0;
+    wait_power_state(PWR_OFF, 4000);
+    model.slices_off();
+    for (int h = 0; h < 256; h++)
+      init_settled[h] = 0;
+    reg_write(REG_POWER_CMD, 32'h2);
+    wait_power_state(PWR_ON, 4000);
+    wait_engine_ready();
+    foreach (active_list[i])
+      init_conn(active_list[i], psn_t'(rng.next()));
+    traffic_mode = 2;
+    wait_cycles(200);
   end
-  while (desc_queue.size() > 0 || desc_presenting)
-    @(posedge clk_core);
-  wait_cycles(40);
-  reg_write(REG_POWER_CMD, 32'h1);
-  wait_cycles(200);
-  read_power_state(state);
-  if (state != PWR_DRAIN)
-    fail($sformatf("POWER_STATUS %0d with retransmit requests still queued in slice 3", state));
-  rtx_ready_mode = 0;
-  wait_power_state(PWR_OFF, 4000);
-  model.slices_off();
-  for (int h = 0; h < 256; h++)
-    init_settled[h] = 0;
-  reg_write(REG_POWER_CMD, 32'h2);
-  wait_power_state(PWR_ON, 4000);
-  wait_engine_ready();
-  foreach (active_list[i])
-    init_conn(active_list[i], psn_t'(rng.next()));
-  traffic_mode = 2;
-  wait_cycles(200);
 
   // a second cycle with posts in flight and no full ring drops nothing
   random_post_percent = 100;
@@ -1279,6 +1282,7 @@ task automatic run_review();
   case_read_after_half_space();
   case_fatal_behind_read();
   case_implied_after_retry();
+  case_nak_beside_read();
   case_r12_post_rule();
   finish_run();
 endtask

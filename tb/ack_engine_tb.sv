@@ -1698,6 +1698,7 @@ module ack_engine_tb;
     `include "read_after_half_space.svh"
     `include "fatal_behind_read.svh"
     `include "implied_after_retry.svh"
+    `include "nak_beside_read.svh"
     `include "post_stop.svh"
 
     // runs

@@ -57,7 +57,8 @@ Closed:
 - RTL of both levels at full size, `RETIRE_WIDTH` 4, frozen at commit 8c820d2
   (`runs/rtl_freeze.rst`).
 - Testbench: all twelve runs pass; sign-off's coverage and mutants checks
-  pass at the engine level.
+  pass at both levels (engine 99.0% of lines, 98.0% of branches, 29 of 30
+  and 17 of 20 mutants).
 - Layout of both levels to GDS. Sign-off passes, at each level, timing in
   every mode at the slow, typical and fast corners, clocks, slew and load,
   constraints and exceptions, placement, routing, grid, DRC, LVS,
@@ -76,9 +77,15 @@ Open (each in `signoff/pending` with its figure):
   1.7%, at the workload window's power (47.8 mW a slice). VDD passes at
   1.47%. The straps are at their widest; more bumps over the slices or a
   source model over each pad's whole area is the next step.
-- The slice's mutants check: 24 of 30 mutants caught, against 26. The
-  survivors need better directed tests.
-- The top's levels check, which needs a `SIGNOFF PASS` of the slice.
+- `wqe_post_ready` stays high while a lone post waits on a full ring, where
+  the specification says it falls within a few cycles. The directed run
+  `test=post_stop` fails on it and stays out of the twelve regression runs
+  until the RTL is fixed.
+- The top's levels check, which needs a `SIGNOFF PASS` of the slice from one
+  whole run. The slice's last whole run failed only coverage and mutants,
+  which now pass with all twelve bench runs (98.5% of lines, 97.0% of
+  branches, 26 of 30 and 18 of 20 mutants); a new whole run has not been
+  made.
 - A post written between a connection init's acceptance in the slice and the
   init's S2 cycle is discarded. The pipeline model shows it; the slice must
   hold such posts. This is the first RTL change after the freeze.

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 24000
 
 [limits]
 ir_drop_pct = 0.7
@@ -23,3 +23,7 @@ uncertainty_ns = [0.010, 0.033]
 [power]
 macro_mw.fakeregfile_64x64 = 1.8
 macro_mw.fakeregfile_128x64 = 2.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 6251

@@ -23,9 +23,11 @@ model: model-tools
 	$(MODEL_RUN) model/message.m message_superseded_implied \
 		"loss episode without a retransmit request" SUPERSEDED_IMPLIED=1
 
-# state pipeline, without the S1 hold register, and with a post right behind an init
+# state pipeline, without the S1 hold register, and with a post right behind an
+# init, held as the design holds it and (failing) held only while the init is in S2
 	$(MODEL_RUN) model/pipeline.m pipeline pass
 	$(MODEL_RUN) model/pipeline.m pipeline_no_hold \
 		"descriptor sees a state other than the reference" HOLD_REGISTER=0
-	$(MODEL_RUN) model/pipeline.m pipeline_post_after_init \
-		"init discards a post accepted after it" POST_AFTER_INIT=1
+	$(MODEL_RUN) model/pipeline.m pipeline_post_after_init pass POST_AFTER_INIT=1
+	$(MODEL_RUN) model/pipeline.m pipeline_post_after_init_unheld \
+		"init discards a post accepted after it" POST_AFTER_INIT=1 POST_WAITS_INIT=0

@@ -15,6 +15,10 @@ const
   -- still in S0 or S1
   POST_AFTER_INIT : 0;
 
+  -- 1 holds every post in the post path while an init is in S0, S1 or S2, as
+  -- the design does; 0 holds it only while the init is in S2
+  POST_WAITS_INIT : 1;
+
   KINDS : 3;
   DESC_CHOICES : KINDS * OFFSETS + 1;
   INIT_CHOICE : DESC_CHOICES + 1;
@@ -504,8 +508,10 @@ begin
   for stall : boolean do
     s0_opens[stall] := !s0_valid | !s1_valid | !s2_valid | step.final & !(stall & stall_allowed);
   end;
-  -- the post path waits while an init in S2 writes word B through it
-  commit_now := post_valid & occupancy[post_conn] < DEPTH & !(s2_valid & s2.kind = INIT);
+  -- the post path waits while an init in S2 writes word B through it, and
+  -- with POST_WAITS_INIT while an init is anywhere in the pipeline
+  commit_now := post_valid & occupancy[post_conn] < DEPTH & !(s2_valid & s2.kind = INIT)
+    & !(POST_WAITS_INIT = 1 & (s0_valid & s0.kind = INIT | s1_valid & s1.kind = INIT));
   for choice : 1..INIT_CHOICE do
     op_allowed[choice] := op_ok(choice);
   end;

@@ -59,6 +59,7 @@ module ack_slice
   logic [PSN_WIDTH-1:0]                 post_write_next_psn;
   logic [RING_COUNT_WIDTH-1:0]          post_write_tail;
   logic                                 init_write;
+  logic                                 init_busy;
   logic [PSN_WIDTH-1:0]                 init_psn;
 
   logic                                 state_rd_en;
@@ -136,6 +137,7 @@ module ack_slice
     .post_write_next_psn   (post_write_next_psn),
     .post_write_tail       (post_write_tail),
     .init_write            (init_write),
+    .init_busy             (init_busy),
     .init_psn              (init_psn),
     .state_rd_en           (state_rd_en),
     .state_rd_addr         (state_rd_addr),
@@ -183,6 +185,7 @@ module ack_slice
     .post_data         (post_data),
     .post_ready        (post_ready),
     .init_write        (init_write),
+    .init_busy         (init_busy),
     .init_psn          (init_psn),
     .write_valid       (post_write_valid),
     .write_connection  (post_write_connection),

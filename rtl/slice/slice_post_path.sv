@@ -13,6 +13,7 @@ module slice_post_path
   output logic                          post_ready,
 
   input  logic                          init_write,
+  input  logic                          init_busy,
   input  logic [PSN_WIDTH-1:0]          init_psn,
   output logic                          write_valid,
   output logic [CONNECTION_WIDTH-1:0]   write_connection,
@@ -57,9 +58,10 @@ module slice_post_path
   assign occupancy_now = occupancy[connection];
   assign full = occupancy_now[RING_COUNT_WIDTH-1];
 
-  // A post waits while an init is in s2, because the init takes its head
-  // from this cycle's tail and writes its word B through this port.
-  assign commit = held != 2'd0 && !full && !init_write && !pause;
+  // A post waits while an init is anywhere in the slice: in s2 the init takes
+  // its head from this cycle's tail and writes its word B through this port,
+  // and a post written before that cycle would be discarded by the init.
+  assign commit = held != 2'd0 && !full && !init_busy && !pause;
 
   assign held_next = held + {1'b0, push} - {1'b0, commit};
 

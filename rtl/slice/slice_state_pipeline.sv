@@ -20,6 +20,7 @@ module slice_state_pipeline
   input  logic [PSN_WIDTH-1:0]                          post_write_next_psn,
   input  logic [RING_COUNT_WIDTH-1:0]                   post_write_tail,
   output logic                                          init_write,
+  output logic                                          init_busy,
   output logic [PSN_WIDTH-1:0]                          init_psn,
 
   output logic                                          state_rd_en,
@@ -511,6 +512,12 @@ module slice_state_pipeline
 
   // the post path writes every word B, an init's included
   assign init_write = s2_valid && s2_op.is_init;
+
+  // an init is inside the slice from its acceptance to the end of its s2
+  // cycle; the post path writes no post meanwhile, so that a post made after
+  // the INIT_CMD access completed lands behind the head that the init sets
+  assign init_busy = init_skid_valid || (s0_valid && s0_op.is_init)
+                  || (s1_valid && s1_op.is_init) || init_write;
   assign init_psn = s2_op.psn;
 
   assign state_hi_wr_en = post_write_valid;

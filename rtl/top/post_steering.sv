@@ -32,14 +32,16 @@ module post_steering
   logic                   blocked;
   logic [3:0]             register_count;
 
-  // north skid buffer, arrivals are counted on the rx side only
+  // north skid buffer, arrivals are counted on the rx side only; it stops
+  // taking posts while any slice holds a post on a full ring, so that
+  // wqe_post_ready falls a cycle after the slice reports the wait
   /* verilator lint_off PINCONNECTEMPTY */
   input_skid_buffer #(
     .WIDTH (72)
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (enable),
+    .enable    (enable && !blocked),
     .flush     (flush),
     .pin_valid (wqe_valid),
     .pin_data  (wqe_data),

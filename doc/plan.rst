@@ -29,21 +29,34 @@ Levels and sizes
      - Instances
      - SRAMs
      - Cells (est.)
+     - Planned cells
    * - ``ack_slice``
      - ``u_slice0`` to ``u_slice3``
      - 2 x 64x64 1R1W (state), 4 x 128x64 1R1W (ring)
      - 26,000
+     - 12,000
    * - ``ack_engine``
      - top
      - 1 x 2048x39 (QPN map), 2 x 128x64 1R1W (CQE staging)
      - 17,000
+     - 17,000
 
-Unique logic is about 43,000 cells and the whole engine about 121,000 cells
-with 27 SRAMs placed. The retirement width ``RETIRE_WIDTH`` (package
-``ack_pkg``) sets the slice's size. It is planned at 4 WQEs a cycle and may be
-set from 2 to 4 after the first synthesis; the throughput figure and the
-number of ring banks follow from it. Four banks are needed for four reads a
-cycle, so the ring keeps four banks at every width.
+The specification estimates unique logic at about 43,000 cells and the whole
+engine at about 121,000 cells with 27 SRAMs placed. The retirement width
+``RETIRE_WIDTH`` (package ``ack_pkg``) sets the slice's size. It is planned
+at 4 WQEs a cycle and may be set from 2 to 4 after the first synthesis; the
+throughput figure and the number of ring banks follow from it. Four banks are
+needed for four reads a cycle, so the ring keeps four banks at every width.
+
+The trial synthesis put the slice at 11,288 to 12,311 cells over the accepted
+widths (run record "Retirement width at the first synthesis"). Width 4, the
+widest, comes nearest the estimate, so the slice's planned size is corrected
+to 12,000 cells. The slice holds every unit and memory that the
+specification asks for, so the gap lies in the estimate, and no logic is
+added to close it. With the top's 17,000, the engine is planned at about
+65,000 cells against the estimated 121,000. The cell figure in each level's
+limits is a ceiling of twice its planned size, because synthesis settings
+alone can move a count by half.
 
 Clocks, resets and modes
 ------------------------

@@ -10,6 +10,7 @@ SLICE_ENV = SLICE_BUILD=$(abspath $(SLICE_BUILD)) SLICE_NETLIST=$(abspath $(SLIC
   SLICE_SDC=$(abspath $(SLICE_SDC)) SLICE_VIEW_SDC=$(abspath $(SLICE_VIEW_SDC)) THREADS=$(PNR_THREADS)
 SLICE_SCRIPTS := flow/common/physical.tcl flow/common/liberty.tcl flow/common/timing.tcl flow/common/scan.tcl \
   flow/common/reports.tcl flow/common/checks.tcl flow/slice/settings.tcl
+SLICE_STAGE_INPUTS := $(SLICE_CONSTRAINTS) $(SLICE_SCRIPTS)
 SLICE_VIEWS := $(SLICE_BUILD)/ack_slice.lef $(foreach corner,slow typical fast,$(SLICE_BUILD)/ack_slice_$(corner).lib)
 
 .PHONY: slice-floorplan slice-gpl slice-place slice-cts slice-route slice-final slice-views slice-picture \
@@ -22,15 +23,17 @@ slice-route: $(SLICE_BUILD)/5_route.odb
 slice-final: $(SLICE_BUILD)/6_final.gds doc/img/ack_slice.png
 slice-views: $(SLICE_VIEWS)
 
-# each stage starts from the database of the one before
+# Each stage starts from the database of the one before. The settings and
+# constraints are read by every stage, so a change there redoes them all.
 $(SLICE_BUILD)/2_floorplan.odb: $(call stamp,$(SLICE_NETLIST) $(SLICE_CONSTRAINTS) $(SLICE_SCRIPTS) \
   flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl flow/slice/pdn.tcl)
-$(SLICE_BUILD)/3_1_global.odb: $(call stamp,$(SLICE_BUILD)/2_floorplan.odb flow/slice/global.tcl)
-$(SLICE_BUILD)/3_place.odb: $(call stamp,$(SLICE_BUILD)/3_1_global.odb flow/slice/place.tcl)
-$(SLICE_BUILD)/4_cts.odb: $(call stamp,$(SLICE_BUILD)/3_place.odb flow/slice/cts.tcl flow/common/clock.tcl)
-$(SLICE_BUILD)/5_1_global_route.odb: $(call stamp,$(SLICE_BUILD)/4_cts.odb flow/slice/route_global.tcl)
-$(SLICE_BUILD)/5_route.odb: $(call stamp,$(SLICE_BUILD)/5_1_global_route.odb flow/slice/route.tcl)
-$(SLICE_BUILD)/6_final.odb: $(call stamp,$(SLICE_BUILD)/5_route.odb flow/slice/final.tcl)
+$(SLICE_BUILD)/3_1_global.odb: $(call stamp,$(SLICE_BUILD)/2_floorplan.odb $(SLICE_STAGE_INPUTS) flow/slice/global.tcl)
+$(SLICE_BUILD)/3_place.odb: $(call stamp,$(SLICE_BUILD)/3_1_global.odb $(SLICE_STAGE_INPUTS) flow/slice/place.tcl)
+$(SLICE_BUILD)/4_cts.odb: $(call stamp,$(SLICE_BUILD)/3_place.odb $(SLICE_STAGE_INPUTS) flow/slice/cts.tcl \
+  flow/common/clock.tcl)
+$(SLICE_BUILD)/5_1_global_route.odb: $(call stamp,$(SLICE_BUILD)/4_cts.odb $(SLICE_STAGE_INPUTS) flow/slice/route_global.tcl)
+$(SLICE_BUILD)/5_route.odb: $(call stamp,$(SLICE_BUILD)/5_1_global_route.odb $(SLICE_STAGE_INPUTS) flow/slice/route.tcl)
+$(SLICE_BUILD)/6_final.odb: $(call stamp,$(SLICE_BUILD)/5_route.odb $(SLICE_STAGE_INPUTS) flow/slice/final.tcl)
 
 $(SLICE_BUILD)/2_floorplan.odb: slice_script = flow/slice/floorplan.tcl
 $(SLICE_BUILD)/3_1_global.odb: slice_script = flow/slice/global.tcl

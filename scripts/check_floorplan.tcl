@@ -77,6 +77,12 @@ if {$width > $max_width + 1e-6 || $width < $min_width - 1e-6} {
 if {$height / $width > $max_aspect + 1e-6 || $height / $width < $min_aspect - 1e-6} {
   lappend faults [format "aspect %.3f is outside %.2f to %.2f" [expr {$height / $width}] $min_aspect $max_aspect]
 }
+if {[info exists frozen_outline]} {
+  lassign $frozen_outline frozen_width frozen_height
+  if {abs($width - $frozen_width) > 1e-6 || abs($height - $frozen_height) > 1e-6} {
+    lappend faults [format "die %.3f x %.3f um is not the frozen %.3f x %.3f um" $width $height $frozen_width $frozen_height]
+  }
+}
 verdict outline $faults [format "%.3f x %.3f um, aspect %.3f" $width $height [expr {$height / $width}]]
 
 # utilization of the placed slice

@@ -44,6 +44,7 @@ pin_south pins
 pin_layer pins
 logic_in_halo halos
 wide_die outline
+short_die outline
 chain_broken scan
 plain_flop scan
 FAULTS

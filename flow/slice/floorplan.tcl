@@ -17,11 +17,11 @@ source $flow_dir/common/checks.tcl
 set faults [check_unconstrained_endpoints]
 
 # outline
-# The outline is frozen at RTL freeze, so it follows from the synthesized
-# netlist alone: core area = (cell area + macro area) / utilization, square
-# within the width band, the rest into height. The core ends a little below
-# the north edge, because the M5 pins there cut the M5 straps short and the
-# top rail would get no vias.
+# The outline was frozen at RTL freeze. The netlist must still fit it at the
+# starting utilization, so the derivation runs as a check: core area = (cell
+# area + macro area) / utilization, square within the width band, the rest
+# into height. The core ends a little below the north edge, because the M5
+# pins there cut the M5 straps short and the top rail would get no vias.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,19 +34,19 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set width [expr {max($min_width, min(sqrt($core_area), $max_width))}]
-set width [expr {ceil($width / $width_step - 1e-6) * $width_step}]
-if {$width > $max_width} {
-  set width [expr {floor($max_width / $width_step) * $width_step}]
-}
-set height [expr {$core_area / $width + $top_margin}]
-set height [expr {ceil($height / $height_step - 1e-6) * $height_step}]
+set derived_width [expr {max($min_width, min(sqrt($core_area), $max_width))}]
+set derived_width [expr {ceil($derived_width / $width_step - 1e-6) * $width_step}]
+set derived_height [expr {$core_area / $derived_width + $top_margin}]
+set derived_height [expr {ceil($derived_height / $height_step - 1e-6) * $height_step}]
+lassign $frozen_outline width height
 set core_height [expr {$height - $top_margin}]
-if {$height / $width > $max_aspect || $height / $width < $min_aspect} {
-  error [format "outline %.3f x %.3f um is outside the aspect band %.2f to %.2f" $width $height $min_aspect $max_aspect]
+if {$derived_width > $width + 1e-6 || $derived_height > $height + 1e-6} {
+  error [format "the netlist needs %.3f x %.3f um at %.0f%%, more than the frozen %.3f x %.3f um" \
+    $derived_width $derived_height [expr {100 * $target_utilization}] $width $height]
 }
-puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $core_height)}]]
+puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um (frozen), utilization %.1f%%, derived %.3f x %.3f um" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $core_height)}] \
+  $derived_width $derived_height]
 
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $core_height]
 source $platform_dir/openRoad/make_tracks.tcl

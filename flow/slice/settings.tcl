@@ -15,6 +15,7 @@ set max_aspect 1.25
 set width_step 0.054
 set height_step 0.27
 set top_margin 0.81
+set frozen_outline {88.020 71.010}
 
 # Placed utilization, cells, taps and macros over the core. Placement adds
 # scan, taps and repair to the starting 54%, and the clock tree and hold
@@ -64,7 +65,7 @@ set macro_clock_buffer BUFx16f_ASAP7_75t_L
 
 # Timing repair aims past zero. Hold keeps 20 ps in hand, because the
 # slice times 4 to 6 ps worse in flat timing at the top than alone.
-set setup_margin 10
+set setup_margin 40
 set hold_margin 20
 
 # Every SRAM input needs 50 ps of hold at every corner. Hold repair stopped

@@ -58,6 +58,10 @@ switch $::env(FAULT) {
     set die [$block getDieArea]
     $block setDieArea [odb::Rect x [$die xMin] [$die yMin] [expr {[$die xMin] + 100 * $units}] [$die yMax]]
   }
+  short_die {
+    set die [$block getDieArea]
+    $block setDieArea [odb::Rect x [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] - 540 * $units / 1000}]]
+  }
   chain_broken {
     foreach inst [$block getInsts] {
       set si [$inst findITerm SI]

@@ -142,6 +142,93 @@ $(HANDOFF)/MANIFEST.sha256: $(HANDOFF_FILES) $(HANDOFF)/README.rst
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > MANIFEST.sha256
 	@echo "hand-off: $(words $^) files in $(HANDOFF)"
 
+# read-back of the hand-off views
+# The views are read as they stand, and the sub-makes hold the synthesized
+# and hand-off netlists old, so that nothing upstream is made again. A part
+# that stops early leaves no rows.tsv, which fails the summary.
+READBACK ?= $(BUILD)/readback
+READBACK_THREADS ?= 2
+READBACK_JOBS ?= 1
+READBACK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(HANDOFF) READBACK=$(READBACK)
+READBACK_HELD = -o $(SLICE_SYNTH)/synth.v -o $(TOP_SYNTH)/synth.v
+READBACK_HEADER := check	file	mode	corner	value	verdict	detail
+
+READBACK_TIMING := $(foreach level,slice top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(READBACK)/timing/$(level)_$(mode)_$(corner)/rows.tsv)))
+READBACK_ROWS := $(READBACK)/manifest/rows.tsv $(READBACK_TIMING) \
+  $(foreach design,ack_slice ack_engine,$(READBACK)/equivalence/$(design)/rows.tsv $(READBACK)/upf/$(design)/rows.tsv)
+
+# check, file, verdict, detail, into the row file $@
+readback_row = printf '%s\t%s\t-\t-\t-\t%s\t%s\n' '$(1)' '$(2)' "$(3)" "$(4)" >> $@
+
+.PHONY: handoff-readback
+handoff-readback:
+	@rm -rf $(READBACK)
+	@mkdir -p $(READBACK)
+	@$(READBACK_MAKE) -s $(or $(FLAT_SEQ_LIBS),$(error the read-back needs the sequential libraries of scripts/checks.mk))
+	-@$(READBACK_MAKE) -k -j$(READBACK_JOBS) $(READBACK_ROWS)
+	@echo "hand-off: $(abspath $(HANDOFF))" > $(READBACK)/summary.txt
+	@printf '%s\t%s\t-\t-\t-\tnot read\t%s\n' \
+	  GDS 'ack_slice.gds ack_engine.gds' 'the SRAMs are empty cells until the memory layouts are merged' \
+	  netlist 'ack_slice_power.v ack_engine_power.v' 'for LVS and power-aware simulation' > $(READBACK)/not_read.tsv
+	@tclsh scripts/check_table.tcl "$(READBACK_HEADER)" $(READBACK)/summary.txt $(READBACK_ROWS) $(READBACK)/not_read.tsv
+
+$(READBACK)/manifest/rows.tsv: FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@if (cd $(HANDOFF) && sha256sum --check --strict MANIFEST.sha256) > $(@D)/session.log 2>&1; then \
+	  $(call readback_row,manifest,MANIFEST.sha256,pass,$$(grep -c ': OK$$' $(@D)/session.log) files with their sums); \
+	else \
+	  $(call readback_row,manifest,MANIFEST.sha256,FAIL,$$(grep -v ': OK$$' $(@D)/session.log | head -3 | tr '\n' ' ')); fi
+
+# level_mode_corner
+readback_part = $(word $(1),$(subst _, ,$*))
+$(READBACK)/timing/%/rows.tsv: FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	-READBACK_LEVEL=$(call readback_part,1) READBACK_MODE=$(call readback_part,2) READBACK_CORNER=$(call readback_part,3) \
+	  READBACK_HANDOFF=$(abspath $(HANDOFF)) READBACK_OUT=$(abspath $(@D)) READBACK_SEQ_DIR=$(abspath $(FLAT_BUILD)/lib) \
+	  THREADS=$(READBACK_THREADS) openroad -no_init -no_splash -exit handoff/readback.tcl > $(@D)/session.log 2>&1
+	@if grep -qE '$(PNR_SDC_FAULTS)' $(@D)/session.log; then \
+	  $(call readback_row,constraints,$(call readback_part,2),FAIL,names that match nothing in $(@D)/session.log); fi
+
+$(READBACK)/equivalence/ack_slice/rows.tsv: FORCE
+	@rm -rf $(@D) $(READBACK)/verif
+	@mkdir -p $(@D) $(READBACK)/verif/ack_slice
+	@if cp $(HANDOFF)/ack_slice/ack_slice.v $(READBACK)/verif/ack_slice/layout.v && \
+	  $(READBACK_MAKE) $(READBACK_HELD) -o $(READBACK)/verif/ack_slice/layout.v VERIF=$(READBACK)/verif \
+	  EQ_THREADS=$(READBACK_THREADS) equivalence-slice > $(@D)/session.log 2>&1; then \
+	  $(call readback_row,equivalence,ack_slice.v,pass,equal to the RTL); \
+	else $(call readback_row,equivalence,ack_slice.v,FAIL,see $(@D)/session.log); fi
+
+$(READBACK)/equivalence/ack_engine/rows.tsv: FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@if [ -f $(HANDOFF)/ack_engine/ack_engine.v ] && \
+	  $(READBACK_MAKE) $(READBACK_HELD) -o $(HANDOFF)/ack_engine/ack_engine.v EQ_TOP_NETLIST=$(HANDOFF)/ack_engine/ack_engine.v \
+	  VERIF=$(READBACK)/verif-top EQ_THREADS=$(READBACK_THREADS) equivalence-top > $(@D)/session.log 2>&1; then \
+	  $(call readback_row,equivalence,ack_engine.v,pass,equal to the RTL with the slices as black boxes); \
+	else $(call readback_row,equivalence,ack_engine.v,FAIL,see $(@D)/session.log); fi
+
+# power intent against the hand-off netlists, slice abstract and bump map
+$(READBACK)/upf/%/rows.tsv: FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@if $(READBACK_MAKE) readback-upf-$* > $(@D)/session.log 2>&1; then \
+	  $(call readback_row,upf,$*.upf,pass,$$(grep '^UPF check: .* passed' $(READBACK)/upf/check/$*.log)); \
+	else $(call readback_row,upf,$*.upf,FAIL,see $(@D)/session.log); fi
+
+.PHONY: readback-upf-ack_slice readback-upf-ack_engine
+readback-upf-%: UPF_BUILD = $(READBACK)/upf/check
+readback-upf-ack_slice:
+	$(call upf_check,ack_slice,ack_slice,UPF_TOP=ack_slice UPF_FILE=$(HANDOFF)/ack_slice/ack_slice.upf \
+	  UPF_NETLIST=$(HANDOFF)/ack_slice/ack_slice.v)
+
+readback-upf-ack_engine:
+	$(call upf_check,ack_engine,ack_engine,$(UPF_TOP_ENV) UPF_FILE=$(HANDOFF)/ack_engine/ack_engine.upf \
+	  UPF_BUMPS=$(HANDOFF)/ack_engine/bumps.csv UPF_NETLIST=$(HANDOFF)/ack_engine/ack_engine.v \
+	  UPF_LEFS=$(HANDOFF)/ack_slice/ack_slice.lef)
+
 # sign-off
 # Every level is built to GDS, the slice first and the top from the
 # slice's views, then judged one at a time, then checked by the project's

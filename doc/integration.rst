@@ -1,0 +1,706 @@
+Chip integration
+================
+
+The acknowledgment engine ``ack_engine`` is a hard macro of 445.068 x 181.980
+um in ASAP7, clocked at 900 MHz. It holds four hardened slices
+(``ack_slice``) on switched supplies and an always-on top with the QPN map,
+the steering, the completion merge, the register block and the power-state
+sequencer. The NIC carries two engines, one for each port. They are
+independent macros with no signal in common, and each has its own clocks,
+resets, register window, scan chains and switched supply.
+
+Ports, registers and behaviour are specified in the Interface specification,
+and the floorplan, clocking and power grid are derived in the plan
+(Requester acknowledgment engine). Each measured figure below names the run
+that produced it. Neither level has a ``SIGNOFF PASS`` yet.
+
+What each engine needs from the chip
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Requirement
+   * - ``clk_core``
+     - 1.111 ns (900 MHz) in function, 10 ns in shift. Both engines may take
+       the same clock.
+   * - ``hclk``
+     - 2.0 ns (500 MHz) in function, 10 ns in shift, asynchronous to
+       ``clk_core``.
+   * - ``rst_n``, ``hresetn``
+     - Active low, asserted asynchronously. ``hresetn`` must be released in
+       step with ``hclk``, as the AHB protocol requires.
+   * - Register window
+     - A separate AHB-Lite slave select (``ahb_hsel``) for each engine.
+       The engine decodes ``haddr[11:2]`` only, so each takes a 4 KB window
+       and both answer ``ID`` with 0x41434B45.
+   * - Supplies
+     - VDD at 0.7 V, always on. VSS. One switched rail VDD_SW at 0.7 V for
+       each engine, reaching the die as the four nets VDD_SW0 to VDD_SW3,
+       which the package joins.
+   * - Regulator
+     - One switched regulator output for each engine, turned on and off by
+       that engine's ``pwr_sw_req`` and reported on its ``pwr_sw_good``.
+   * - Test access
+     - ``scan_en``, ``test_mode`` and the 21 scan chains of each engine.
+
+The switched rails of the two engines must not be joined. An engine that has
+gone to sleep waits in OFF until its ``pwr_sw_good`` falls, so a rail held up
+by the other engine would keep it from ever waking. VDD and VSS may be
+common to both.
+
+Outline and pins
+----------------
+
+=============================== ===================================== ==================
+Item                            Value                                 Source
+=============================== ===================================== ==================
+Die                             445.068 x 181.980 um, origin at 0 0   RTL freeze record
+Core                            2.160 2.160 to 442.908 179.820 um     RTL freeze record
+Slice                           88.02 x 71.01 um, four along the      ``ack_slice_full``
+                                south edge on a 100 um pitch
+Signal pins                     580                                   top abstract
+Supply pins                     36, one for each bump, on M9          top abstract
+=============================== ===================================== ==================
+
+The QPN map stands at the west end, the CQE staging SRAMs at the north-east
+corner and the spine along the north strip. The abstract
+(``ack_engine.lef``) blocks M1 to M9 over the whole outline, so no wire of
+the chip crosses the engine.
+
+=========== ========= ====================================================
+Edge        Layer     Pins
+=========== ========= ====================================================
+west        M4        ``rx_desc_*``
+east        M4        ``cqe_*``
+north       M5        every other signal, clocks and resets included
+top face    M9        supply pins ``bump_r0_c0`` to ``bump_r3_c8``
+=========== ========= ====================================================
+
+Every port whose net reaches logic has a ``BUFx2_ASAP7_75t_R`` beside
+the pin (208 ports, record Top: sign-off of timing, grid and drop).
+
+Ports and budgets
+-----------------
+
+Each synchronous port has a share of its clock's period outside the engine.
+The constraints count that share from the mean arrival of the clock at the
+top's registers, not from the clock pin, and the hand-off constraints name
+one register clock pin as the reference (``-reference_pin``). The logic at
+the other end of a port must therefore be timed against the clock as it
+arrives at the top's registers, about 362 ps after the ``clk_core`` pin at
+the slow corner (see Clocks and resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 14 20 20
+
+   * - Ports
+     - Dir
+     - Edge
+     - Clock
+     - Outside, share
+     - Outside, ps
+   * - ``rx_desc_valid``, ``rx_desc_data[127:0]``, ``rx_desc_ready``
+     - in, out
+     - west
+     - ``clk_core``
+     - 65% in and out
+     - 722
+   * - ``wqe_post_valid``, ``wqe_post_data[95:0]``, ``wqe_post_ready``
+     - in, out
+     - north
+     - ``clk_core``
+     - 40%
+     - 444
+   * - ``rtx_req_valid``, ``rtx_req_data[63:0]``, ``rtx_req_ready``
+     - out, in
+     - north
+     - ``clk_core``
+     - 40%
+     - 444
+   * - ``cqe_valid``, ``cqe_data[127:0]``, ``cqe_ready``
+     - out, in
+     - east
+     - ``clk_core``
+     - 50%
+     - 556
+   * - ``ahb_*`` (``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``, ``hrdata``, ``hreadyout``, ``hresp``)
+     - in, out
+     - north
+     - ``hclk``
+     - 50%
+     - 1,000
+   * - ``pwr_sw_req``
+     - out
+     - north
+     - ``clk_core``
+     - 40%
+     - 444
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - north
+     - ``clk_core``
+     - 40%
+     - 444 (4,000 in shift)
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - in, out
+     - north
+     - ``hclk``
+     - 40%
+     - 800 (4,000 in shift)
+   * - ``rst_n``, ``pwr_sw_good``
+     - in
+     - north
+     - none
+     - bounded to 1.111 ns inside, no hold check
+     -
+   * - ``hresetn``
+     - in
+     - north
+     - none
+     - bounded to 2.0 ns inside, no hold check
+     -
+   * - ``scan_en``, ``test_mode``
+     - in
+     - north
+     - none
+     - held constant in each mode
+     -
+   * - ``clk_core``, ``hclk``
+     - in
+     - north
+     - 
+     - 
+     -
+
+In shift each port has 40% of the 10 ns period outside. The budgets of the
+four data interfaces and the register bus are the plan's (Port budgets).
+Those of ``pwr_sw_req`` and the scan ports, and those of shift, are set in
+the top's sign-off configuration.
+
+The constraints assume the following of the surroundings.
+
+* Each input is driven by a ``BUFx2_ASAP7_75t_R``, and each output drives
+  4 fF.
+* The minimum delay outside is 0 on all ports, so an input may change from
+  the clock edge at the top's registers on, and an output changes no
+  earlier than that edge.
+* ``cqe_ready`` and ``rtx_req_ready`` act in the cycle in which they are
+  presented, because each drives the load enable of its output register.
+
+The valid, ready and data outputs of the four streaming interfaces come
+from flip-flops. ``pwr_sw_req`` is a register ORed with ``test_mode``, so it
+follows ``test_mode`` without a clock. Hold at the registers on the far
+side of each port is closed in the chip.
+
+Supplies and bumps
+------------------
+
+==================== ======= ==============================================
+Supply               Volts   Use
+==================== ======= ==============================================
+VDD                  0.7     the top, always on
+VDD_SW0 to VDD_SW3   0.7     slice 0 to slice 3, switched together and
+                             joined in the package as the rail VDD_SW
+VSS                  0       common ground
+==================== ======= ==============================================
+
+Each VDD_SW net is fed only by the two bumps over its own slice and stops
+at the slice's edge, so the die holds four separate islands of the switched
+rail. The package must join the four into one VDD_SW for the engine. VSS is
+one net over the whole die. Both rails run at 0.7 V, so no level shifter is
+needed, and the engine holds no power switch.
+
+The bumps stand on a 50 um grid with 16 um pads, 36 in all: 18 VSS, 10 VDD
+and two for each VDD_SW net. The committed bump map (``bumps.csv``) gives
+each bump's name, net, centre and pad. The rows run from south to north and
+the columns from west to east:
+
+===== ========= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Row   y (um)    c0      c1      c2      c3      c4      c5      c6      c7      c8
+===== ========= ======= ======= ======= ======= ======= ======= ======= ======= =======
+r3    162.665   VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
+r2    112.665   VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS
+r1    62.665    VDD     VSS     VDD_SW0 VSS     VDD_SW1 VSS     VDD_SW2 VSS     VDD_SW3
+r0    12.665    VSS     VDD_SW0 VSS     VDD_SW1 VSS     VDD_SW2 VSS     VDD_SW3 VSS
+===== ========= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+Column ``c``\ *n* is centred at x = 13.074 + 50\ *n* um. The abstract names
+each supply pin after its bump (``bump_r1_c2``), marks it ``USE POWER`` or
+``USE GROUND`` and gives no net, so the bump map is the only view that
+names the net of each bump. Each supply pin is the M9 straps under its pad.
+
+The top's share of the static drop is 1.7% of each rail. The last top run
+measured VDD at 1.47%, VSS at 1.82% and each VDD_SW net at 1.77%
+(``ack_engine_rest``), so VSS and VDD_SW miss their share. The straps are at
+their widest, and more bumps over the slices are the next step, which would
+change the bump map. At 1.25 times the workload a VDD_SW bump carries up to
+40 mA (Design review, m4).
+
+Regulator handshake
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Signal
+     - Dir
+     - Behaviour
+   * - ``pwr_sw_req``
+     - out
+     - High asks for VDD_SW on, low lets it go off. It is high from the
+       first ``clk_core`` edge of a reset on, after the reset, and whenever
+       ``test_mode`` is 1.
+   * - ``pwr_sw_good``
+     - in
+     - Asynchronous level, taken through a two-flop synchronizer in
+       ``clk_core`` (``u_sequencer.u_good_sync``).
+
+The regulator must keep these rules:
+
+* It raises ``pwr_sw_good`` once VDD_SW is up after ``pwr_sw_req`` rose,
+  and keeps it high for as long as ``pwr_sw_req`` stays high.
+* After ``pwr_sw_req`` falls it lowers ``pwr_sw_good``. The engine stays in
+  OFF until it has seen ``pwr_sw_good`` low, and a wake request that arrives
+  earlier waits for it.
+* ``pwr_sw_good`` is free of glitches. A level that lasts less than one
+  ``clk_core`` period may be missed.
+
+The sequencer has no time limit in POWER_UP or OFF, so the ramp times are
+set by the regulator. The testbench models 97.3 ns from the request to power
+good and 41.7 ns from the request's fall to the fall of power good, and the
+gate-level benches 300 ns and 100 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - What the chip sees
+   * - DRAIN
+     - ``rx_desc_ready`` and ``wqe_post_ready`` are low until the steering
+       queues and the slices are empty, apart from posts that wait on a full
+       ring.
+   * - ISOLATE
+     - One cycle. The clamps close on the slice outputs.
+   * - RESET
+     - One cycle. The slice clocks stop and the slice reset is asserted.
+   * - OFF
+     - ``pwr_sw_req`` falls on entry.
+   * - POWER_UP
+     - ``pwr_sw_req`` rises on entry, and the sequencer waits for
+       ``pwr_sw_good``.
+   * - SETTLE
+     - 64 cycles, then 16 cycles with the slice clocks running and their
+       reset held.
+   * - RELEASE
+     - One cycle. The slice reset is released.
+   * - ON
+     - The clamps open on entry. Each slice clears its 64 connections in 64
+       cycles, and traffic then flows.
+
+``pwr_sw_req`` falls two cycles after the clamps close. From the
+synchronized rise of ``pwr_sw_good`` to traffic takes about 145 ``clk_core``
+cycles (161 ns).
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 34 22
+
+   * - Mode
+     - Power
+     - Basis
+     - Run
+   * - func
+     - 225.0 mW in all, of which 47.8 mW in each slice. VDD_SW carries
+       191.2 mW and VDD the other 33.8 mW. The 27 SRAMs take 212.7 mW of
+       the total.
+     - The 512-cycle window of ``test=workload`` (11,589 to 12,158 ns)
+       after all 256 rings are filled, with back-to-back ACKs retiring four
+       WQEs each and posts at full rate. SRAM power comes from the kit's
+       views and the specification's per-macro estimates.
+     - ``ack_engine_rest``, ``ack_slice_gatesim``
+   * - sleep
+     - Not measured. VDD_SW is off and VDD carries the top alone.
+     -
+     -
+   * - shift
+     - Not measured. Both clocks run at 10 ns with all rails on.
+     -
+     -
+   * - supply design
+     - 45 mW a slice, with a drop limit of 3% per rail at 1.25 times the
+       workload power.
+     - plan (Power grid and bumps)
+     -
+
+At 0.7 V the workload draws about 273 mA from VDD_SW (68 mA a slice) and
+48 mA from VDD. The SRAMs take about 95% of the power, so the power
+figures, and the drop figures built on them, are estimates until the memory
+compiler's views replace the kit's.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk_core``
+     - 1.111 ns, 10 ns in shift
+     - everything but the bus side of the register block, and each slice
+       through an always-on clock gate
+   * - ``hclk``
+     - 2.0 ns, 10 ns in shift
+     - the AHB-Lite register block and scan chain 20
+
+The two clocks are asynchronous. Timing is closed at the slow corner (SS,
+0.63 V, 100 C) with 5% on-chip variation, 10% on the SRAM cells whose views
+are typical only, 33 ps of setup uncertainty and 10 ps of hold uncertainty.
+Hold is closed at the fast corner too. The top's tree puts the registers'
+clock 362 ps after the ``clk_core`` pin at the slow corner, with 18 ps of
+skew, 9.6 ps of skew among the port registers and 25.3 ps of slew
+(``top_signoff_5``). The chip's tree should count that insertion delay as
+the engine's.
+
+``rst_n`` resets everything in ``clk_core`` but the contents of the QPN
+map. It is asserted at once through a reset synchronizer (``u_core_reset``)
+and released after two ``clk_core`` edges. While it is low the slices are
+in reset with their clamps on, ``rx_desc_ready``, ``wqe_post_ready``,
+``cqe_valid`` and ``rtx_req_valid`` are low, and ``pwr_sw_req`` is high.
+After it the sequencer starts in POWER_UP, so the engine reaches ON only
+once the regulator has answered with ``pwr_sw_good``. ``hresetn`` resets
+the register block, which takes it as a synchronous reset, and ``clk_core``
+keeps running traffic through it.
+
+The crossings at the boundary are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Input
+     - Taken by
+     - Scheme
+   * - ``pwr_sw_good``
+     - ``u_sequencer.u_good_sync``
+     - two-flop synchronizer
+   * - ``rst_n``
+     - ``u_core_reset``, asserted asynchronously and released through two
+       flip-flops
+     - reset synchronizer
+   * - ``rst_n``
+     - ``u_register_block.u_core_sync``, the core reset shown in ``hclk``
+     - two-flop synchronizer
+   * - ``hresetn``
+     - ``u_command.u_bus_sync``, the bus reset seen in ``clk_core``
+     - two-flop synchronizer
+
+Inside, only the register block crosses between ``hclk`` and ``clk_core``,
+through a request and acknowledge handshake with its data held stable. The
+crossing check passes all 13 items (``ack_engine_cross``). The chip adds no
+crossing of its own as long as each port is driven and taken in the clock
+that the table of ports gives it.
+
+Registers for bring-up
+----------------------
+
+The registers and their fields are specified in the Interface specification
+(Register map).
+The registers below are those that the power, BIST and bring-up sequences
+use. Registers on the *core* side answer through the handshake with wait
+states, and end with ERROR while ``clk_core`` is in reset or when their
+command is refused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 10 46
+
+   * - Register
+     - Offset
+     - Side
+     - Use
+   * - ``ID``
+     - 0x000
+     - hclk
+     - reads 0x41434B45, the first access of bring-up
+   * - ``POWER_CMD``
+     - 0x004
+     - core
+     - [0] sleep, taken only in ON, and [1] wake, taken only in OFF
+   * - ``POWER_STATUS``
+     - 0x008
+     - core
+     - [2:0] sequencer state, polled during power-down and power-up
+   * - ``CORE_STATUS``
+     - 0x00C
+     - hclk
+     - [0] ``clk_core`` in reset
+   * - ``MAP_INDEX``, ``MAP_WDATA``, ``MAP_CMD``
+     - 0x010, 0x014, 0x018
+     - core
+     - QPN map entries, written again after a top BIST
+   * - ``INIT_PSN``, ``INIT_CMD``
+     - 0x028, 0x02C
+     - core
+     - connection init, taken only in ON
+   * - ``BIST_CMD``
+     - 0x030
+     - core
+     - [0] top and [4:1] slices, the slice bits only in ON
+   * - ``BIST_STATUS``
+     - 0x034
+     - core
+     - [4:0] done and [12:8] failed
+   * - ``CNT_POST_DROPPED``
+     - 0x050
+     - core
+     - posts dropped at power-down
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 24 18 26
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Sequencer
+     - Constraints
+   * - func
+     - 0
+     - 0
+     - 1.111 ns and 2.0 ns
+     - any state
+     - ``ack_engine_func.sdc``
+   * - shift
+     - 1
+     - 1
+     - 10 ns both
+     - ON
+     - ``ack_engine_shift.sdc``
+   * - sleep
+     - 0
+     - 0
+     - 1.111 ns and 2.0 ns, slice clocks stopped
+     - RESET to POWER_UP
+     - ``ack_engine_sleep.sdc``
+
+``test_mode`` opens the clamps and holds ``pwr_sw_req`` high, so that scan
+shifting never switches VDD_SW. It may be raised only while the sequencer is
+in ON, with the slices powered. Capture, with ``test_mode`` at 1 and
+``scan_en`` at 0, is not among the delivered modes and has no constraints of
+its own.
+
+Scan uses the kit's scan flip-flop, whose only output is QN, so every chain
+inverts. Every flip-flop but those of the reset synchronizers is on a chain,
+and the test enable of each clock gate is tied to ``scan_en``. The slices'
+chains pass through their open clamps to the top's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 40
+
+   * - Chains
+     - Owner
+     - Clock
+     - Flip-flops a chain
+   * - 0 to 15
+     - slice *k* owns 4\ *k* to 4\ *k* + 3
+     - ``clk_core``
+     - 700, and 701 in one chain of each slice
+   * - 16 to 19
+     - top
+     - ``clk_core``
+     - 1,121, 1,122, 1,122 and 1,122
+   * - 20
+     - top
+     - ``hclk``
+     - 198
+
+The lengths are those of the present layouts, stitched by location after
+the first global placement. The scan shift simulation shifts through each
+chain of both levels with ``pwr_sw_req`` held high (``make scan-sim-slice
+scan-sim-top``).
+
+The 27 SRAMs are tested by March C- through the registers. A run writes and
+reads every word, and ``BIST_STATUS`` keeps its result until the next start
+of that unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Unit
+     - Start
+     - Afterwards
+   * - Top (QPN map and CQE staging)
+     - ``BIST_CMD`` bit 0. The run starts once the ingress and the staging
+       buffer are empty, and the buffer empties only as ``cqe_ready``
+       allows. ``rx_desc_ready`` is low from the command to the end of the
+       run.
+     - The contents of the QPN map are undefined, so software writes the map
+       again.
+   * - Slice *k* (state and ring SRAMs)
+     - ``BIST_CMD`` bit *k* + 1, in ON only. The slice holds ``desc_ready``
+       and ``post_ready`` low.
+     - The slice clears its connections, so software initializes them again.
+
+Software polls ``BIST_STATUS`` until each unit started shows done, then
+reads the failed bits.
+
+Power-down and power-up
+-----------------------
+
+Power-down:
+
+1. Software writes ``POWER_CMD`` with bit 0 while ``POWER_STATUS`` reads 0
+   (ON).
+2. The engine stops taking descriptors and posts and drains. Posts accepted
+   at the north edge and not yet written into a ring when the clamps close
+   are dropped and counted in ``CNT_POST_DROPPED``.
+3. The engine lowers ``pwr_sw_req``, and the regulator turns VDD_SW off.
+   Software polls ``POWER_STATUS`` until it reads 4 (OFF).
+
+CQEs and retransmit requests already in the top leave as the host takes
+them, in every state. While the slices are off, ``INIT_CMD`` and slice BIST
+end with ERROR at once and a sleep request is refused.
+
+Power-up:
+
+1. Software writes ``POWER_CMD`` with bit 1 while ``POWER_STATUS`` reads 4.
+2. The engine raises ``pwr_sw_req`` and waits for ``pwr_sw_good``, then
+   settles, releases the slices and opens the clamps.
+3. Software polls ``POWER_STATUS`` until it reads 0. The slices then clear
+   their connections, and the steering holds descriptors and posts until
+   they have.
+
+After wake the QPN map, the register block, the counters and the CQE
+staging buffer hold what they held before. Connection state was lost, so
+software writes ``INIT_PSN`` and ``INIT_CMD`` for every connection in use
+before posting to it again. A descriptor for a connection that has not been
+initialized again is dropped and counted in ``CNT_DESC_DROPPED``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/``,
+and the Hand-off views document lists the files. The engine is delivered
+as its top with the slice's views beside it. No timing model of the whole
+engine is delivered, so the chip times it from its netlists and parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Integration step
+     - Views
+     - Estimate
+   * - Floorplan of the chip and routing to the pins
+     - ``ack_engine.lef``
+     - exact
+   * - Package, supply network and the chip's drop analysis
+     - ``bumps.csv``, ``ack_engine.upf``
+     - The power behind any drop figure is an estimate (see Power).
+   * - Timing of the engine in the chip
+     - ``ack_engine.v`` and ``ack_engine_CORNER.spef`` with
+       ``ack_slice_CORNER.lib`` for each slice, or for flat timing with
+       ``ack_slice.v`` and ``ack_slice_CORNER.spef`` read under each slice
+       instance, and ``ack_engine_MODE.sdc``
+     - SRAM timing rests on the kit's typical-only views at every corner.
+       The kit has one RC corner, so the three SPEF files of a level hold
+       the same parasitics.
+   * - Functional and power-aware simulation
+     - ``ack_engine.v``, ``ack_slice.v`` and the two UPF files
+     - exact
+   * - LVS of the chip
+     - ``ack_engine_power.v``, ``ack_slice_power.v``
+     - The SRAMs are checked as their LEF pins.
+   * - Tape-out
+     - ``ack_engine.gds`` with ``ack_slice.gds``
+     - The SRAMs are empty cells until the memory compiler's layouts are
+       merged.
+
+The slice's timing models hold only the arcs at its pins, so timing the top
+with them leaves out the paths inside the slices. ``make handoff-readback``
+reads the views back as they stand and fails on any view that does not read
+(Hand-off views, Read-back).
+
+Figures
+-------
+
+The sign-off runs of both levels were made at the frozen RTL (record
+Sign-off of the frozen RTL).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup slack, SS, every mode
+     - +49.1 ps slice, +74.7 ps top, +49 ps flat
+     - ``ack_slice_full``, ``ack_engine_full``, ``make flat-timing``
+   * - Hold slack, FF, every mode
+     - +17.9 ps slice, +11.8 ps top, +12 ps flat
+     - ``ack_slice_full``, ``ack_engine_full``, ``make flat-timing``
+   * - Clock insertion of the top, SS
+     - 362 ps, skew 18 ps
+     - ``top_signoff_5``
+   * - Power over the workload window (est.)
+     - 225.0 mW in all, 47.8 mW a slice
+     - ``ack_engine_rest``, ``ack_slice_gatesim``
+   * - Static drop, slice (est.)
+     - 0.55% against 0.7%
+     - ``ack_slice_gatesim``
+   * - Static drop, top (est.)
+     - VDD 1.47%, VSS 1.82% and VDD_SW\ *k* 1.77% against 1.7%
+     - ``ack_engine_rest``
+   * - DRC and LVS
+     - clean at both levels, the SRAMs as their LEF pins
+     - ``ack_slice_full``, ``ack_engine_full``
+   * - Crossings
+     - 13 of 13 items pass
+     - ``ack_engine_cross``
+   * - Cells placed
+     - 15,684 a slice, 23,181 in the top
+     - ``ack_slice_full``, ``ack_engine_full``
+   * - Throughput
+     - 1000 descriptors a kcycle
+     - ``make sim``, ``test=workload``
+   * - Descriptor to retransmit request
+     - 12 cycles at most
+     - ``make sim``, ``test=nak_latency``
+
+Open items
+----------
+
+The sign-off records keep the items still open. Those that reach the chip
+are:
+
+* The top's static drop on VSS and on the VDD_SW nets exceeds its share,
+  and the remedy may add bumps over the slices.
+* ``wqe_post_ready`` stays high while a lone post waits on a full ring,
+  where the specification has it fall within a few cycles
+  (``test=post_stop``).
+* A post written between a connection init's acceptance in the slice and
+  the init's S2 cycle is discarded. The ``INIT_CMD`` access completes when
+  the slice accepts the init, so while the slice's pipeline is held a post
+  made after the access can be lost.
+* The slice has no ``SIGNOFF PASS`` from one whole run, so the top's check of
+  its levels is open.

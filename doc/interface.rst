@@ -368,7 +368,10 @@ one edge                           made visible only after its write, so no
 Init and post, one connection      a post accepted at the north edge after
                                    the ``INIT_CMD`` access has completed is
                                    kept; one accepted earlier may be
-                                   discarded by the init
+                                   discarded by the init or kept ahead of
+                                   the posts that follow it, so software
+                                   must not post to a connection while its
+                                   ``INIT_CMD`` access is in progress
 Descriptors back to back on one    each sees the state left by the one before
 connection                         it, however long either one stays in the
                                    pipeline

@@ -20,6 +20,13 @@ PORT_CLOCK_SDC_slice ?= constraints/ack_slice.sdc
 PORT_CLOCK_SDC_top ?= constraints/ack_engine.sdc
 PORT_CLOCK_SDC_flat ?= constraints/ack_engine.sdc
 SUMMARY_LEVELS ?= slice top
+EXCEPTION_MODES ?= func shift sleep flow
+EXCEPTION_SDC_func ?= constraints/ack_engine.sdc
+EXCEPTION_SDC_shift ?= constraints/ack_engine_shift.sdc
+EXCEPTION_SDC_sleep ?= constraints/ack_engine_sleep.sdc
+EXCEPTION_SDC_flow ?= constraints/ack_engine_flow.sdc
+EXCEPTION_NETLIST ?= $(BUILD)/top/6_final.v
+EXCEPTION_SPEF ?= $(BUILD)/top/6_final.spef
 SLVT_LIMIT_PCT ?= 28
 CHECK_THREADS ?= 4
 STA ?= sta -no_splash -exit
@@ -40,7 +47,7 @@ flat_top_spef = $(FLAT_BUILD)/top/parasitics.spef
 FLAT_TOP_SOURCE := $(FLAT_TOP_DEF), extracted in $(FLAT_BUILD)/top
 endif
 
-.PHONY: flat-timing port-clocks level-summary checks-selftest
+.PHONY: flat-timing port-clocks level-summary exception-coverage exception-selftest checks-selftest
 FORCE:
 
 # sessions run side by side in a second make
@@ -108,6 +115,22 @@ level-summary:
 	@echo "slice: $(FLAT_SLICE_DEF); top: $(FLAT_TOP_LAYOUT)" > $(FLAT_OUT)/level_summary.txt
 	@tclsh scripts/check_table.tcl "level	item	value	limit	verdict	detail" $(FLAT_OUT)/level_summary.txt $(SUMMARY_SESSIONS)
 
+# what each exception of each mode covers on the top's routed netlist, and
+# every endpoint between the clocks with its class. coverage does not depend
+# on the corner, so the slow one serves.
+EXCEPTION_SESSIONS := $(foreach mode,$(EXCEPTION_MODES),$(FLAT_OUT)/exceptions/$(mode)/rows.tsv)
+$(FLAT_OUT)/exceptions/%/rows.tsv: FORCE $(FLAT_SEQ_LIBS)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	-TIMING_SEQ_DIR=$(FLAT_BUILD)/lib SLICE_VIEWS=$(FLAT_SLICE_VIEWS) TOP_NETLIST=$(EXCEPTION_NETLIST) \
+	  TOP_SPEF=$(EXCEPTION_SPEF) TIMING_LEVEL=top TIMING_CORNER=SS TIMING_MODE=$* TIMING_SDC=$(EXCEPTION_SDC_$*) \
+	  TIMING_OUT=$(@D) $(STA) scripts/exception_coverage.tcl > $(@D)/session.log 2>&1
+
+exception-coverage:
+	$(CHECKS_MAKE) -j$(CHECK_THREADS) $(EXCEPTION_SESSIONS)
+	@echo "top: $(EXCEPTION_NETLIST)" > $(FLAT_OUT)/exceptions.txt
+	@tclsh scripts/check_table.tcl "mode	exception	endpoints	verdict	detail" $(FLAT_OUT)/exceptions.txt $(EXCEPTION_SESSIONS)
+
 # bad inputs for the checks
 $(FLAT_BUILD)/cases/slice_detour.v: tests/cases/port_clock_detour.tcl $(FLAT_SLICE_NETLIST) $(FLAT_SEQ_LIBS)
 	mkdir -p $(@D)
@@ -119,6 +142,31 @@ $(FLAT_BUILD)/cases/slvt_swap.def: tests/cases/slvt_swap.tcl $(FLAT_SLICE_DEF)
 	mkdir -p $(@D)
 	CASE_DEF=$(FLAT_SLICE_DEF) CASE_OUT=$@ $(OPENROAD) tests/cases/slvt_swap.tcl > $(@D)/slvt_swap.log 2>&1 \
 	  || { tail -5 $(@D)/slvt_swap.log; exit 1; }
+
+# bad inputs for the exception check: the crossings bounded clock-wide again,
+# an exception on a path that does not exist, and an hclk register fed
+# straight from a clk_core one
+$(FLAT_BUILD)/cases/clock_wide.sdc: constraints/ack_engine_flow.sdc
+	mkdir -p $(@D)
+	printf '%s\n' "source $(abspath $<)" "# crossings bounded clock-wide" \
+	  "set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk] 2000" \
+	  "set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]" > $@
+
+$(FLAT_BUILD)/cases/unmatched.sdc: constraints/ack_engine.sdc
+	mkdir -p $(@D)
+	printf '%s\n' "source $(abspath $<)" "# map flip word into the request synchronizer" \
+	  "set_max_delay -ignore_clock_latency -from [get_cells {u_register_block.map_flip[0]*}] -to [get_pins {u_command.u_bus_sync.first_stage[0]*/D}] 1111" > $@
+
+# the routed netlist is read as it stands: as a prerequisite it would
+# rebuild the layout whenever the constraints change
+$(FLAT_BUILD)/cases/stray_crossing.v: FORCE
+	mkdir -p $(@D)
+	awk '/\\u_command\.stale\$$/ { found = 1 } found && match($$0, /\.QN\([^)]*\)/) { print substr($$0, RSTART + 4, RLENGTH - 5); exit }' \
+	  $(EXCEPTION_NETLIST) > $@.net
+	test -s $@.net
+	awk -v net=$$(cat $@.net) '/\\u_register_block\.map_flip\[0\]\$$/ { edit = 1 } edit && sub(/\.D\([^)]*\)/, ".D(" net ")") { edit = 0 } { print }' \
+	  $(EXCEPTION_NETLIST) > $@
+	! cmp -s $(EXCEPTION_NETLIST) $@
 
 # Each case must fail its check on the row that its pattern names.
 SELFTEST := $(FLAT_BUILD)/selftest
@@ -135,8 +183,17 @@ endef
 CASE_short_period = flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_SDC_func=tests/cases/flat_short_period.sdc
 CASE_clock_detour = port-clocks PORT_CLOCK_LEVELS=slice FLAT_CORNERS=SS FLAT_SLICE_NETLIST=$(FLAT_BUILD)/cases/slice_detour.v
 CASE_slvt_swap = level-summary SUMMARY_LEVELS=slice FLAT_SLICE_DEF=$(FLAT_BUILD)/cases/slvt_swap.def
+CASE_clock_wide = exception-coverage EXCEPTION_MODES=flow EXCEPTION_SDC_flow=$(FLAT_BUILD)/cases/clock_wide.sdc
+CASE_unmatched = exception-coverage EXCEPTION_MODES=func EXCEPTION_SDC_func=$(FLAT_BUILD)/cases/unmatched.sdc
+CASE_stray_crossing = exception-coverage EXCEPTION_MODES=func EXCEPTION_NETLIST=$(FLAT_BUILD)/cases/stray_crossing.v
 
-checks-selftest: $(FLAT_BUILD)/cases/slice_detour.v $(FLAT_BUILD)/cases/slvt_swap.def
+exception-selftest: $(FLAT_BUILD)/cases/clock_wide.sdc $(FLAT_BUILD)/cases/unmatched.sdc $(FLAT_BUILD)/cases/stray_crossing.v
+	@mkdir -p $(SELFTEST)
+	$(call expect_failure,clock_wide,$(CASE_clock_wide),^flow +clk_core to hclk +- +FAIL +u_register_block\..*/SE: under a bound from a whole clock)
+	$(call expect_failure,unmatched,$(CASE_unmatched),^func +unmatched\.sdc:[0-9]+ +0 +FAIL .*matches no endpoint)
+	$(call expect_failure,stray_crossing,$(CASE_stray_crossing),^func +clk_core to hclk +- +FAIL +u_register_block\.map_flip\[0\].*captured by a register that is not listed)
+
+checks-selftest: exception-selftest $(FLAT_BUILD)/cases/slice_detour.v $(FLAT_BUILD)/cases/slvt_swap.def
 	@mkdir -p $(SELFTEST)
 	$(call expect_failure,short_period,$(CASE_short_period),^setup +func +SS +-[0-9.]+ +FAIL)
 	$(call expect_failure,clock_detour,$(CASE_clock_detour),^slice +SS +clk_core .* FAIL)

@@ -19,10 +19,10 @@ module ahb_register_block (
   output logic [4:0]  request_index,
   output logic        request_write,
   output logic [7:0]  request_wdata,
-  output logic [10:0] map_index,
-  output logic [31:0] map_wdata,
-  output logic [31:0] map_flip,
-  output logic [23:0] init_psn,
+  output logic [10:0] request_map_index,
+  output logic [31:0] request_map_wdata,
+  output logic [31:0] request_map_flip,
+  output logic [23:0] request_init_psn,
 
   // answer from clk_core, held while the acknowledge is high
   input  logic        acknowledge,
@@ -82,9 +82,14 @@ module ahb_register_block (
   logic [9:0]  address_index;
   logic        address_core;
   logic        local_write;
+  logic        request_start;
   logic        forward;
   logic [31:0] write_value;
   logic [31:0] local_value;
+  logic [10:0] map_index;
+  logic [31:0] map_wdata;
+  logic [31:0] map_flip;
+  logic [23:0] init_psn;
 
   /* verilator lint_off UNUSEDSIGNAL */
   // Upper address bits are not decoded and every access is taken as a word.
@@ -119,6 +124,7 @@ module ahb_register_block (
                      || (address_index >= INDEX_FIRST_COUNTER && address_index <= INDEX_LAST_COUNTER);
 
   assign local_write = state == STATE_LOCAL && data_write;
+  assign request_start = state == STATE_CORE_START && !core_reset_seen && !acknowledge_seen && !recovering;
 
   // a read right behind a write to the same register sees the new value
   assign forward = local_write && data_index == address_index;
@@ -148,7 +154,6 @@ module ahb_register_block (
       data_index <= '0;
       data_write <= 1'b0;
       request <= 1'b0;
-      request_wdata <= '0;
       map_rdata <= '0;
       map_rstatus <= '0;
     end else begin
@@ -157,10 +162,9 @@ module ahb_register_block (
           if (core_reset_seen) begin
             state <= STATE_ERROR_FIRST;
             hresp_q <= 1'b1;
-          end else if (!acknowledge_seen && !recovering) begin
+          end else if (request_start) begin
             state <= STATE_CORE_WAIT;
             request <= 1'b1;
-            request_wdata <= hwdata[7:0];
           end
         end
         STATE_CORE_WAIT: begin
@@ -246,8 +250,20 @@ module ahb_register_block (
     end
   end
 
-  assign request_index = data_index[4:0];
-  assign request_write = data_write;
+  // Everything that clk_core reads under the request is copied as the
+  // request rises and never reset, so that an hresetn in mid-command cannot
+  // change it while the core still sees the request.
+  always_ff @(posedge clk) begin
+    if (request_start) begin
+      request_index <= data_index[4:0];
+      request_write <= data_write;
+      request_wdata <= hwdata[7:0];
+      request_map_index <= map_index;
+      request_map_wdata <= map_wdata;
+      request_map_flip <= map_flip;
+      request_init_psn <= init_psn;
+    end
+  end
 
   // during hresetn the slave reads as ready and OKAY
   assign hrdata = hrdata_q;

@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and
 who received only the requirements and the plan. Each worked concrete cases
 through it and reported only faults that could be shown with a failing case.
 A second round, on the same terms, added rows S1 to S5, and the protocol
-models added rows P1 to P4. The table keeps each
+models added rows P1 to P4. Rows F1 to F3 come after the RTL freeze.
+The table keeps each
 fault, its severity, the fix that went into the plan, and the test or run that
 covers it with its latest result. A result names the run that produced it:
 ``make sim`` (the twelve testbench runs), ``make model``, the project's
@@ -144,8 +145,7 @@ one the README's figures come from.
        blocks, is counted, and its consequence is documented.
      - bench: full-rate posting under the rule never sees ``wqe_post_ready``
        low; one case breaks the rule and reads ``CNT_POST_BLOCKED``
-     - pass: ``test=review``; open: ``test=post_stop`` fails, because
-       ``wqe_post_ready`` stays high while a lone post waits on a full ring
+     - pass: ``test=review``, with the lone post on a full ring of row F1
 
    * - R13
      - With the 166.6 um map upright, "top SRAMs to the north" at 3:1 needs a
@@ -295,7 +295,67 @@ one the README's figures come from.
        the pipeline held by a full queue a post made after the access can be
        lost.
      - serious
-     - Not fixed. The slice must hold posts for a connection while its init
-       is in the pipeline.
-     - pipeline model variant ``pipeline_post_after_init``, which fails
-     - open: listed in the open items
+     - RTL change after the freeze: the slice's post path writes no post
+       from an init's acceptance to the end of its S2 cycle.
+     - pipeline model ``pipeline_post_after_init`` (posts right behind an
+       init) and its variant with the post held only in S2, which must fail;
+       bench case ``init_post_race``, which failed on the frozen RTL with
+       the post's CQE missing and ``CNT_DESC_DROPPED`` at 1
+     - pass: ``make model``; ``test=review``
+
+Faults found after the RTL freeze take the same form. Each led to an RTL
+change whose reason is its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 25 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - F1
+     - Eight posts fill one connection's ring and a ninth waits in its
+       slice with nothing behind it. ``wqe_post_ready`` stays high, because
+       the steering unit stops only its own skid buffer, which is empty, so
+       the north edge keeps accepting posts that the rule says must wait.
+     - serious
+     - The north skid buffer stops taking posts while any slice reports a
+       blocked post, so ``wqe_post_ready`` falls one cycle after the report.
+     - bench case ``post_stop`` (ready must fall within 16 cycles and stay
+       low until the wait ends), which failed on the frozen RTL
+     - pass: ``test=review``, ready falls 4 cycles after the post
+   * - F2
+     - A post accepted at the north edge before a connection's
+       ``INIT_CMD`` completes can be held by the P4 fix and written behind
+       the init, with PSNs from before it. If it is a READ, a
+       sequence-error NAK at ``una`` restarts at the READ's first PSN instead
+       of at ``una`` (walker alone: READ 005000 to 005001 at the head,
+       ``una`` 000100, NAK at 000100 restarts at 005000). Found by reasoning
+       while proving the walker's inputs; not simulated at the ports.
+     - minor
+     - No RTL change. The Interface specification now requires software not
+       to post to a connection while its ``INIT_CMD`` access is in progress,
+       and such a post may be kept or discarded.
+     - walker input rule ``entry_order`` (``make walker-proof``) states the
+       two orders a ring can hold
+     - open: weakness listed; no bench case builds the state
+   * - F3
+     - An ``INIT_CMD`` waits behind an init still presented to its slice
+       from an access that an ``hresetn`` abandoned. A second ``hresetn``
+       clears the register block's command words at the next ``hclk`` edge,
+       about two ``clk_core`` cycles before the command unit sees the
+       request fall. If the slice takes the old init in that window, the
+       command unit reads the cleared words and initializes connection 0 of
+       that slice at PSN 0, so its outstanding WQEs are lost. Found while
+       listing the endpoints of the crossing constraints.
+     - serious
+     - RTL change after the freeze: the register block copies every word
+       that ``clk_core`` reads as the request rises, and ``hresetn`` does not
+       clear the copies.
+     - bench case ``ahb_reset_mid_command`` (sweeps ``hresetn`` over the
+       window, then ACKs connection 0), which failed on the frozen RTL with
+       hresetn 6.75 ns after the slice was let go
+     - pass: ``test=ahb_reset``

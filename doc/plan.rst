@@ -413,19 +413,24 @@ the engine. The testbench has twelve runs:
        over 300 cycles during ACK and NAK bursts
    * - ``test=core_reset``, ``test=ahb_reset``
      - each reset alone in mid-traffic, with an access in the first cycle
-       after it ends
+       after it ends; ``hresetn`` swept over a waiting ``INIT_CMD`` and
+       ``MAP_CMD``
    * - ``test=power``
      - power-down and power-up, sleep during full-rate traffic with full rings
        and ``cqe_ready`` low, commands while off
    * - ``test=psn_wrap``
      - PSNs crossing from 2\ :sup:`24` - 1 to 0
    * - ``test=errors``
-     - ECC single and double errors, map misses, every NAK kind, repeated
-       past-expected read responses, dropped descriptors
+     - ECC single, double and detected triple errors, map misses, every
+       NAK kind, repeated past-expected read responses, dropped descriptors
    * - ``test=bist``
-     - March C- on all 27 SRAMs
+     - March C- on all 27 SRAMs, then again with stuck-at and coupling
+       faults planted in the macro models, each unit reporting exactly its
+       own faults
    * - ``test=review``
-     - one directed case for each review finding (``tests/cases/``)
+     - one directed case for each review finding (``tests/cases/``), the
+       post register's spare entry, and an init meeting a descriptor or a
+       later post inside its slice
    * - ``test=random``
      - constrained-random legal traffic on every interface, two seeds
 

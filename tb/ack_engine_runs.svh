@@ -465,7 +465,7 @@ task automatic run_ahb_reset();
   bit open_done;
   int idle;
   psn_t idle_psn;
-  watchdog_limit = 30000;
+  watchdog_limit = 40000;
   set_active_interleaved(4);
   setup_active(0, 1);
   setup_spares();
@@ -585,6 +585,9 @@ task automatic run_ahb_reset();
     wqe = post(idle, 2, OP_WRITE, 1);
     ack(idle, wqe.last_psn);
   end
+
+  // commands whose data clk_core reads after hresetn has fallen
+  case_ahb_reset_mid_command();
   finish_run();
 endtask
 
@@ -983,6 +986,9 @@ task automatic run_errors();
   end
   wait_quiet();
 
+  // three-bit errors that the code detects drop the descriptor as well
+  case_ecc_triple_error();
+
   // MAP_CMD with both bits reads back the word it has just written
   spare_index = 1000;
   while (index_in_use(spare_index) || spare_index == invalid_index)
@@ -1075,6 +1081,15 @@ task automatic run_bist();
   int removed[$];
   longint bist_from;
   watchdog_limit = 110000;
+
+  // faults present from the start leave no fault-free pass to make
+  read_planted_faults();
+  if (faults_from_start()) begin
+    bist_fault_phases();
+    check_counters();
+    return;
+  end
+
   set_active_interleaved(2);
   setup_active(24'h010000, 1);
   setup_spares();
@@ -1255,6 +1270,12 @@ task automatic run_bist();
   if (status[12:0] != 13'h0001)
     fail($sformatf("BIST_STATUS %08h after power-up, expected only the top's done bit", status));
   check_counters();
+
+  // every unit again as the planted faults appear
+  if (planted_from_ns.size() > 0) begin
+    bist_fault_phases();
+    check_counters();
+  end
 endtask
 
 // review cases
@@ -1284,6 +1305,10 @@ task automatic run_review();
   case_implied_after_retry();
   case_nak_beside_read();
   case_r12_post_rule();
+  case_post_stop();
+  case_init_post_race();
+  case_init_meets_descriptor();
+  case_post_spare_entry();
   finish_run();
 endtask
 
@@ -1294,6 +1319,23 @@ task automatic run_post_stop();
   set_active_interleaved(2);
   setup_active(24'h300000, 0);
   case_post_stop();
+  finish_run();
+endtask
+
+// a directed case of the regression on its own, +test=NAME
+
+task automatic run_directed();
+  watchdog_limit = 30000;
+  set_active_interleaved(2);
+  setup_active(24'h300000, 0);
+  case (test_name)
+    "init_post_race": case_init_post_race();
+    "init_meets_descriptor": case_init_meets_descriptor();
+    "post_spare_entry": case_post_spare_entry();
+    "ecc_triple_error": case_ecc_triple_error();
+    "ahb_reset_mid_command": case_ahb_reset_mid_command();
+    default: fail($sformatf("no directed case named %s", test_name));
+  endcase
   finish_run();
 endtask
 

@@ -1700,6 +1700,12 @@ module ack_engine_tb;
     `include "implied_after_retry.svh"
     `include "nak_beside_read.svh"
     `include "post_stop.svh"
+    `include "init_post_race.svh"
+    `include "init_meets_descriptor.svh"
+    `include "post_spare_entry.svh"
+    `include "ecc_triple_error.svh"
+    `include "bist_faults.svh"
+    `include "ahb_reset_mid_command.svh"
 
     // runs
     `include "ack_engine_runs.svh"
@@ -1726,6 +1732,7 @@ module ack_engine_tb;
         "review": run_review();
         "random": run_random();
         "post_stop": run_post_stop();
+        "init_post_race", "init_meets_descriptor", "post_spare_entry", "ecc_triple_error", "ahb_reset_mid_command": run_directed();
         default: fail($sformatf("no test named %s", test_name));
       endcase
 

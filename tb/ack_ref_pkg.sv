@@ -361,7 +361,9 @@ package ack_ref_pkg;
       map_known[index] = 1;
     endfunction
 
-    // status 0 clean, 1 corrected, 2 uncorrectable, for at most two flipped bits
+    // status 0 clean, 1 corrected, 2 uncorrectable, for at most two flipped
+    // bits; of three, SECDED detects only those whose syndrome names no bit of
+    // the word, and those are the only three-bit flips that the bench plants
     function void map_read(int index, output bit [31:0] data, output bit [1:0] status);
       int flips;
       flips = $countones(map_flip[index]);

@@ -5,11 +5,29 @@ TB_FILES := tb/ack_ref_pkg.sv tb/ack_engine_tb.sv
 TB_INC := tb tests/cases
 TB_PERIOD_NS := 1.111
 
-# One entry per run, its plusargs joined by commas. The run test=post_stop is
-# left out while wqe_post_ready stays high for a lone post on a full ring.
-TB_RUNS := test=workload test=nak_latency test=backpressure test=core_reset test=ahb_reset \
-           test=power test=psn_wrap test=errors test=bist test=review \
-           test=random,seed=1 test=random,seed=2
+# One entry per run, its plusargs joined by commas. The same list, in the same
+# order, is the bench's plusargs list in designs/ack_engine.json and
+# designs/ack_slice.json, which sign-off allows twelve runs. Directed cases run
+# inside the run whose purpose they share: test=review holds the design-review
+# cases with the lone post on a full ring (post_stop, R12), the init held in
+# its slice against later posts (init_post_race, P4) and against a descriptor
+# (init_meets_descriptor), and the post register's spare entry
+# (post_spare_entry); test=errors holds the three-bit map errors
+# (ecc_triple_error); test=ahb_reset holds hresetn in mid-command
+# (ahb_reset_mid_command). Each of these also runs alone as test=NAME,
+# outside the twelve.
+TB_RUNS := test=workload \
+           test=nak_latency \
+           test=backpressure \
+           test=core_reset \
+           test=ahb_reset \
+           test=power \
+           test=psn_wrap \
+           test=errors \
+           test=bist,mem_fault_from_ns=85000,mem_fault0=u_ring3:couple:127:1:63:rise:1,mem_fault0_from_ns=114000,mem_fault1=u_slice1.u_state_lo:stuck:63:0:1,mem_fault2=u_qpn_map:couple:2047:1024:38:fall:0 \
+           test=review \
+           test=random,seed=1 \
+           test=random,seed=2
 
 DESIGN_JSON := designs/ack_engine.json
 

@@ -7,15 +7,185 @@ module fakeram7_2048x39 (
   output logic [38:0] rd_out
 );
 
+  localparam int WORDS = 2048;
+  localparam int BITS = 39;
+  localparam int FAULT_SLOTS = 8;
+
   logic [38:0] memory [2048];
+
+  // planted faults, taken from the plusargs that name this instance
+  bit faults_on;
+  int fault_count;
+  bit fault_on [FAULT_SLOTS];
+  int fault_from [FAULT_SLOTS];
+  bit fault_coupled [FAULT_SLOTS];
+  int fault_address [FAULT_SLOTS];
+  int fault_victim [FAULT_SLOTS];
+  int fault_bit [FAULT_SLOTS];
+  int fault_trigger [FAULT_SLOTS];
+  int fault_value [FAULT_SLOTS];
+
+  // stuck bits act on every read
+  function automatic logic [38:0] read_word(int address);
+    logic [38:0] word;
+    word = memory[address];
+    for (int f = 0; f < fault_count; f++)
+      if (fault_on[f] && !fault_coupled[f] && address == fault_address[f])
+        word[fault_bit[f]] = fault_value[f][0];
+    return word;
+  endfunction
+
+  // trigger 0 is any write, 1 a rise and 2 a fall of the same bit of the aggressor
+  function automatic bit coupling_fires(int f, int address, logic [38:0] old_word, logic [38:0] new_word);
+    int b;
+    b = fault_bit[f];
+    if (!fault_on[f] || !fault_coupled[f] || address != fault_address[f])
+      return 0;
+    case (fault_trigger[f])
+      0: return 1;
+      1: return !old_word[b] && new_word[b];
+      default: return old_word[b] && !new_word[b];
+    endcase
+  endfunction
+
+  // value 2 flips the victim bit
+  function automatic logic coupled_bit(int f);
+    logic old;
+    old = memory[fault_victim[f]][fault_bit[f]];
+    return fault_value[f] == 2 ? !old : fault_value[f][0];
+  endfunction
 
   // a write also returns the old word
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= memory[addr_in];
+      rd_out <= faults_on ? read_word(int'(addr_in)) : memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        if (faults_on) begin
+          for (int f = 0; f < fault_count; f++)
+            if (coupling_fires(f, int'(addr_in), memory[addr_in], wd_in))
+              memory[fault_victim[f]][fault_bit[f]] <= coupled_bit(f);
+        end
       end
+    end
+  end
+
+  // whether a name ends with a path, at a dot
+  function automatic bit ends_with(string name, string path);
+    int offset;
+    offset = name.len() - path.len();
+    if (path.len() == 0 || offset < 0 || (offset > 0 && name.getc(offset - 1) != "."))
+      return 0;
+    return name.substr(offset, name.len() - 1) == path;
+  endfunction
+
+  // +mem_faultN=PATH:stuck:ADDRESS:BIT:VALUE
+  // +mem_faultN=PATH:couple:AGGRESSOR:VICTIM:BIT:write|rise|fall:0|1|flip
+  // PATH is the end of the instance name or of its parent's, read without
+  // escapes, so a wrapper's name will do. A fault acts from +mem_faultN_from_ns
+  // on, else from +mem_fault_from_ns, else from the start.
+  initial begin : plant
+    string own;
+    string parent;
+    string name;
+    string spec;
+    string fields[$];
+    int start;
+    int from_ns;
+    int next;
+    int elapsed;
+    bit bad;
+
+    faults_on = 0;
+    fault_count = 0;
+    for (int f = 0; f < FAULT_SLOTS; f++)
+      fault_on[f] = 0;
+
+    // instance name: this block's name up to its last dot
+    name = $sformatf("%m");
+    own = "";
+    start = 0;
+    for (int i = 0; i < name.len(); i++)
+      if (name.getc(i) == ".")
+        start = i;
+    for (int i = 0; i < start; i++)
+      if (name.getc(i) != "\\" && name.getc(i) != " ")
+        own = {own, name.substr(i, i)};
+    parent = "";
+    for (int i = 0; i < own.len(); i++)
+      if (own.getc(i) == ".")
+        parent = own.substr(0, i - 1);
+    from_ns = 0;
+    void'($value$plusargs("mem_fault_from_ns=%d", from_ns));
+
+    for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
+      if (!$value$plusargs($sformatf("mem_fault%0d=%%s", slot), spec))
+        continue;
+      fields.delete();
+      start = 0;
+      for (int i = 0; i <= spec.len(); i++)
+        if (i == spec.len() || spec.getc(i) == ":") begin
+          fields.push_back(i > start ? spec.substr(start, i - 1) : "");
+          start = i + 1;
+        end
+      if (!ends_with(own, fields[0]) && !ends_with(parent, fields[0]))
+        continue;
+
+      fault_from[fault_count] = from_ns;
+      void'($value$plusargs($sformatf("mem_fault%0d_from_ns=%%d", slot), fault_from[fault_count]));
+      bad = fault_from[fault_count] < 0;
+      fault_coupled[fault_count] = fields[1] == "couple";
+      if (fields[1] == "stuck" && fields.size() == 5) begin
+        fault_address[fault_count] = fields[2].atoi();
+        fault_bit[fault_count] = fields[3].atoi();
+        fault_value[fault_count] = fields[4].atoi();
+        bad |= fields[4] != "0" && fields[4] != "1";
+      end else if (fault_coupled[fault_count] && fields.size() == 7) begin
+        fault_address[fault_count] = fields[2].atoi();
+        fault_victim[fault_count] = fields[3].atoi();
+        fault_bit[fault_count] = fields[4].atoi();
+        case (fields[5])
+          "write": fault_trigger[fault_count] = 0;
+          "rise": fault_trigger[fault_count] = 1;
+          "fall": fault_trigger[fault_count] = 2;
+          default: bad = 1;
+        endcase
+        case (fields[6])
+          "0": fault_value[fault_count] = 0;
+          "1": fault_value[fault_count] = 1;
+          "flip": fault_value[fault_count] = 2;
+          default: bad = 1;
+        endcase
+        bad |= fault_victim[fault_count] < 0 || fault_victim[fault_count] >= WORDS
+               || fault_victim[fault_count] == fault_address[fault_count];
+      end else begin
+        bad = 1;
+      end
+      bad |= fault_address[fault_count] < 0 || fault_address[fault_count] >= WORDS
+             || fault_bit[fault_count] < 0 || fault_bit[fault_count] >= BITS;
+      if (bad) begin
+        $error("%s: mem_fault%0d=%s is not a fault of a %0dx%0d memory", own, slot, spec, WORDS, BITS);
+        continue;
+      end
+      $display("memory fault in %s from %0d ns: %s", own, fault_from[fault_count], spec);
+      fault_count++;
+    end
+
+    // earliest faults first
+    elapsed = 0;
+    forever begin
+      next = -1;
+      for (int f = 0; f < fault_count; f++)
+        if (!fault_on[f] && (next < 0 || fault_from[f] < next))
+          next = fault_from[f];
+      if (next < 0)
+        break;
+      #((next - elapsed) * 1ns);
+      elapsed = next;
+      for (int f = 0; f < fault_count; f++)
+        if (fault_from[f] == next)
+          fault_on[f] = 1;
+      faults_on = 1;
     end
   end
 

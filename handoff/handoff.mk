@@ -252,7 +252,9 @@ SIGNOFF_STEPS := \
   xcheck-slice:build-slice xcheck-top:build-top isolation-sim:build-top \
   scan-sim-slice:build-slice scan-sim-top:build-top \
   check-floorplan-slice:build-slice check-floorplan-top:build-top \
-  flat-timing:signoff-top port-clocks:signoff-top level-summary:signoff-top
+  flat-timing:signoff-top port-clocks:signoff-top level-summary:signoff-top \
+  model: walker-proof: bist-faults: bist-faults-gate:build-top \
+  exception-coverage:build-top handoff:build-top handoff-readback:handoff
 
 .PHONY: signoff signoff-clean signoff-step-build-slice signoff-step-build-top signoff-step-signoff-slice signoff-step-signoff-top
 signoff-step-build-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/ack_slice.lef \

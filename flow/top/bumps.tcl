@@ -76,10 +76,11 @@ if {[info exists ::env(TOP_BUMP_MAP_OUT)]} {
 }
 
 # feed points for sign-off
-# M9 is thin, so each bump feeds the straps of its net under the whole pad:
-# every strap gets a point at the pad's centre line and two more 5 um to
-# either side. The points follow the committed bump map, from which the
-# grid's bump pins were made, even where this floorplan would give another.
+# A bump feeds its whole pad, which the grid draws on M9 as fingers joined by
+# a bar at each end. Sign-off takes each point as a 2 um square, so the
+# points stand on every finger and bar at most 2 um apart, and only on drawn
+# metal of the net. The points follow the committed bump map, from which
+# the grid's pads were made, even where this floorplan would give another.
 if {[info exists ::env(TOP_BUMP_MAP)]} {
   set bump_map [open $::env(TOP_BUMP_MAP)]
   set bumps {}
@@ -91,7 +92,7 @@ if {[info exists ::env(TOP_BUMP_MAP)]} {
   }
   close $bump_map
 }
-set straps {}
+set metal {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     continue
@@ -99,41 +100,73 @@ foreach net [$block getNets] {
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        dict lappend straps [$net getName] $box
+        dict lappend metal [$net getName] $box
       }
     }
   }
 }
-if {[dict size $straps] == 0} {
+if {[dict size $metal] == 0} {
   utl::info FLW 23 "no M9 straps yet, so no feed points"
   exit
+}
+
+proc spread {low high} {
+  set count [expr {int(ceil(($high - $low - 2.0) / 2.0 - 1e-6)) + 1}]
+  if {$count < 2} {
+    return [list [expr {($low + $high) / 2}]]
+  }
+  set step [expr {($high - $low - 2.0) / ($count - 1)}]
+  return [lmap index [lsearch -all [lrepeat $count 0] 0] {expr {$low + 1.0 + $index * $step}}]
 }
 
 set sources {}
 foreach bump $bumps {
   lassign $bump name net x y
-  set under 0
-  foreach box [dict get $straps $net] {
-    set left [um [$box xMin]]
-    set right [um [$box xMax]]
-    set center [expr {($left + $right) / 2}]
-    if {$left < $x - $half || $right > $x + $half} {
-      continue
-    }
-    set points 0
-    foreach dy {-5.0 0.0 5.0} {
-      set point_y [expr {$y + $dy}]
-      if {$point_y >= [um [$box yMin]] && $point_y <= [um [$box yMax]]} {
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} $center $point_y]
-        incr points
-      }
-    }
-    if {$points == 3} {
-      incr under
+  set fingers 0
+  set points {}
+  set shapes {}
+  foreach box [dict get $metal $net] {
+    set left [expr {max([um [$box xMin]], $x - $half)}]
+    set right [expr {min([um [$box xMax]], $x + $half)}]
+    set low [expr {max([um [$box yMin]], $y - $half)}]
+    set high [expr {min([um [$box yMax]], $y + $half)}]
+    if {$right > $left && $high > $low} {
+      lappend shapes [list $left $low $right $high [expr {max($right - $left, $high - $low)}]]
     }
   }
-  if {$under < 2} {
-    utl::error FLW 22 "$name ($net) has $under M9 straps of its net under its pad"
+  # whole fingers first, so that their points set the spacing
+  foreach shape [lsort -real -decreasing -index 4 $shapes] {
+    lassign $shape left low right high
+    if {$high - $low >= $right - $left} {
+      set point_xs [list [expr {($left + $right) / 2}]]
+      set point_ys [spread $low $high]
+      if {$high - $low >= 2 * $half - 1e-3} {
+        incr fingers
+      }
+    } else {
+      set point_xs [spread $left $right]
+      set point_ys [list [expr {($low + $high) / 2}]]
+    }
+    foreach point_x $point_xs {
+      foreach point_y $point_ys {
+        set near 0
+        foreach point $points {
+          if {abs([lindex $point 0] - $point_x) < 1.0 && abs([lindex $point 1] - $point_y) < 1.0} {
+            set near 1
+            break
+          }
+        }
+        if {!$near} {
+          lappend points [list $point_x $point_y]
+        }
+      }
+    }
+  }
+  if {$fingers < 2} {
+    utl::error FLW 22 "$name ($net) has $fingers M9 fingers of its net across its pad"
+  }
+  foreach point $points {
+    dict lappend sources $net [format {["M9", %.3f, %.3f]} {*}$point]
   }
 }
 

@@ -37,11 +37,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power $switched_
 # third of M8 (2.0 um at a 6.0 um pair pitch, 2.0 being the layer's widest
 # wire) and 32% of M9 (2.0 um at 6.25 um), with the 1.0 um spacing that
 # wide wires need. The M9 pitch divides the 50 um bump pitch, so that every
-# 16 um pad covers at least two whole straps of its own net. The north strip
+# 16 um pad lies over the same five strap places. The north strip
 # uses the same pattern for VDD, and its VSS straps continue those over the
-# slices. This is as much metal as the two layers take. With 45.9 mW a
-# slice, sign-off reads 9.6 mV on each switched net and 11.7 mV on VSS, at
-# the north-east corner, against the top's 11.9 mV share.
+# slices. This is as much metal as the two layers take. With 47.8 mW a
+# slice and the bumps fed over their pads, sign-off reads 10.6 mV on each
+# switched net, 10.8 mV on VSS at the north-east corner and 7.7 mV on VDD,
+# against the top's 11.9 mV share.
 set m8_width 2.0
 set m8_pitch 6.0
 set m8_spacing 1.0
@@ -96,12 +97,17 @@ add_pdn_connect -grid memories -layers {M5 M6}
 # The staging SRAMs stand in the corner farthest from VSS bumps, and each
 # draws its current through thin M4 pins. At the pair pitch of the map
 # (2.16 um) the upper one's VSS dropped 11.9 mV, the top's whole share, so
-# their straps come twice as close.
+# their straps come twice as close. The core's M7 leaves one strap of each
+# net over a macro, and the M6 runs to it cost the upper one 2.2 mV of VSS,
+# so M7 comes at the slice's pitch over both.
 define_pdn_grid -macro -name staging -cells [list $staging_macro] -halo $macro_halo \
   -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.54 -nets {VSS VDD}
+add_pdn_stripe -grid staging -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.5 -nets {VSS VDD}
 add_pdn_connect -grid staging -layers {M4 M5}
 add_pdn_connect -grid staging -layers {M5 M6}
+add_pdn_connect -grid staging -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid staging -layers {M7 M8}
 
 # slices, VDD_SW islands
 # Each slice's grid stops at its own outline, and its halo covers the
@@ -135,6 +141,38 @@ foreach inst $slices next [lrange $slices 1 end] {
 }
 
 pdngen
+
+proc via_of {box pattern} {
+  return [expr {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match $pattern [[$box getBlockVia] getName]]}]
+}
+
+# Where the staging grid cuts a core M7 strap just above an M6 strap, pdngen
+# puts two thin M6 to M7 vias over the full array there, and their cuts
+# break the V6 spacing. The full array stays.
+foreach net_name $supply_nets {
+  set arrays {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[via_of $box via6_7_*]} {
+        lappend arrays $box
+      }
+    }
+  }
+  set covered {}
+  foreach box $arrays {
+    foreach other $arrays {
+      if {$other ne $box && [$other getDY] > [$box getDY] &&
+          [$other xMin] <= [$box xMin] && [$other xMax] >= [$box xMax] &&
+          [$other yMin] <= [$box yMin] && [$other yMax] >= [$box yMax]} {
+        lappend covered $box
+        break
+      }
+    }
+  }
+  foreach box $covered {
+    odb::dbSBox_destroy $box
+  }
+}
 
 # common ground
 # The island grids end below the core grid's north halo, which leaves a gap
@@ -181,9 +219,179 @@ foreach inst $slices {
   utl::info FLW 30 "[$inst getName]: $bridges VSS straps bridged to the core grid"
 }
 
+# bump pads
+# Each bump lands on a pad of its net on M9, 16 um high and as wide as the
+# five strap places under it (14.5 um), so that it feeds every M8 strap of
+# its net there through via arrays, not only its own M9 straps. The kit's
+# deck allows no M9 wider than 2 um, so the pad is drawn as fingers on the
+# strap places, joined by a bar along its top and bottom edges. Straps of
+# the other nets stop 1 um short of it, the spacing of wide M9, and lose
+# their vias there.
+proc dbu {value} {
+  return [expr {round($value * $::units)}]
+}
+set m9_spacing [dbu 1.0]
+set m9_bar [dbu $m9_width]
+set m8_m9_via ""
+foreach via [$block getVias] {
+  if {[string match "via8_9_[dbu $m9_width]_[dbu $m8_width]_*" [$via getName]]} {
+    set m8_m9_via $via
+  }
+}
+if {$m8_m9_via eq ""} {
+  utl::error FLW 37 "no M8 to M9 via array of a whole strap crossing to copy under the pads"
+}
+
+proc m9_boxes {} {
+  set found {}
+  foreach net_name $::supply_nets {
+    lappend found {*}[boxes_on $net_name M9]
+  }
+  return $found
+}
+
+# A piece of a cut strap stays only where it still holds a via or meets
+# another M9 shape of its net, so that no loose stub is left.
+proc joined {net piece} {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {$box eq $piece || [$box xMax] < [$piece xMin] || [$box xMin] > [$piece xMax] ||
+          [$box yMax] < [$piece yMin] || [$box yMin] > [$piece yMax]} {
+        continue
+      }
+      if {[$box isVia]} {
+        if {[via_of $box via8_9_*] && [$box yMin] >= [$piece yMin] && [$box yMax] <= [$piece yMax]} {
+          return 1
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M9"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc cut_through {wire box low high} {
+  set pieces {}
+  if {[$box yMin] < $low} {
+    lappend pieces [odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $low STRIPE]
+  }
+  if {[$box yMax] > $high} {
+    lappend pieces [odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] $high [$box xMax] [$box yMax] STRIPE]
+  }
+  odb::dbSBox_destroy $box
+  foreach piece $pieces {
+    if {![joined [$wire getNet] $piece]} {
+      odb::dbSBox_destroy $piece
+    }
+  }
+}
+
+set pads {}
+foreach bump $bumps {
+  lassign $bump name net_name x y pad
+  set half [expr {$pad / 2}]
+  set left [dbu [expr {$x - $half}]]
+  set right [dbu [expr {$x + $half}]]
+  set low [dbu [expr {$y - $half}]]
+  set high [dbu [expr {$y + $half}]]
+
+  set places {}
+  foreach box [m9_boxes] {
+    if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMax] > $low && [$box yMin] < $high} {
+      lappend places [list [$box xMin] [$box xMax]]
+    }
+  }
+  set places [lsort -unique -integer -index 0 $places]
+  if {[llength $places] < 2} {
+    utl::error FLW 38 "bump $name has [llength $places] strap places under its pad"
+  }
+  set pad_left [lindex $places 0 0]
+  set pad_right [lindex $places end 1]
+
+  # the other nets make way
+  set clear_left [expr {$pad_left - $m9_spacing}]
+  set clear_right [expr {$pad_right + $m9_spacing}]
+  set clear_low [expr {$low - $m9_spacing}]
+  set clear_high [expr {$high + $m9_spacing}]
+  foreach other $supply_nets {
+    if {$other eq $net_name} {
+      continue
+    }
+    set straps {}
+    foreach wire [[$block findNet $other] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box xMax] <= $clear_left || [$box xMin] >= $clear_right ||
+            [$box yMax] <= $clear_low || [$box yMin] >= $clear_high} {
+          continue
+        }
+        if {[$box isVia]} {
+          if {[via_of $box via8_9_*]} {
+            odb::dbSBox_destroy $box
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M9"} {
+          if {[$box xMin] < $pad_left || [$box xMax] > $pad_right} {
+            utl::error FLW 39 "an M9 strap of $other passes beside the pad of bump $name"
+          }
+          lappend straps [list $wire $box]
+        }
+      }
+    }
+    foreach strap $straps {
+      cut_through {*}$strap $clear_low $clear_high
+    }
+  }
+
+  # fingers and bars
+  set net [$block findNet $net_name]
+  set wire [odb::dbSWire_create $net ROUTED]
+  set shapes {}
+  foreach place $places {
+    lassign $place finger_left finger_right
+    lappend shapes [list $finger_left $low $finger_right $high]
+  }
+  lappend shapes [list $pad_left $low $pad_right [expr {$low + $m9_bar}]]
+  lappend shapes [list $pad_left [expr {$high - $m9_bar}] $pad_right $high]
+  foreach shape $shapes {
+    odb::dbSBox_create $wire $m9 {*}$shape STRIPE
+  }
+  dict set pads $name $shapes
+
+  # vias down to every M8 strap of the net that crosses a finger
+  set placed {}
+  foreach net_wire [$net getSWires] {
+    foreach via [$net_wire getWires] {
+      if {[via_of $via via8_9_*]} {
+        dict set placed "[expr {([$via xMin] + [$via xMax]) / 2}] [expr {([$via yMin] + [$via yMax]) / 2}]" 1
+      }
+    }
+  }
+  set vias 0
+  foreach strap [boxes_on $net_name M8] {
+    if {[$strap yMin] < $low || [$strap yMax] > $high} {
+      continue
+    }
+    foreach place $places {
+      lassign $place finger_left finger_right
+      if {[$strap xMin] > $finger_left || [$strap xMax] < $finger_right} {
+        continue
+      }
+      set center_x [expr {($finger_left + $finger_right) / 2}]
+      set center_y [expr {([$strap yMin] + [$strap yMax]) / 2}]
+      incr vias
+      if {![dict exists $placed "$center_x $center_y"]} {
+        odb::dbSBox_create $wire $m8_m9_via $center_x $center_y STRIPE
+      }
+    }
+  }
+  if {$vias < 2} {
+    utl::error FLW 33 "bump $name ($net_name) reaches $vias M8 straps of its net"
+  }
+}
+
 # bump pins
-# Every bump becomes a pin of its net on the M9 straps under its pad, so that
-# each switched net has its own feed.
+# Every bump becomes a pin of its net on its pad, so that each switched net
+# has its own feed.
 set per_slice {}
 foreach inst $slices {
   dict set per_slice "[$inst getName] [switched_net_of [$inst getName]]" 0
@@ -218,23 +426,11 @@ foreach bump $bumps {
   set bterm [odb::dbBTerm_create $net $name]
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
-  set pins 0
-  foreach box [boxes_on $net_name M9] {
-    set llx [expr {max([$box xMin], round(($x - $half) * $units))}]
-    set urx [expr {min([$box xMax], round(($x + $half) * $units))}]
-    set lly [expr {max([$box yMin], round(($y - $half) * $units))}]
-    set ury [expr {min([$box yMax], round(($y + $half) * $units))}]
-    if {$urx - $llx < [$box getDX] || $ury <= $lly} {
-      continue
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $m9 $llx $lly $urx $ury
-    $bpin setPlacementStatus FIRM
-    incr pins
+  set bpin [odb::dbBPin_create $bterm]
+  foreach shape [dict get $pads $name] {
+    odb::dbBox_create $bpin $m9 {*}$shape
   }
-  if {$pins < 2} {
-    utl::error FLW 33 "bump $name ($net_name) lands on $pins M9 straps of its net"
-  }
+  $bpin setPlacementStatus FIRM
 }
 utl::info FLW 34 "[llength $bumps] bumps made pins"
 dict for {key count} $per_slice {

@@ -261,11 +261,13 @@ signoff-step-build-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/ack_slice.le
   $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_BUILD)/ack_slice_$(corner).lib)
 signoff-step-build-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.def
 
+# SIGNOFF_FLAGS=--release holds both levels to the release bars
+SIGNOFF_FLAGS ?=
 signoff-step-signoff-slice:
-	signoff run signoff/ack_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ack_slice
+	signoff run signoff/ack_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ack_slice
 
 signoff-step-signoff-top:
-	signoff run signoff/ack_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ack_engine
+	signoff run signoff/ack_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ack_engine
 
 signoff-step-%:
 	$(MAKE) $(SIGNOFF_MAKEFLAGS) $*

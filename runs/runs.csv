@@ -33,3 +33,7 @@ ack_slice_full,2026-12-20,ack_slice,signoff,0.0491,0,0.0179,0,0,2275.9,FAIL 24 p
 ack_slice_function,2026-12-20,ack_slice,signoff,,,,,,,coverage passes with all twelve runs; mutants 24 of 30 against 26 (signoff_final.rst)
 ack_engine_full,2026-12-20,ack_engine,signoff,0.0747,0,0.0118,0,0,3370.6,FAIL 17 passed: timing DRC LVS routing grid pass; bench checks met an uncommitted bench edit (signoff_final.rst)
 ack_engine_rest,2026-12-20,ack_engine,signoff,,,,,,,bench coverage mutants gatesim power pass; IR VSS 1.82% VDD_SWk 1.77% against 1.7% (signoff_final.rst)
+slice_outline_derived,2026-12-20,ack_slice,signoff,0.0543,0,0.0141,0,0,2253.6,new RTL: die 88.02 x 70.47 um derived from the netlist (slice_relayout.rst)
+slice_margin_10,2026-12-20,ack_slice,final,0.0203,0,0.0181,0,0,2305.3,frozen outline; setup repair to 10 ps (slice_relayout.rst)
+ack_slice_head,2026-12-20,ack_slice,signoff,0.0858,0,0.0178,0,0,2315.2,FAIL record only: setup repair to 40 ps (slice_relayout.rst)
+top_timing_new_rtl,2026-12-20,ack_engine,signoff,0.0939,0,0.0116,,,,timing and logic checks pass on the new RTL's layout (top_exceptions.rst)

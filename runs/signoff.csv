@@ -20,15 +20,15 @@ ack_slice,bench_desc_per_kcycle,1000
 ack_slice,bench_rtx_latency_cycles,12
 ack_slice,bench_window_end_ns,12158
 ack_slice,bench_window_start_ns,11589
-ack_slice,cell_area_um2,2275.88
+ack_slice,cell_area_um2,2315.16
 ack_slice,core_area_um2,6179
 ack_slice,die_area_um2,6250.3
 ack_slice,excepted_endpoints,0
 ack_slice,exceptions,3
-ack_slice,hold_slack_ns,0.017875
+ack_slice,hold_slack_ns,0.017837
 ack_slice,period_ns,1.111
-ack_slice,power_mw,47.8034
-ack_slice,setup_slack_ns,0.049103
-ack_slice,synth_cells,11703
+ack_slice,power_mw,47.8299
+ack_slice,setup_slack_ns,0.085802
+ack_slice,synth_cells,11495
 ack_slice,timed_endpoints,18462
-ack_slice,wire_length_um,112572
+ack_slice,wire_length_um,114039

@@ -81,8 +81,30 @@ module fakeregfile_128x64 (
   end
 
   // whether a name ends with a path, at a dot
-  function automatic bit ends_with(string name, string path);
+  // A flattened netlist prefixes u_ to a block's cell names, so every u_
+  // that starts a name component is left out on both sides.
+  function automatic string bare_name(string name);
+    string bare;
+    int start;
+    bare = "";
+    start = 1;
+    for (int i = 0; i < name.len(); i++) begin
+      if (start && i + 1 < name.len() && name.getc(i) == "u" && name.getc(i + 1) == "_") begin
+        i++;
+        continue;
+      end
+      start = name.getc(i) == ".";
+      bare = {bare, name.substr(i, i)};
+    end
+    return bare;
+  endfunction
+
+  function automatic bit ends_with(string full_name, string full_path);
     int offset;
+    string name;
+    string path;
+    name = bare_name(full_name);
+    path = bare_name(full_path);
     offset = name.len() - path.len();
     if (path.len() == 0 || offset < 0 || (offset > 0 && name.getc(offset - 1) != "."))
       return 0;

@@ -352,8 +352,14 @@ Power grid and bumps
 Bumps are on a 50 um grid, with 16 um pads. Those over a slice alternate
 VDD_SW and VSS, so that each slice lies under two of each, and the rest
 alternate VDD and VSS. The bump map is a committed file, written by its
-generator, that the grid script and sign-off both read. Each bump is a
-source over its pad on the M9 straps.
+generator, that the grid script and sign-off both read. Each bump lands on a
+pad of its net drawn on M9, 16 um high and 14.5 um wide across the five strap
+places under it. The kit allows no M9 wider than 2 um, so the pad is five
+2 um fingers on those places, joined by a bar along its top and bottom
+edges, and straps of the other nets stop 1 um short of it. Via arrays join
+every finger to each M8 strap of the pad's net that crosses it. Sign-off
+feeds each net over its whole pads, at points at most 2 um apart on the
+fingers and bars.
 
 The switched rail is four on-die nets, ``VDD_SW0`` to ``VDD_SW3``, one for
 each slice, which the package joins. Each slice's net is fed only by the
@@ -363,7 +369,9 @@ The slice's grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that
 are the slice's power pins. Signals route up to M6. The top's grid has M1
 and M2 rails, M5 to M7 straps, and wide M8 and M9 straps that carry power
 only. Over each slice the top's M8 and M9 straps carry that slice's VDD_SW
-net and VSS, and connect down to the slice's M7 pins.
+net and VSS, and connect down to the slice's M7 pins. Over the staging SRAMs
+the top's grid has M7 straps at the slice's pitch, 2.7 um a pair, because the
+core's M7 leaves one strap of each net over each SRAM.
 
 The IR limit is 3% per rail at 1.25 times the workload power, which is 2.4% at
 the workload power that sign-off uses. Because the drops of the two levels
@@ -371,9 +379,16 @@ add, the limit is shared: 0.7% (4.9 mV) to the slice, from its M7 pins to its
 cells, and 1.7% (11.9 mV) to the top, from the bumps to the slice pins for
 VDD_SW and from the bumps to the cells for VDD. The grid is sized for 45 mW a
 slice, up to 5.6 W/mm\ :sup:`2`, with VDD_SW straps over at least a fifth of
-M8 and of M9 above each slice. SRAM power for the analysis is the
-specification's estimate for each macro (2.5 mW for a 128x64, 1.8 mW for a
-64x64, 4.0 mW for the map).
+M8 and of M9 above each slice.
+
+Sign-off adds the specification's estimate for each macro (2.5 mW for a
+128x64, 1.8 mW for a 64x64, 4.0 mW for the map) to the power that the
+macros' Liberty gives. That Liberty charges 1.345 pJ for each edge on a clock
+pin, and every SRAM clock runs each cycle, so the 27 SRAMs count 195.9 mW of
+the 225 mW, of which 63.4 mW are the estimates. Sign-off draws a hardened
+block's current at one node tied to the middle of each of its M7 pins, so the
+top's share includes the run along the slice's pins from the nearest M8 strap
+of each net, 3.1 mV on VDD_SW and 4.1 mV on VSS.
 
 Test
 ----

@@ -37,3 +37,8 @@ slice_outline_derived,2026-12-20,ack_slice,signoff,0.0543,0,0.0141,0,0,2253.6,ne
 slice_margin_10,2026-12-20,ack_slice,final,0.0203,0,0.0181,0,0,2305.3,frozen outline; setup repair to 10 ps (slice_relayout.rst)
 ack_slice_head,2026-12-20,ack_slice,signoff,0.0858,0,0.0178,0,0,2315.2,FAIL record only: setup repair to 40 ps (slice_relayout.rst)
 top_timing_new_rtl,2026-12-20,ack_engine,signoff,0.0939,0,0.0116,,,,timing and logic checks pass on the new RTL's layout (top_exceptions.rst)
+top_ir_before,2026-12-20,ack_engine,signoff,,,,,,,IR VSS 1.820% VDD_SWk 1.903% to 1.914% VDD 1.472% (top_ir_pads.rst)
+top_ir_pads,2026-12-20,ack_engine,signoff,,,,,,,pads drawn on M9: VSS 1.679% VDD_SWk 1.51% (top_ir_pads.rst)
+top_ir_final,2026-12-20,ack_engine,signoff,,,,,0,,pads and staging M7: VSS 1.545% VDD_SWk 1.51% VDD 1.094%; DRC LVS grid routing pass (top_ir_pads.rst)
+ack_slice_record,2026-12-20,ack_slice,signoff,0.0858,0,0.0178,0,0,2315.2,FAIL gatesim only: faults did not arm in the flattened slice (slice_relayout.rst)
+ack_engine_record,2026-12-20,ack_engine,signoff,0.1018,0,0.0065,0,,3491.0,FAIL crossings only: the crossing entry named the old command registers; DRC and levels not run; IR VSS 1.549% VDD_SWk 1.47% (top_ir_pads.rst)

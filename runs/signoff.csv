@@ -3,19 +3,19 @@ ack_engine,bench_desc_per_kcycle,1000
 ack_engine,bench_rtx_latency_cycles,12
 ack_engine,bench_window_end_ns,12158
 ack_engine,bench_window_start_ns,11589
-ack_engine,cell_area_um2,3370.56
+ack_engine,cell_area_um2,3491.02
 ack_engine,core_area_um2,78303.3
 ack_engine,die_area_um2,80993.5
-ack_engine,excepted_endpoints,5246
-ack_engine,exceptions,12
-ack_engine,hold_slack_ns,0.011757
+ack_engine,excepted_endpoints,5188
+ack_engine,exceptions,16
+ack_engine,hold_slack_ns,0.006545
 ack_engine,max_delays_ns,13.111
 ack_engine,period_ns,1.111
-ack_engine,power_mw,225.013
-ack_engine,setup_slack_ns,0.074733
-ack_engine,synth_cells,17573
-ack_engine,timed_endpoints,31109
-ack_engine,wire_length_um,340774
+ack_engine,power_mw,225.428
+ack_engine,setup_slack_ns,0.101833
+ack_engine,synth_cells,16883
+ack_engine,timed_endpoints,31704
+ack_engine,wire_length_um,337299
 ack_slice,bench_desc_per_kcycle,1000
 ack_slice,bench_rtx_latency_cycles,12
 ack_slice,bench_window_end_ns,12158

@@ -87,3 +87,21 @@ because setup moved from the recorded +49.1 ps to +85.8 ps::
 Power over the workload window is 47.83 mW and the drop 0.548% of the
 0.7% share, both as before. The lock check did not apply in that copy of
 the tree. The recorded figures are renewed by the next whole run.
+
+Recorded run
+------------
+
+``ack_slice_record``, a whole run with ``--record`` on the committed bench
+with its planted memory faults, passed 27 checks and failed ``gatesim`` in
+the ``test=bist`` run on both netlists::
+
+   fail synth/test=bist,...: fails from seed1, seed2, seed3, ones: BENCH FAIL at
+   110737.237 ns (cycle 99673): slice 1 BIST passed with a planted fault in one
+   of its macros: BIST_STATUS 0000011f
+
+Sign-off flattens the slice for its gate-level runs and renames
+``u_state_lo.u_macro`` to ``u_u_state_lo.u_macro``, so the macro models did
+not take the faults named for ``u_slice1.u_state_lo`` and ``u_ring3``. The
+models now leave out every ``u_`` that starts a name component before they
+compare, and ``--only gatesim`` then passed 24 of 24. The run's figures went
+into ``runs/signoff.csv``.

@@ -237,8 +237,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS_DIR := $(SIGNOFF_OUT)/steps
 SIGNOFF_JOBS ?= 8
 SIGNOFF_VERIF := $(SIGNOFF_OUT)/verif
-SIGNOFF_SLICE_LIB ?= $(SLICE_BUILD)/ack_slice_slow.lib
-SIGNOFF_VARS := SLICE_LIB=$(SIGNOFF_SLICE_LIB) FLAT_SLICE_RUN=$(SIGNOFF_OUT)/ack_slice FLAT_TOP_RUN=$(SIGNOFF_OUT)/ack_engine \
+# The steps build exactly what the flow targets build: the top is synthesized
+# with the slice as a black box, as make top-final does.
+SIGNOFF_VARS := FLAT_SLICE_RUN=$(SIGNOFF_OUT)/ack_slice FLAT_TOP_RUN=$(SIGNOFF_OUT)/ack_engine \
   VERIF=$(SIGNOFF_VERIF) VERIF_SLICE_DEF=$(SLICE_BUILD)/6_final.def VERIF_TOP_DEF=$(TOP_BUILD)/6_final.def \
   XCHECK_SLICE_NETLIST=$(SIGNOFF_VERIF)/ack_slice/layout.v XCHECK_TOP_NETLIST=$(SIGNOFF_VERIF)/ack_engine/layout.v \
   ISOLATION_TOP_NETLIST=$(SIGNOFF_VERIF)/ack_engine/layout.v EQ_TOP_NETLIST=$(SIGNOFF_VERIF)/ack_engine/layout.v

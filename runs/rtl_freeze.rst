@@ -30,3 +30,54 @@ Frozen outlines, derived in the plan (Floorplan):
 The first change that this rule will admit is already known: the pipeline
 model shows that a post written between a connection init's acceptance and
 its S2 cycle is discarded (review row P4), so the slice must hold such posts.
+
+Changes after the freeze
+------------------------
+
+Each change below had a failing case as its reason, which failed on the RTL
+before it and passes after it. Equivalence of both netlists with the RTL,
+coverage and mutants were run again after the changes, and both levels were
+laid out again from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 846977b
+     - the slice's post path writes no post from an init's acceptance to the
+       end of its S2 cycle
+     - review row P4; pipeline model ``pipeline_post_after_init`` and bench
+       case ``init_post_race``
+   * - 846977b
+     - post steering stops its north skid buffer while any slice holds a post
+       on a full ring
+     - review row F1; bench case ``post_stop``
+   * - 8ada778
+     - the register block copies the command words as the request rises, and
+       ``hresetn`` leaves the copies alone
+     - review row F3; bench case ``ahb_reset_mid_command``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL
+     - After the changes
+   * - slice, synthesized cells
+     - 11,703
+     - 11,495
+   * - top, synthesized cells
+     - 17,573
+     - 16,883 (4,792 flops, 105 more)
+   * - slice, setup and hold (ps)
+     - +49.1, +17.9
+     - +85.8, +17.8
+   * - top, setup and hold (ps)
+     - +74.7, +11.8
+     - +101.8, +6.5
+
+The slice's setup gain comes from a repair margin raised from 10 to 40 ps
+(run record Slice laid out again after the RTL changes), and the top's hold
+loss is traced in run record Closing sign-off from a clean checkout.

@@ -42,3 +42,5 @@ top_ir_pads,2026-12-20,ack_engine,signoff,,,,,,,pads drawn on M9: VSS 1.679% VDD
 top_ir_final,2026-12-20,ack_engine,signoff,,,,,0,,pads and staging M7: VSS 1.545% VDD_SWk 1.51% VDD 1.094%; DRC LVS grid routing pass (top_ir_pads.rst)
 ack_slice_record,2026-12-20,ack_slice,signoff,0.0858,0,0.0178,0,0,2315.2,FAIL gatesim only: faults did not arm in the flattened slice (slice_relayout.rst)
 ack_engine_record,2026-12-20,ack_engine,signoff,0.1018,0,0.0065,0,,3491.0,FAIL crossings only: the crossing entry named the old command registers; DRC and levels not run; IR VSS 1.549% VDD_SWk 1.47% (top_ir_pads.rst)
+make_signoff_1,2026-12-20,both,signoff,0.0912,0,0.0081,0,0,3474.7,FAIL top record only: make signoff synthesized the top with the slice's timing view (17936 cells); slice PASS (signoff_closing.rst)
+ack_slice_release_check,2026-12-20,ack_slice,signoff,0.0858,0,0.0178,0,0,2315.2,SIGNOFF PASS with --release (signoff_closing.rst)

@@ -12,7 +12,9 @@ resets, register window, scan chains and switched supply.
 Ports, registers and behaviour are specified in the Interface specification,
 and the floorplan, clocking and power grid are derived in the plan
 (Requester acknowledgment engine). Each measured figure below names the run
-that produced it. Neither level has a ``SIGNOFF PASS`` yet.
+that produced it. Both levels are signed off: ``make signoff`` on a clean
+checkout of commit 2bff547 gave ``SIGNOFF PASS`` at each level, held to the
+release bars (run record Closing sign-off from a clean checkout).
 
 What each engine needs from the chip
 ------------------------------------
@@ -90,7 +92,7 @@ The constraints count that share from the mean arrival of the clock at the
 top's registers, not from the clock pin, and the hand-off constraints name
 one register clock pin as the reference (``-reference_pin``). The logic at
 the other end of a port must therefore be timed against the clock as it
-arrives at the top's registers, about 362 ps after the ``clk_core`` pin at
+arrives at the top's registers, about 335 ps after the ``clk_core`` pin at
 the slow corner (see Clocks and resets).
 
 .. list-table::
@@ -232,14 +234,15 @@ r0    12.665    VSS     VDD_SW0 VSS     VDD_SW1 VSS     VDD_SW2 VSS     VDD_SW3 
 Column ``c``\ *n* is centred at x = 13.074 + 50\ *n* um. The abstract names
 each supply pin after its bump (``bump_r1_c2``), marks it ``USE POWER`` or
 ``USE GROUND`` and gives no net, so the bump map is the only view that
-names the net of each bump. Each supply pin is the M9 straps under its pad.
+names the net of each bump. Each supply pin is the bump's pad, drawn on M9
+as five 2 um fingers joined by a bar at each end (16 um high and 14.5 um
+wide), with via arrays down to every M8 strap of its net under it.
 
-The top's share of the static drop is 1.7% of each rail. The last top run
-measured VDD at 1.47%, VSS at 1.82% and each VDD_SW net at 1.77%
-(``ack_engine_rest``), so VSS and VDD_SW miss their share. The straps are at
-their widest, and more bumps over the slices are the next step, which would
-change the bump map. At 1.25 times the workload a VDD_SW bump carries up to
-40 mA (Design review, m4).
+The top's share of the static drop is 1.7% of each rail, and the slice's
+0.7%. At the workload window's power the top measures VSS at 1.549%, each
+VDD_SW net at 1.47% and VDD at 1.07%, and the slice 0.548% (``make signoff`` at 2bff547). At
+1.25 times the workload a VDD_SW bump carries up to 40 mA (Design review,
+m4).
 
 Regulator handshake
 -------------------
@@ -320,14 +323,14 @@ Power
      - Basis
      - Run
    * - func
-     - 225.0 mW in all, of which 47.8 mW in each slice. VDD_SW carries
-       191.2 mW and VDD the other 33.8 mW. The 27 SRAMs take 212.7 mW of
-       the total.
+     - 225.4 mW in all, of which 47.8 mW in each slice. VDD_SW carries
+       191.3 mW and VDD the other 34.1 mW. The 27 SRAMs take 195.9 mW of
+       the total, 63.4 mW of it the specification's estimates.
      - The 512-cycle window of ``test=workload`` (11,589 to 12,158 ns)
        after all 256 rings are filled, with back-to-back ACKs retiring four
        WQEs each and posts at full rate. SRAM power comes from the kit's
        views and the specification's per-macro estimates.
-     - ``ack_engine_rest``, ``ack_slice_gatesim``
+     - ``make signoff`` at 2bff547
    * - sleep
      - Not measured. VDD_SW is off and VDD carries the top alone.
      -
@@ -343,7 +346,7 @@ Power
      -
 
 At 0.7 V the workload draws about 273 mA from VDD_SW (68 mA a slice) and
-48 mA from VDD. The SRAMs take about 95% of the power, so the power
+49 mA from VDD. The SRAMs take about 87% of the power, so the power
 figures, and the drop figures built on them, are estimates until the memory
 compiler's views replace the kit's.
 
@@ -369,9 +372,9 @@ The two clocks are asynchronous. Timing is closed at the slow corner (SS,
 0.63 V, 100 C) with 5% on-chip variation, 10% on the SRAM cells whose views
 are typical only, 33 ps of setup uncertainty and 10 ps of hold uncertainty.
 Hold is closed at the fast corner too. The top's tree puts the registers'
-clock 362 ps after the ``clk_core`` pin at the slow corner, with 18 ps of
-skew, 9.6 ps of skew among the port registers and 25.3 ps of slew
-(``top_signoff_5``). The chip's tree should count that insertion delay as
+clock 335 ps after the ``clk_core`` pin at the slow corner, with 32 ps of
+skew, 23 ps of skew among the port registers and 30.5 ps of slew
+(``make signoff`` at 2bff547). The chip's tree should count that insertion delay as
 the engine's.
 
 ``rst_n`` resets everything in ``clk_core`` but the contents of the QPN
@@ -530,7 +533,7 @@ chains pass through their open clamps to the top's ports.
    * - 20
      - top
      - ``hclk``
-     - 198
+     - 303
 
 The lengths are those of the present layouts, stitched by location after
 the first global placement. The scan shift simulation shifts through each
@@ -643,8 +646,7 @@ reads the views back as they stand and fails on any view that does not read
 Figures
 -------
 
-The sign-off runs of both levels were made at the frozen RTL (record
-Sign-off of the frozen RTL).
+The figures come from ``make signoff`` on a clean checkout of commit 2bff547.
 
 .. list-table::
    :header-rows: 1
@@ -654,53 +656,48 @@ Sign-off of the frozen RTL).
      - Value
      - Run
    * - Setup slack, SS, every mode
-     - +49.1 ps slice, +74.7 ps top, +49 ps flat
-     - ``ack_slice_full``, ``ack_engine_full``, ``make flat-timing``
+     - +85.8 ps slice, +101.8 ps top, +85.8 ps flat
+     - ``ack_slice``, ``ack_engine``, ``make flat-timing``
    * - Hold slack, FF, every mode
-     - +17.9 ps slice, +11.8 ps top, +12 ps flat
-     - ``ack_slice_full``, ``ack_engine_full``, ``make flat-timing``
+     - +17.8 ps slice, +6.5 ps top, +5.7 ps flat
+     - same
    * - Clock insertion of the top, SS
-     - 362 ps, skew 18 ps
-     - ``top_signoff_5``
+     - 335 ps, skew 32 ps, port-register skew 23 ps
+     - ``ack_engine``
    * - Power over the workload window (est.)
-     - 225.0 mW in all, 47.8 mW a slice
-     - ``ack_engine_rest``, ``ack_slice_gatesim``
+     - 225.4 mW in all, 47.8 mW a slice
+     - ``ack_engine``, ``ack_slice``
    * - Static drop, slice (est.)
-     - 0.55% against 0.7%
-     - ``ack_slice_gatesim``
+     - 0.548% against 0.7%
+     - ``ack_slice``
    * - Static drop, top (est.)
-     - VDD 1.47%, VSS 1.82% and VDD_SW\ *k* 1.77% against 1.7%
-     - ``ack_engine_rest``
+     - VSS 1.549%, VDD_SW\ *k* 1.47%, VDD 1.07% against 1.7%
+     - ``ack_engine``
    * - DRC and LVS
      - clean at both levels, the SRAMs as their LEF pins
-     - ``ack_slice_full``, ``ack_engine_full``
+     - ``ack_slice``, ``ack_engine``
    * - Crossings
      - 13 of 13 items pass
-     - ``ack_engine_cross``
+     - ``ack_engine``
    * - Cells placed
-     - 15,684 a slice, 23,181 in the top
-     - ``ack_slice_full``, ``ack_engine_full``
+     - 15,756 a slice, 23,525 in the top
+     - ``ack_slice``, ``ack_engine``
    * - Throughput
      - 1000 descriptors a kcycle
-     - ``make sim``, ``test=workload``
+     - ``test=workload``
    * - Descriptor to retransmit request
      - 12 cycles at most
-     - ``make sim``, ``test=nak_latency``
+     - ``test=nak_latency``
 
 Open items
 ----------
 
-The sign-off records keep the items still open. Those that reach the chip
-are:
+No sign-off item is open. The limits that reach the chip are these:
 
-* The top's static drop on VSS and on the VDD_SW nets exceeds its share,
-  and the remedy may add bumps over the slices.
-* ``wqe_post_ready`` stays high while a lone post waits on a full ring,
-  where the specification has it fall within a few cycles
-  (``test=post_stop``).
-* A post written between a connection init's acceptance in the slice and
-  the init's S2 cycle is discarded. The ``INIT_CMD`` access completes when
-  the slice accepts the init, so while the slice's pipeline is held a post
-  made after the access can be lost.
-* The slice has no ``SIGNOFF PASS`` from one whole run, so the top's check of
-  its levels is open.
+* SRAM timing rests on the kit's typical-only views and SRAM power on those
+  views and the specification's estimates, so the power and drop figures are
+  estimates, and the SRAMs are empty cells in the GDS.
+* Software must not post to a connection while its ``INIT_CMD`` access is in
+  progress. Such a post may be kept with PSNs from before the init (Design
+  review, F2).
+* ``BIST_STATUS`` names the failing unit, not the failing SRAM.

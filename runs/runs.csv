@@ -44,3 +44,4 @@ ack_slice_record,2026-12-20,ack_slice,signoff,0.0858,0,0.0178,0,0,2315.2,FAIL ga
 ack_engine_record,2026-12-20,ack_engine,signoff,0.1018,0,0.0065,0,,3491.0,FAIL crossings only: the crossing entry named the old command registers; DRC and levels not run; IR VSS 1.549% VDD_SWk 1.47% (top_ir_pads.rst)
 make_signoff_1,2026-12-20,both,signoff,0.0912,0,0.0081,0,0,3474.7,FAIL top record only: make signoff synthesized the top with the slice's timing view (17936 cells); slice PASS (signoff_closing.rst)
 ack_slice_release_check,2026-12-20,ack_slice,signoff,0.0858,0,0.0178,0,0,2315.2,SIGNOFF PASS with --release (signoff_closing.rst)
+make_signoff_2,2026-12-20,both,signoff,0.0858,0,0.0065,0,0,3491.0,SIGNOFF PASS at both levels with --release from a clean checkout of 2bff547; every project check passes (signoff_closing.rst)

@@ -10,7 +10,8 @@ top, and the views that ``make handoff`` builds from them. Both levels are signe
 SIGNOFF_FLAGS=--release`` on a clean checkout of commit 2bff547 gave
 ``SIGNOFF PASS`` at ``ack_slice`` and at ``ack_engine``, held to the release
 bars with nothing open, and every check of the project's own that the run
-makes passed. The release commit adds only documents to 2bff547, so that run
+makes passed. The release commit adds documents, records and the CI's tool
+check to 2bff547, none of which the build or sign-off reads, so that run
 stands for it.
 
 Contents

@@ -24,7 +24,8 @@ Release 1.0 is described in `doc/release_notes.rst`.
 Figures come from one `make signoff SIGNOFF_FLAGS=--release` on a clean
 checkout of commit 2bff547 (`runs/signoff_closing.rst`): the sign-off runs of
 both levels in it and the project's checks that follow them. Release 1.0
-adds only documents to that commit. SRAM timing and power rest on the kit's
+adds documents, records and the CI's tool check to that commit, none of
+which the build or sign-off reads. SRAM timing and power rest on the kit's
 typical-only SRAM views and on the specification's per-macro power
 estimates, so those figures are estimates.
 

@@ -8,6 +8,7 @@
     "rtl/common/ram_1r1w_64x64.sv",
     "rtl/common/ram_1rw_2048x39.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/sram_clock_gate.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/slice/ack_slice.sv",
     "rtl/slice/slice_bist.sv",

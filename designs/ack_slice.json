@@ -5,6 +5,7 @@
     "rtl/common/march_bist.sv",
     "rtl/common/ram_1r1w_128x64.sv",
     "rtl/common/ram_1r1w_64x64.sv",
+    "rtl/common/sram_clock_gate.sv",
     "rtl/slice/ack_slice.sv",
     "rtl/slice/slice_bist.sv",
     "rtl/slice/slice_completion_queue.sv",

@@ -32,9 +32,9 @@ module ack_slice
   output logic                           bist_done,
   output logic                           bist_fail,
 
+  input  logic                           scan_en,
   // chains are stitched in the layout
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                           scan_en,
   input  logic [3:0]                     scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]                     scan_out
@@ -279,10 +279,15 @@ module ack_slice
     .bist_rd_addr (bist_addr[5:0]),
     .bist_wr_en   (bist_wr_en[0]),
     .bist_wr_addr (bist_addr[5:0]),
-    .bist_wr_data (bist_wr_data)
+    .bist_wr_data (bist_wr_data),
+    .test_enable  (scan_en)
   );
 
-  ram_1r1w_64x64 u_state_hi (
+  // A post commit writes word B while s0 may read it at the same edge, and
+  // s1 takes the old word, so both ports share one clock gate.
+  ram_1r1w_64x64 #(
+    .ONE_GATE (1'b1)
+  ) u_state_hi (
     .clk          (clk),
     .rd_en        (state_rd_en),
     .rd_addr      (state_rd_addr),
@@ -296,7 +301,8 @@ module ack_slice
     .bist_rd_addr (bist_addr[5:0]),
     .bist_wr_en   (bist_wr_en[1]),
     .bist_wr_addr (bist_addr[5:0]),
-    .bist_wr_data (bist_wr_data)
+    .bist_wr_data (bist_wr_data),
+    .test_enable  (scan_en)
   );
 
   assign bist_rd_data[0] = state_lo_rd_data;
@@ -317,7 +323,8 @@ module ack_slice
     .bist_rd_addr (bist_addr),
     .bist_wr_en   (bist_wr_en[2]),
     .bist_wr_addr (bist_addr),
-    .bist_wr_data (bist_wr_data)
+    .bist_wr_data (bist_wr_data),
+    .test_enable  (scan_en)
   );
 
   ram_1r1w_128x64 u_ring1 (
@@ -334,7 +341,8 @@ module ack_slice
     .bist_rd_addr (bist_addr),
     .bist_wr_en   (bist_wr_en[3]),
     .bist_wr_addr (bist_addr),
-    .bist_wr_data (bist_wr_data)
+    .bist_wr_data (bist_wr_data),
+    .test_enable  (scan_en)
   );
 
   ram_1r1w_128x64 u_ring2 (
@@ -351,7 +359,8 @@ module ack_slice
     .bist_rd_addr (bist_addr),
     .bist_wr_en   (bist_wr_en[4]),
     .bist_wr_addr (bist_addr),
-    .bist_wr_data (bist_wr_data)
+    .bist_wr_data (bist_wr_data),
+    .test_enable  (scan_en)
   );
 
   ram_1r1w_128x64 u_ring3 (
@@ -368,7 +377,8 @@ module ack_slice
     .bist_rd_addr (bist_addr),
     .bist_wr_en   (bist_wr_en[5]),
     .bist_wr_addr (bist_addr),
-    .bist_wr_data (bist_wr_data)
+    .bist_wr_data (bist_wr_data),
+    .test_enable  (scan_en)
   );
 
   assign bist_rd_data[2] = ring_rd_data[0];

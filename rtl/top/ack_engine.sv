@@ -388,7 +388,8 @@ module ack_engine
     .bist_ce      (bist_read || bist_write),
     .bist_we      (bist_write),
     .bist_addr    (bist_address),
-    .bist_wr_data (bist_write_data[38:0])
+    .bist_wr_data (bist_write_data[38:0]),
+    .test_enable  (scan_en)
   );
 
   // post steering
@@ -442,7 +443,8 @@ module ack_engine
     .bist_rd_addr (bist_address[6:0]),
     .bist_wr_en   (bist_write),
     .bist_wr_addr (bist_address[6:0]),
-    .bist_wr_data (bist_write_data)
+    .bist_wr_data (bist_write_data),
+    .test_enable  (scan_en)
   );
 
   ram_1r1w_128x64 u_cqe_stage_hi (
@@ -459,7 +461,8 @@ module ack_engine
     .bist_rd_addr (bist_address[6:0]),
     .bist_wr_en   (bist_write),
     .bist_wr_addr (bist_address[6:0]),
-    .bist_wr_data (bist_write_data)
+    .bist_wr_data (bist_write_data),
+    .test_enable  (scan_en)
   );
 
   // retransmit arbiter

@@ -47,7 +47,7 @@ flat_top_spef = $(FLAT_BUILD)/top/parasitics.spef
 FLAT_TOP_SOURCE := $(FLAT_TOP_DEF), extracted in $(FLAT_BUILD)/top
 endif
 
-.PHONY: flat-timing port-clocks level-summary exception-coverage exception-selftest checks-selftest
+.PHONY: flat-timing port-clocks level-summary exception-coverage exception-selftest checks-selftest sram-clocks
 FORCE:
 
 # sessions run side by side in a second make
@@ -114,6 +114,24 @@ level-summary:
 	$(CHECKS_MAKE) -j$(CHECK_THREADS) $(SUMMARY_SESSIONS)
 	@echo "slice: $(FLAT_SLICE_DEF); top: $(FLAT_TOP_LAYOUT)" > $(FLAT_OUT)/level_summary.txt
 	@tclsh scripts/check_table.tcl "level	item	value	limit	verdict	detail" $(FLAT_OUT)/level_summary.txt $(SUMMARY_SESSIONS)
+
+# Each SRAM clock pin's driver, slew and arrival, the skew between a macro's
+# two pins, and the worst paths launched and captured by the SRAMs and into
+# their gates' enables, at each level and corner in the functional mode.
+SRAM_CLOCK_LEVELS ?= slice top
+SRAM_CLOCK_SDC_slice ?= constraints/ack_slice.sdc
+SRAM_CLOCK_SDC_top ?= constraints/ack_engine.sdc
+SRAM_CLOCK_SESSIONS := $(foreach level,$(SRAM_CLOCK_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/sram_clocks/$(level)_$(corner)/rows.tsv))
+$(FLAT_OUT)/sram_clocks/%/rows.tsv: FORCE $(FLAT_SEQ_LIBS) $(FLAT_TOP_NETLIST)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	-$(TIMING_ENV) TIMING_LEVEL=$(stem_name) TIMING_SDC=$(SRAM_CLOCK_SDC_$(stem_name)) \
+	  $(STA) scripts/sram_clocks.tcl > $(@D)/session.log 2>&1
+
+sram-clocks:
+	$(CHECKS_MAKE) -j$(CHECK_THREADS) $(SRAM_CLOCK_SESSIONS)
+	@echo "slice: $(FLAT_SLICE_RUN); top: $(FLAT_TOP_SOURCE); functional mode" > $(FLAT_OUT)/sram_clocks.txt
+	@tclsh scripts/check_table.tcl "level	corner	item	ps	verdict	detail" $(FLAT_OUT)/sram_clocks.txt $(SRAM_CLOCK_SESSIONS)
 
 # what each exception of each mode covers on the top's routed netlist, and
 # every endpoint between the clocks with its class. coverage does not depend

@@ -99,6 +99,58 @@ proc check_supply_pins {nets args} {
   return $faults
 }
 
+# Every SRAM clock pin is driven straight by a clock gate of its own
+# wrapper: the read pin by the read gate, the write pin by the write gate,
+# or both by the wrapper's one gate. A step that takes the pins off the
+# tree and hangs them elsewhere would bypass the gates unseen.
+proc check_sram_clock_gates {masters} {
+  set faults {}
+  set pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ![regexp {^(r|w)?clk$} $pin -> port]} {
+        continue
+      }
+      incr pins
+      set allowed [dict get {r {split.u_read_gate shared.u_gate} w {split.u_write_gate shared.u_gate} {} {u_gate}} $port]
+      set net [$iterm getNet]
+      set driver NULL
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver $other
+          }
+        }
+      }
+      if {$driver eq "NULL"} {
+        lappend faults "[$inst getName]/$pin has no driver"
+        continue
+      }
+      set gate [$driver getInst]
+      set gate_name [$gate getName]
+      set own 0
+      foreach name $allowed {
+        if {$gate_name eq "${wrapper}$name.u_icg"} {
+          set own 1
+        }
+      }
+      if {!$own || ![string match ICG* [[$gate getMaster] getName]] || [[$driver getMTerm] getName] ne "GCLK"} {
+        lappend faults "[$inst getName]/$pin is driven by $gate_name ([[$gate getMaster] getName]), not by its own clock gate"
+      }
+    }
+  }
+  if {$pins == 0} {
+    lappend faults "no SRAM clock pin found"
+  }
+  puts "check: $pins SRAM clock pins looked at"
+  return $faults
+}
+
 proc stop_on_faults {stage faults} {
   foreach fault [lrange $faults 0 19] {
     puts "check: $fault"

@@ -1,12 +1,13 @@
-# The tree builder puts every macro on a tree of its own, balanced apart
-# from the registers, which clocks the SRAMs well before the logic around
-# them and costs hold buffers at all their inputs. Their clock pins are
+# The tree builder would take each SRAM clock gate for a gate of the
+# registers and hang the macro pins on its tree as sinks, which clocks every
+# macro a gate delay after the logic around it. The gates' clock pins are
 # therefore taken off before the tree is built and put back afterwards at
-# the depth of the register leaves next to them.
-proc detach_macro_clocks {} {
-  set detached {}
+# the depth of the register leaves next to them, so that the macro pin, not
+# the gate's clock pin, is balanced with the registers.
+proc detach_sram_gates {masters} {
+  set gates [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] ni $masters} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -14,15 +15,25 @@ proc detach_macro_clocks {} {
       if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         continue
       }
-      if {[sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
-        lappend detached [list $iterm [$net getName]]
+      if {![sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
+        continue
       }
+      set gate [net_driver $net]
+      if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "clock: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+      }
+      dict set gates [$gate getName] [list $inst $gate]
     }
   }
-  foreach item $detached {
-    [lindex $item 0] disconnect
+
+  set detached {}
+  dict for {name item} $gates {
+    lassign $item inst gate
+    set clock_pin [$gate findITerm CLK]
+    lappend detached [list $inst $gate [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
   }
-  puts "clock: [llength $detached] macro clock pins taken off the tree"
+  puts "clock: [llength $detached] SRAM clock gates taken off the tree"
   return $detached
 }
 
@@ -65,13 +76,14 @@ proc ungated_clock_net {net root} {
 
 # A leaf is a net that a tree buffer drives and that reaches register clock
 # pins with no clock gate above it. Each macro takes the leaf whose driver
-# stands nearest its clock pins, and a buffer of its own beside the pins,
-# fed from the same net as that leaf's driver, so that the SRAM is clocked
-# with the registers beside it. The SRAM clock pins load 25 fF each, which
-# a leaf already driving its registers cannot take as well.
-proc attach_macro_clocks {detached buffer_master} {
+# stands nearest its clock pins, and its gates are fed from the same net as
+# that leaf's driver, so that the macro pins are clocked with the registers
+# beside them. Both gates of a macro share that feed. Each gate is placed
+# at the macro pin that it drives and takes the clock cells' threshold
+# flavour.
+proc attach_sram_gates {detached gate_master} {
   set block [ord::get_db_block]
-  set roots [lsort -unique [lmap item $detached {lindex $item 1}]]
+  set roots [lsort -unique [lmap item $detached {lindex $item 2}]]
   set leaves {}
   foreach net [$block getNets] {
     set sinks 0
@@ -94,23 +106,28 @@ proc attach_macro_clocks {detached buffer_master} {
     }
   }
 
-  set pins_by_macro [dict create]
+  set gates_by_macro [dict create]
   foreach item $detached {
-    lassign $item iterm root
-    dict lappend pins_by_macro [list [$iterm getInst] $root] $iterm
+    lassign $item inst gate root
+    dict lappend gates_by_macro [list $inst $root] $gate
   }
 
   set units [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $buffer_master]
-  dict for {key iterms} $pins_by_macro {
+  set master [[ord::get_db] findMaster $gate_master]
+  if {$master eq "NULL"} {
+    error "clock: no cell $gate_master"
+  }
+  dict for {key gates} $gates_by_macro {
     lassign $key inst root
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [box_center [$iterm getBBox]] pin_x pin_y
-      set x [expr {$x + $pin_x / [llength $iterms]}]
-      set y [expr {$y + $pin_y / [llength $iterms]}]
+    set pins {}
+    foreach gate $gates {
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          lappend pins $iterm
+        }
+      }
     }
+    lassign [pins_center $pins] x y
 
     set best ""
     set best_distance 0
@@ -135,25 +152,33 @@ proc attach_macro_clocks {detached buffer_master} {
       }
     }
 
-    set name "[string map {. _} [$inst getName]]_clock"
-    set buffer [odb::dbInst_create $block $master ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $parent
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $net
+    foreach gate $gates {
+      set gate_pins {}
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          lappend gate_pins $iterm
+        }
       }
+      lassign [pins_center $gate_pins] gate_x gate_y
+      $gate swapMaster $master
+      $gate setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
+      $gate setPlacementStatus PLACED
+      [$gate findITerm CLK] connect $parent
+      puts [format "clock: %s beside %s, fed from %s as the leaf %s, %.1f um away" [$gate getName] \
+        [$inst getName] [$parent getName] [$best getName] [expr {$best_distance / double($units)}]]
     }
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
-    puts [format "clock: %s on %s beside %s, fed from %s %.1f um away" [$inst getName] $name \
-      [$best getName] [$parent getName] [expr {$best_distance / double($units)}]]
   }
+}
+
+proc pins_center {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [box_center [$iterm getBBox]] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $iterms]}]
+    set y [expr {$y + $pin_y / [llength $iterms]}]
+  }
+  return [list $x $y]
 }
 
 proc box_center {box} {

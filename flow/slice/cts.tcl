@@ -11,6 +11,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 set block [ord::get_db_block]
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/checks.tcl
 set report_file $out_dir/4_cts.rpt
 file delete $report_file
 
@@ -18,9 +19,9 @@ file delete $report_file
 # The platform estimates clock wires at 51 ohm/um, close to M2. The tree
 # runs on M4 and above, so it is estimated as M5 (19 ohm/um).
 set_wire_rc -clock -layer $clock_estimate_layer
-set detached [detach_macro_clocks]
+set detached [detach_sram_gates $macro_masters]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size
-attach_macro_clocks $detached $macro_clock_buffer
+attach_sram_gates $detached $sram_gate_master
 report_clock_latency >> $report_file
 
 # Port budgets count from the mean arrival at the registers, which the
@@ -36,6 +37,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
+stop_on_faults "clock tree" [check_sram_clock_gates $macro_masters]
 
 # supplies of the cells added in this stage
 global_connect

@@ -61,7 +61,10 @@ set clock_estimate_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
+# The SRAM clock gates take the tree buffers' LVT flavour. Its 8x gate
+# drives the two pins of the shared state gate (50 fF) with about 50 ps of
+# slew at the typical corner, where the kit's RVT gate gives over 60.
+set sram_gate_master ICGx8DC_ASAP7_75t_L
 
 # Timing repair aims past zero. Hold keeps 20 ps in hand, because the
 # slice times 4 to 6 ps worse in flat timing at the top than alone.

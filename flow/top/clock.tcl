@@ -1,29 +1,3 @@
-# The common detach_macro_clocks takes every block off the tree, the slices
-# too. At the top only the SRAMs come off: a slice's clock pin hangs on its
-# own clock gate, and the tree balances it by the slice's insertion delay.
-proc detach_sram_clocks {masters} {
-  set detached {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $masters} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
-        lappend detached [list $iterm [$net getName]]
-      }
-    }
-  }
-  foreach item $detached {
-    [lindex $item 0] disconnect
-  }
-  puts "clock: [llength $detached] SRAM clock pins taken off the tree"
-  return $detached
-}
-
 # clock arrival, midway between early and late, at a pin and corner, in ps
 proc clock_arrival {pin_name scene} {
   sta::redirect_string_begin

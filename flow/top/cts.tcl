@@ -11,6 +11,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 set block [ord::get_db_block]
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/checks.tcl
 source $flow_dir/top/clock.tcl
 set report_file $out_dir/4_cts.rpt
 file delete $report_file
@@ -19,9 +20,9 @@ file delete $report_file
 # The platform estimates clock wires at 51 ohm/um, close to M2. The trees
 # run on M4 and above, so they are estimated as M5 (19 ohm/um).
 set_wire_rc -clock -layer $clock_estimate_layer
-set detached [detach_sram_clocks $sram_masters]
+set detached [detach_sram_gates $sram_masters]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size
-attach_macro_clocks $detached $macro_clock_buffer
+attach_sram_gates $detached $sram_gate_master
 
 # Port budgets count from the register whose clock arrives nearest the
 # mean, which the constraints pick only once the trees stand and their wires
@@ -43,6 +44,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
+stop_on_faults "clock tree" [check_sram_clock_gates $sram_masters]
 
 # supplies of the cells added in this stage
 global_connect

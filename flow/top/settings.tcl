@@ -59,7 +59,7 @@ set scan_flop_pattern {^SDFH}
 set sync_first_stage_pattern {first_stage}
 
 # clock tree
-# The SRAMs hang on the register tree. The slices' clock pins stay on the
+# The SRAM clock gates hang on the register tree. The slices' clock pins stay on the
 # gates in front of them, and the tree allows for the insertion delay that
 # their timing views give.
 set sram_masters {fakeram7_2048x39 fakeregfile_128x64}
@@ -67,7 +67,7 @@ set clock_estimate_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_gate_master ICGx8DC_ASAP7_75t_L
 
 # timing repair, ps
 set setup_margin 10

@@ -14,7 +14,7 @@ SLICE_STAGE_INPUTS := $(SLICE_CONSTRAINTS) $(SLICE_SCRIPTS)
 SLICE_VIEWS := $(SLICE_BUILD)/ack_slice.lef $(foreach corner,slow typical fast,$(SLICE_BUILD)/ack_slice_$(corner).lib)
 
 .PHONY: slice-floorplan slice-gpl slice-place slice-cts slice-route slice-final slice-views slice-picture \
-  check-floorplan-slice test-check-floorplan
+  check-floorplan-slice test-check-floorplan test-check-sram-clocks
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-gpl: $(SLICE_BUILD)/3_1_global.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
@@ -88,6 +88,10 @@ doc/img/ack_slice_place.png doc/img/ack_slice.png: flow/common/picture.tcl
 check-floorplan-slice: $(SLICE_BUILD)/3_place.def
 	CHECK_DEF=$< CHECK_SETTINGS=flow/slice/settings.tcl CHECK_LIMITS=signoff/ack_slice.limits.toml \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The SRAM clock check of the tree stage must reject a bypassed pin.
+test-check-sram-clocks: $(SLICE_BUILD)/4_cts.def
+	CASE_DEF=$< CASE_MACRO=u_ring0.u_macro openroad -no_init -no_splash -exit tests/cases/sram_clock_bypass.tcl
 
 # the check must also fail on faulty copies of the placed slice
 test-check-floorplan: $(SLICE_BUILD)/3_place.def

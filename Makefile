@@ -21,6 +21,7 @@ $(STAMPS)/%.sum: % FORCE
 -include scripts/checks.mk
 -include tests/gate/bist_faults.mk
 -include tests/formal/formal.mk
+-include tests/collision.mk
 
 .PHONY: check
 check:

@@ -29,6 +29,11 @@ module fakeregfile_64x64 (
   int fault_trigger [FAULT_SLOTS];
   int fault_value [FAULT_SLOTS];
 
+  // same-edge collisions, taken from +mem_collision=PATH
+  string instance_name;
+  bit collision_on;
+  int collision_count;
+
   // stuck bits act on every read
   function automatic logic [63:0] read_word(int address);
     logic [63:0] word;
@@ -60,9 +65,16 @@ module fakeregfile_64x64 (
   endfunction
 
   // read port, old word on a same-edge write
+  // With collisions on, a read of the address that the write port takes at
+  // the same edge returns the complement of the old word, as a macro might
+  // when its two clock pins arrive apart.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= faults_on ? read_word(int'(raddr_in)) : memory[raddr_in];
+      if (collision_on && wclk && wen_in && waddr_in == raddr_in) begin
+        rdata_out <= ~(faults_on ? read_word(int'(raddr_in)) : memory[raddr_in]);
+        collision_count <= collision_count + 1;
+      end
     end
   end
 
@@ -147,6 +159,15 @@ module fakeregfile_64x64 (
     for (int i = 0; i < own.len(); i++)
       if (own.getc(i) == ".")
         parent = own.substr(0, i - 1);
+    instance_name = own;
+
+    // +mem_collision=PATH, matched as a fault's path
+    collision_on = 0;
+    if ($value$plusargs("mem_collision=%s", spec))
+      collision_on = ends_with(own, spec) || ends_with(parent, spec);
+    if (collision_on)
+      $display("same-edge collisions corrupt reads in %s", own);
+
     from_ns = 0;
     void'($value$plusargs("mem_fault_from_ns=%d", from_ns));
 
@@ -219,6 +240,11 @@ module fakeregfile_64x64 (
           fault_on[f] = 1;
       faults_on = 1;
     end
+  end
+
+  final begin
+    if (collision_on)
+      $display("memory collisions in %s: %0d", instance_name, collision_count);
   end
 
 endmodule

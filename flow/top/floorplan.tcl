@@ -71,6 +71,13 @@ set core_top [expr {$core_bottom + ceil(($core_top - $core_bottom) / $row_height
 set die_right [expr {$core_right + $core_margin}]
 set die_top [expr {$core_top + $core_margin}]
 
+# The outline was frozen at RTL freeze, so the derivation runs as a check.
+lassign $frozen_outline frozen_width frozen_height
+if {abs($die_right - $frozen_width) > 1e-6 || abs($die_top - $frozen_height) > 1e-6} {
+  utl::error FLW 13 [format "the derived die %.3f x %.3f um differs from the frozen %.3f x %.3f um" \
+    $die_right $die_top $frozen_width $frozen_height]
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_right $die_top] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
@@ -86,15 +93,18 @@ if {[llength $maps] != 1} {
 place_macro -macro_name [[lindex $maps 0] getName] -location [list $map_x $map_y] -orientation MY -exact
 
 # slices along the south edge
-# The slices' M5 pins stay on the top's M5 tracks, so each origin is a whole
-# number of 48 nm track pitches.
+# The slices' M5 pins stay on the top's M5 tracks, so the pitch is a whole
+# number of 48 nm track pitches. It is rounded down from two bump pitches,
+# because an origin rounded to the nearest track left one channel at
+# 12.012 um, over the 12 um rule.
+set slice_step [expr {floor($slice_pitch / 0.048 + 1e-9) * 0.048}]
 set slices {}
 foreach name $slice_names {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $slice_macro} {
     utl::error FLW 4 "$name is not an instance of $slice_macro"
   }
-  set x [snap [expr {$slice0_x + [llength $slices] * $slice_pitch}] 0.048]
+  set x [snap [expr {$slice0_x + [llength $slices] * $slice_step}] 0.048]
   place_macro -macro_name $name -location [list $x $slice_y] -orientation R0 -exact
   lappend slices $inst
 }

@@ -8,6 +8,7 @@ set map_channel 10.8
 set east_channel 10.8
 set max_plain_channel 12.0
 set slice_pitch 100.0
+set frozen_outline {445.068 181.980}
 
 # macros, upright only
 set map_macro fakeram7_2048x39

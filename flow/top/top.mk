@@ -113,4 +113,18 @@ doc/img/ack_engine_place.png doc/img/ack_engine.png: flow/top/picture.tcl flow/t
 	  > $(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 	python3 flow/top/picture_png.py $(TOP_BUILD)/$(basename $(notdir $(filter %.def,$^))).ppm $@
 
+# floorplan check of the placed top, and its faulty copies
+TOP_CHECK_DEF ?= $(TOP_BUILD)/3_place.def
+TOP_CHECK_SETTINGS := flow/top/settings.tcl
+TOP_CHECK_LIMITS := signoff/ack_engine.limits.toml
+
+.PHONY: check-floorplan-top test-check-floorplan-top
+check-floorplan-top: $(TOP_CHECK_DEF) $(TOP_SLICE_LEF)
+	CHECK_DEF=$(TOP_CHECK_DEF) CHECK_SLICE_LEF=$(TOP_SLICE_LEF) CHECK_BUMPS=$(TOP_BUMP_MAP) \
+	  CHECK_SETTINGS=$(TOP_CHECK_SETTINGS) CHECK_LIMITS=$(TOP_CHECK_LIMITS) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl
+
+test-check-floorplan-top: $(TOP_CHECK_DEF) $(TOP_SLICE_LEF)
+	tests/test_check_floorplan_top.sh $(TOP_CHECK_DEF) $(TOP_SLICE_LEF) $(TOP_BUILD)/faults
+
 endif

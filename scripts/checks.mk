@@ -47,7 +47,7 @@ flat_top_spef = $(FLAT_BUILD)/top/parasitics.spef
 FLAT_TOP_SOURCE := $(FLAT_TOP_DEF), extracted in $(FLAT_BUILD)/top
 endif
 
-.PHONY: flat-timing port-clocks level-summary exception-coverage exception-selftest checks-selftest sram-clocks
+.PHONY: flat-timing port-clocks level-summary exception-coverage exception-selftest checks-selftest sram-clocks sram-toggles
 FORCE:
 
 # sessions run side by side in a second make
@@ -133,6 +133,22 @@ sram-clocks:
 	@echo "slice: $(FLAT_SLICE_RUN); top: $(FLAT_TOP_SOURCE); functional mode" > $(FLAT_OUT)/sram_clocks.txt
 	@tclsh scripts/check_table.tcl "level	corner	item	ps	verdict	detail" $(FLAT_OUT)/sram_clocks.txt $(SRAM_CLOCK_SESSIONS)
 
+# Each SRAM clock pin's toggle rate in the power run, as a share of the clock's,
+# against the duty of the enable at its pin in the same simulation. The
+# shared state gate is held to the sum of its two enables.
+SRAM_TOGGLE_SHARED := u_state_hi
+SRAM_TOGGLE_SESSIONS := $(FLAT_OUT)/sram_toggles/slice.tsv $(FLAT_OUT)/sram_toggles/top.tsv
+$(FLAT_OUT)/sram_toggles/%.tsv: FORCE
+	@mkdir -p $(@D)
+	-python3 scripts/sram_toggles.py $* $(if $(filter slice,$*),$(FLAT_SLICE_RUN),$(FLAT_TOP_RUN))/activity/activity.tcl \
+	  clk_core $(SRAM_TOGGLE_SHARED) > $@
+
+sram-toggles:
+	$(CHECKS_MAKE) $(SRAM_TOGGLE_SESSIONS)
+	@echo "slice: $(FLAT_SLICE_RUN); top: $(FLAT_TOP_RUN); workload window" > $(FLAT_OUT)/sram_toggles.txt
+	@tclsh scripts/check_table.tcl "level	pin	clock share	enable duty	difference	verdict	detail" \
+	  $(FLAT_OUT)/sram_toggles.txt $(SRAM_TOGGLE_SESSIONS)
+
 # what each exception of each mode covers on the top's routed netlist, and
 # every endpoint between the clocks with its class. coverage does not depend
 # on the corner, so the slow one serves.
@@ -198,6 +214,7 @@ else \
 fi
 endef
 
+CASE_full_rate = sram-toggles SRAM_TOGGLE_SESSIONS=$(SELFTEST)/full_rate/sram_toggles/slice.tsv FLAT_SLICE_RUN=$(SELFTEST)/full_rate
 CASE_short_period = flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_SDC_func=tests/cases/flat_short_period.sdc
 CASE_clock_detour = port-clocks PORT_CLOCK_LEVELS=slice FLAT_CORNERS=SS FLAT_SLICE_NETLIST=$(FLAT_BUILD)/cases/slice_detour.v
 CASE_slvt_swap = level-summary SUMMARY_LEVELS=slice FLAT_SLICE_DEF=$(FLAT_BUILD)/cases/slvt_swap.def
@@ -213,6 +230,9 @@ exception-selftest: $(FLAT_BUILD)/cases/clock_wide.sdc $(FLAT_BUILD)/cases/unmat
 
 checks-selftest: exception-selftest $(FLAT_BUILD)/cases/slice_detour.v $(FLAT_BUILD)/cases/slvt_swap.def
 	@mkdir -p $(SELFTEST)
+	@mkdir -p $(SELFTEST)/full_rate/activity
+	@cp tests/cases/sram_toggles_full_rate.tcl $(SELFTEST)/full_rate/activity/activity.tcl
+	$(call expect_failure,full_rate,$(CASE_full_rate),^slice +u_ring0\.u_macro\.rclk +1\.000 +0\.300 .* FAIL)
 	$(call expect_failure,short_period,$(CASE_short_period),^setup +func +SS +-[0-9.]+ +FAIL)
 	$(call expect_failure,clock_detour,$(CASE_clock_detour),^slice +SS +clk_core .* FAIL)
 	$(call expect_failure,slvt_swap,$(CASE_slvt_swap),^slice +slvt_share +[0-9.]+% +28% +FAIL)

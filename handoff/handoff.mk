@@ -129,6 +129,25 @@ HANDOFF_FILES += $(HANDOFF)/ack_slice/ack_slice.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ack_slice/ack_slice_$(corner).lib) \
   $(HANDOFF)/ack_engine/bumps.csv
 
+# timing model of the top, each corner in a session of its own
+# The slices are timed by their own views of the same corner, as in the
+# top's flow, and the constraints carry no driving cell.
+HANDOFF_MODEL_SDC ?= constraints/ack_engine_views.sdc
+HANDOFF_MODEL_INPUTS := $(HANDOFF_MODEL_SDC) constraints/ack_engine_clocks.sdc constraints/ack_engine_crossings.sdc \
+  handoff/views.tcl
+
+$(HANDOFF)/ack_engine/ack_engine_%.lib: $(TOP_BUILD)/6_final.odb $(HANDOFF)/ack_engine/ack_engine_%.spef \
+  $(SLICE_BUILD)/ack_slice_%.lib $(HANDOFF_MODEL_INPUTS)
+	mkdir -p $(dir $@)
+	HANDOFF_DESIGN=ack_engine HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_DB=$(abspath $<) \
+	  HANDOFF_SPEF=$(abspath $(word 2,$^)) HANDOFF_LIBS=$(abspath $(word 3,$^)) HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) \
+	  $(HANDOFF_RUN) > $(HANDOFF)/ack_engine/model_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/ack_engine/model_$*.log; rm -f $@; exit 1; }
+	@if grep -E '$(PNR_SDC_FAULTS)' $(HANDOFF)/ack_engine/model_$*.log; then \
+	  echo "$*: the constraints name objects that do not exist"; rm -f $@; exit 1; fi
+
+HANDOFF_FILES += $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ack_engine/ack_engine_$(corner).lib)
+
 .PHONY: handoff handoff-slice handoff-top
 handoff: $(HANDOFF)/MANIFEST.sha256
 handoff-slice: $(filter $(HANDOFF)/ack_slice/%,$(HANDOFF_FILES))
@@ -155,8 +174,10 @@ READBACK_HEADER := check	file	mode	corner	value	verdict	detail
 
 READBACK_TIMING := $(foreach level,slice top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(READBACK)/timing/$(level)_$(mode)_$(corner)/rows.tsv)))
-READBACK_ROWS := $(READBACK)/manifest/rows.tsv $(READBACK_TIMING) \
+READBACK_MODEL := $(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/model/$(corner)/rows.tsv)
+READBACK_ROWS := $(READBACK)/manifest/rows.tsv $(READBACK_TIMING) $(READBACK_MODEL) \
   $(foreach design,ack_slice ack_engine,$(READBACK)/equivalence/$(design)/rows.tsv $(READBACK)/upf/$(design)/rows.tsv)
+READBACK_MODEL_HEADER := corner	group	ports	setup flat	setup model	difference	hold flat	hold model	difference	verdict	detail
 
 # check, file, verdict, detail, into the row file $@
 readback_row = printf '%s\t%s\t-\t-\t-\t%s\t%s\n' '$(1)' '$(2)' "$(3)" "$(4)" >> $@
@@ -171,6 +192,8 @@ handoff-readback:
 	@printf '%s\t%s\t-\t-\t-\tnot read\t%s\n' \
 	  GDS 'ack_slice.gds ack_engine.gds' 'the SRAMs are empty cells until the memory layouts are merged' \
 	  netlist 'ack_slice_power.v ack_engine_power.v' 'for LVS and power-aware simulation' > $(READBACK)/not_read.tsv
+	-@echo "model against flat timing, slack in ps" > $(READBACK)/model.txt
+	-@tclsh scripts/check_table.tcl "$(READBACK_MODEL_HEADER)" $(READBACK)/model.txt $(READBACK_MODEL:rows.tsv=model.tsv)
 	@tclsh scripts/check_table.tcl "$(READBACK_HEADER)" $(READBACK)/summary.txt $(READBACK_ROWS) $(READBACK)/not_read.tsv
 
 $(READBACK)/manifest/rows.tsv: FORCE
@@ -191,6 +214,82 @@ $(READBACK)/timing/%/rows.tsv: FORCE
 	  THREADS=$(READBACK_THREADS) openroad -no_init -no_splash -exit handoff/readback.tcl > $(@D)/session.log 2>&1
 	@if grep -qE '$(PNR_SDC_FAULTS)' $(@D)/session.log; then \
 	  $(call readback_row,constraints,$(call readback_part,2),FAIL,names that match nothing in $(@D)/session.log); fi
+
+# timing model of the top against flat timing of its ports
+# Flat timing reads the netlists and parasitics of both levels, those of the
+# hand-off unless named here, and the top's functional constraints. In a
+# parasitics path {corner} stands for slow, typical or fast and {process}
+# for SS, TT or FF. It writes each port's slack and the wrapper's
+# constraints, in which every port delay counts from the clock edge. The
+# model is then timed in a wrapper under those constraints. A model more
+# optimistic than flat timing by more than READBACK_MODEL_SETUP or
+# READBACK_MODEL_HOLD (ps) at any port fails.
+READBACK_MODEL_SETUP ?= 5
+READBACK_MODEL_HOLD ?= 5
+READBACK_FLAT_TOP_NETLIST ?= $(HANDOFF)/ack_engine/ack_engine.v
+READBACK_FLAT_TOP_SPEF ?= $(HANDOFF)/ack_engine/ack_engine_{corner}.spef
+READBACK_FLAT_SLICE_NETLIST ?= $(HANDOFF)/ack_slice/ack_slice.v
+READBACK_FLAT_SLICE_SPEF ?= $(HANDOFF)/ack_slice/ack_slice_{corner}.spef
+READBACK_PROCESS_slow := SS
+READBACK_PROCESS_typical := TT
+READBACK_PROCESS_fast := FF
+
+# corner, path
+readback_path = $(abspath $(subst {corner},$(1),$(subst {process},$(READBACK_PROCESS_$(1)),$(2))))
+
+# corner, output folder
+readback_flat = TIMING_LEVEL=flat TIMING_CORNER=$(READBACK_PROCESS_$(1)) TIMING_SEQ_DIR=$(abspath $(FLAT_BUILD)/lib) \
+  TOP_NETLIST=$(abspath $(READBACK_FLAT_TOP_NETLIST)) TOP_SPEF=$(call readback_path,$(1),$(READBACK_FLAT_TOP_SPEF)) \
+  SLICE_NETLIST=$(abspath $(READBACK_FLAT_SLICE_NETLIST)) SLICE_SPEF=$(call readback_path,$(1),$(READBACK_FLAT_SLICE_SPEF)) \
+  PORT_TIMING_SDC=$(abspath constraints/ack_engine.sdc) PORT_TIMING_OUT=$(abspath $(2)) \
+  sta -no_splash -threads $(READBACK_THREADS) -exit handoff/port_timing.tcl > $(2)/session.log 2>&1
+
+# corner, flat timing folder, output folder, further variables
+readback_model = READBACK_LEVEL=model READBACK_MODE=func READBACK_CORNER=$(1) READBACK_HANDOFF=$(abspath $(HANDOFF)) \
+  READBACK_FLAT=$(abspath $(2)) READBACK_OUT=$(abspath $(3)) READBACK_SEQ_DIR=$(abspath $(FLAT_BUILD)/lib) \
+  READBACK_MODEL_SETUP=$(READBACK_MODEL_SETUP) READBACK_MODEL_HOLD=$(READBACK_MODEL_HOLD) $(4) \
+  THREADS=$(READBACK_THREADS) openroad -no_init -no_splash -exit handoff/readback.tcl > $(3)/session.log 2>&1
+
+$(READBACK)/model/%/rows.tsv: FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/flat
+	-$(call readback_flat,$*,$(@D)/flat)
+	-$(call readback_model,$*,$(@D)/flat,$(@D))
+	@if grep -qE '$(PNR_SDC_FAULTS)' $(@D)/session.log; then \
+	  $(call readback_row,constraints,wrapper.sdc,FAIL,names that match nothing in $(@D)/session.log); fi
+
+# The read-back of the model must pass the slow model and fail on a copy
+# with one arc 20% faster, on one without the pin pwr_sw_req and on one cut
+# off halfway.
+READBACK_SELFTEST := $(READBACK)/selftest
+READBACK_FAULTS := $(READBACK_SELFTEST)/faults
+
+# case, model, expected verdict, pattern of the row
+define model_verdict
+@mkdir -p $(READBACK_SELFTEST)/$(1)
+@if $(call readback_model,slow,$(READBACK_SELFTEST)/flat,$(READBACK_SELFTEST)/$(1),READBACK_MODEL_LIB=$(abspath $(2))); \
+  then verdict=pass; else verdict=FAIL; fi; \
+if [ $$verdict != $(3) ]; then \
+  echo "FAIL $(1): the read-back gave $$verdict"; exit 1; \
+elif grep -E '$(4)' $(READBACK_SELFTEST)/$(1)/rows.tsv; then \
+  echo "pass $(1): $$verdict as expected"; \
+else \
+  echo "FAIL $(1): $$verdict for another reason, see $(READBACK_SELFTEST)/$(1)"; exit 1; \
+fi
+endef
+
+.PHONY: handoff-readback-selftest
+handoff-readback-selftest:
+	@rm -rf $(READBACK_SELFTEST)
+	@mkdir -p $(READBACK_SELFTEST)/flat
+	@test -f $(HANDOFF)/ack_engine/ack_engine_slow.lib || { echo "no $(HANDOFF)/ack_engine/ack_engine_slow.lib"; exit 1; }
+	@$(READBACK_MAKE) -s $(FLAT_SEQ_LIBS)
+	$(call readback_flat,slow,$(READBACK_SELFTEST)/flat)
+	CASE_MODEL=$(HANDOFF)/ack_engine/ack_engine_slow.lib CASE_OUT=$(READBACK_FAULTS) tclsh tests/cases/timing_model_faults.tcl
+	$(call model_verdict,good,$(HANDOFF)/ack_engine/ack_engine_slow.lib,pass,^model[[:space:]].*[[:space:]]pass[[:space:]])
+	$(call model_verdict,scaled_arc,$(READBACK_FAULTS)/scaled_arc.lib,FAIL,^model[[:space:]].*[[:space:]]FAIL[[:space:]].*cqe setup \+[0-9.]+ ps at cqe_valid)
+	$(call model_verdict,missing_port,$(READBACK_FAULTS)/missing_port.lib,FAIL,^model[[:space:]].*[[:space:]]FAIL[[:space:]].*pwr_sw: pwr_sw_req without setup timing in the model)
+	$(call model_verdict,unreadable,$(READBACK_FAULTS)/unreadable.lib,FAIL,^model[[:space:]].*[[:space:]]FAIL[[:space:]]not read: )
 
 $(READBACK)/equivalence/ack_slice/rows.tsv: FORCE
 	@rm -rf $(@D) $(READBACK)/verif
@@ -252,10 +351,12 @@ SIGNOFF_STEPS := \
   upf-check-final:build-top equivalence-slice:build-slice equivalence-top:build-top \
   xcheck-slice:build-slice xcheck-top:build-top isolation-sim:build-top \
   scan-sim-slice:build-slice scan-sim-top:build-top \
-  check-floorplan-slice:build-slice check-floorplan-top:build-top \
+  check-floorplan-slice:build-slice check-floorplan-top:build-top test-check-floorplan-top:build-top \
+  test-check-sram-clocks:build-slice \
   flat-timing:signoff-top port-clocks:signoff-top level-summary:signoff-top \
-  model: walker-proof: bist-faults: bist-faults-gate:build-top \
-  exception-coverage:build-top handoff:build-top handoff-readback:handoff
+  sram-clocks:signoff-top sram-toggles:signoff-top \
+  model: walker-proof: collision-runs: bist-faults: bist-faults-gate:build-top \
+  exception-coverage:build-top handoff:build-top handoff-readback:handoff handoff-readback-selftest:handoff
 
 .PHONY: signoff signoff-clean signoff-step-build-slice signoff-step-build-top signoff-step-signoff-slice signoff-step-signoff-top
 signoff-step-build-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/ack_slice.lef \
@@ -278,8 +379,9 @@ signoff-clean:
 
 # A step whose build failed is skipped, and a target that the flow does not
 # define yet is reported as missing. Both fail the sign-off, except for the
-# optional checks. A dry run (make -n) keeps its step logs apart.
-SIGNOFF_OPTIONAL := check-floorplan-top
+# optional checks, of which there are none now. A dry run (make -n) keeps its
+# step logs apart.
+SIGNOFF_OPTIONAL :=
 SIGNOFF_DRY := $(findstring n,$(firstword -$(MAKEFLAGS)))
 SIGNOFF_LOGS := $(SIGNOFF_STEPS_DIR)$(if $(SIGNOFF_DRY),_dry)
 

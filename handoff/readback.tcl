@@ -7,7 +7,7 @@ set seq_dir $::env(READBACK_SEQ_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out
 
-set design [dict get {slice ack_slice top ack_engine} $level]
+set design [dict get {slice ack_slice top ack_engine model ack_engine} $level]
 set process [dict get {slow SS typical TT fast FF} $corner]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -28,10 +28,20 @@ proc finish {} {
   exit [expr {$::failed > 0}]
 }
 
+proc outcome {problems passed} {
+  if {[llength $problems]} {
+    return [list FAIL [join [lrange $problems 0 4] {, }]]
+  }
+  return [list pass $passed]
+}
+
 # slice abstract in each corner, top abstract and bump map once
 set slice_check [expr {$level eq "top" && $mode eq "func"}]
 set top_check [expr {$slice_check && $corner eq "slow"}]
 set views [list $design/$design.v $design/${design}_$mode.sdc $design/${design}_$corner.spef]
+if {$level eq "model"} {
+  set views [list ack_engine/ack_engine.v ack_engine/ack_engine.lef]
+}
 if {$level eq "top"} {
   lappend views ack_slice/ack_slice.lef ack_slice/ack_slice_$corner.lib
 }
@@ -62,6 +72,9 @@ foreach macro $macro_masters {
 if {$level eq "top"} {
   read_lef $handoff/ack_slice/ack_slice.lef
 }
+if {$level eq "model"} {
+  read_lef $handoff/ack_engine/ack_engine.lef
+}
 
 # timing views of one corner
 # the kit's SIMPLE libraries carry timing groups on output ports, one warning each
@@ -78,6 +91,11 @@ foreach macro $macro_masters {
 }
 if {$level eq "top"} {
   read_liberty $handoff/ack_slice/ack_slice_$corner.lib
+}
+
+if {$level eq "model"} {
+  source [file join [file dirname [info script]] readback_model.tcl]
+  finish
 }
 
 read_verilog $handoff/$design/$design.v
@@ -113,13 +131,6 @@ proc difference {first second} {
 proc microns {value} {
   return [format %.3f [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
 }
-proc outcome {problems passed} {
-  if {[llength $problems]} {
-    return [list FAIL [join [lrange $problems 0 4] {, }]]
-  }
-  return [list pass $passed]
-}
-
 # slice abstract against its model, through one instance's pins
 if {$slice_check} {
   set slice [[ord::get_db] findMaster ack_slice]

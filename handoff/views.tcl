@@ -1,7 +1,7 @@
 set design $::env(HANDOFF_DESIGN)
 set out_dir $::env(HANDOFF_OUT)
 set view $::env(HANDOFF_VIEW)
-if {$view ni {netlist spef sdc}} {
+if {$view ni {netlist spef sdc model}} {
   error "unknown view $view"
 }
 set_thread_count $::env(THREADS)
@@ -58,5 +58,27 @@ if {$view eq "sdc"} {
   read_sdc $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
   write_sdc $out_dir/${design}_$mode.sdc
+  report_checks -path_delay min_max -format end -group_path_count 3
+}
+
+# timing model of the whole level
+# One corner a session: with several loaded, every arc takes the slow
+# clock-to-output, which hides hold misses at the chip. The slices inside
+# are timed by their own views of the same corner, as in the top's flow.
+if {$view eq "model"} {
+  set corner $::env(HANDOFF_CORNER)
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+  set vt_tags {R L SL}
+  set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram7_2048x39}
+  source $::env(HANDOFF_FLOW)/common/liberty.tcl
+  read_cell_libraries [dict get {slow SS typical TT fast FF} $corner]
+  foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+  }
+  read_spef $::env(HANDOFF_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(HANDOFF_SDC)
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
   report_checks -path_delay min_max -format end -group_path_count 3
 }

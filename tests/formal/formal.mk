@@ -84,4 +84,118 @@ walker-proof: $(WALKER_MUTANT_FILES) $(WALKER_BENCH_BINARY)
 	echo "walker proof: $$parts passed, $$((3 - parts)) failed"; \
 	test $$parts -eq 3
 
+BIST_WRITE_DIR := $(FORMAL_DIR)/bist_write
+BIST_WRITE_SMALL := $(BIST_WRITE_DIR)/small.sv
+BIST_WRITE_WIDE := $(BIST_WRITE_DIR)/wide.sv
+BIST_WRITE_THREADS := 3
+
+# task of bist_write_proof.sby and the outcome it must have. mutant checks
+# the surviving mutant over a whole pass of eight words, and mutant_16_words
+# over one of sixteen. The gates and between_passes tasks prove the two
+# steps that join passes into any run. A reach task fails where its case is
+# reached. The other variants have a real difference and must fail.
+BIST_WRITE_TASKS := mutant_16_words:pass \
+                    mutant:pass \
+                    gates_original:pass \
+                    gates_mutant:pass \
+                    between_passes:pass \
+                    reach_write:fail \
+                    reach_read:fail \
+                    reach_clean:fail \
+                    reach_caught:fail \
+                    reach_apart:fail \
+                    mutant_fault_in_pass:fail \
+                    mutant_reset_in_pass:fail \
+                    mutant_new_on_collision:fail \
+                    read_inverted:fail \
+                    gates_without_latch:fail \
+                    between_passes_bist_free:fail
+
+BIST_WRITE_BENCH_DIR := $(FORMAL_DIR)/bist_write_bench
+BIST_WRITE_BENCH_BINARY := $(BIST_WRITE_BENCH_DIR)/obj/V$(TB_TOP)
+BIST_WRITE_BENCH_FILES := tests/formal/bist_write_rules_bench.sv
+
+$(BIST_WRITE_SMALL): tests/formal/bist_write_small.py rtl/slice/slice_bist.sv rtl/common/ram_1r1w_128x64.sv
+	python3 tests/formal/bist_write_small.py --address-bits 3 $@
+
+$(BIST_WRITE_WIDE): tests/formal/bist_write_small.py rtl/slice/slice_bist.sv rtl/common/ram_1r1w_128x64.sv
+	python3 tests/formal/bist_write_small.py --address-bits 4 $@
+
+# the engine bench as it stands, with the BIST rules bound into every slice
+$(BIST_WRITE_BENCH_BINARY): $(TB_SOURCES) $(wildcard tb/*.svh tests/cases/*.svh) $(BIST_WRITE_BENCH_FILES)
+	@mkdir -p $(BIST_WRITE_BENCH_DIR)
+	verilator --binary --timing --assert -j $(BIST_WRITE_THREADS) --threads 1 --top-module $(TB_TOP) \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  $(addprefix +incdir+,$(TB_INC) $(RTL_INC)) \
+	  -Mdir $(BIST_WRITE_BENCH_DIR)/obj -o V$(TB_TOP) $(TB_CELL_ARGS) $(TB_SOURCES) $(BIST_WRITE_BENCH_FILES) \
+	  > $(BIST_WRITE_BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(BIST_WRITE_BENCH_DIR)/build.log; exit 1; }
+
+# a ring 3 fault that appears 4 us into the bist run, inside the slices' first pass
+BIST_WRITE_BAD_RUN := test=bist,mem_fault0=u_slice0.u_ring3:stuck:5:0:1,mem_fault0_from_ns=4000
+
+# the bench with the mutant in u_ring3, and a coupling fault from word 1 to
+# word 0 that appears during ring 3's last two elements in that pass
+BIST_WRITE_MUTANT_DIR := $(FORMAL_DIR)/bist_write_mutant
+BIST_WRITE_MUTANT_RTL := $(BIST_WRITE_MUTANT_DIR)/rtl/ack_slice.sv $(BIST_WRITE_MUTANT_DIR)/rtl/ram_1r1w_128x64_mutant.sv
+BIST_WRITE_MUTANT_BINARY := $(BIST_WRITE_MUTANT_DIR)/obj/V$(TB_TOP)
+BIST_WRITE_ONSET_RUN := test=bist,mem_fault0=u_slice0.u_ring3:couple:1:0:0:write:1,mem_fault0_from_ns=7600
+
+$(BIST_WRITE_MUTANT_RTL) &: tests/formal/bist_write_full.py rtl/slice/ack_slice.sv rtl/common/ram_1r1w_128x64.sv
+	python3 tests/formal/bist_write_full.py $(BIST_WRITE_MUTANT_DIR)/rtl
+
+$(BIST_WRITE_MUTANT_BINARY): $(filter-out rtl/slice/ack_slice.sv,$(TB_SOURCES)) $(BIST_WRITE_MUTANT_RTL) \
+                             $(wildcard tb/*.svh tests/cases/*.svh)
+	@mkdir -p $(BIST_WRITE_MUTANT_DIR)
+	verilator --binary --timing -j $(BIST_WRITE_THREADS) --threads 1 --top-module $(TB_TOP) \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  $(addprefix +incdir+,$(TB_INC) $(RTL_INC)) \
+	  -Mdir $(BIST_WRITE_MUTANT_DIR)/obj -o V$(TB_TOP) $(TB_CELL_ARGS) \
+	  $(subst rtl/slice/ack_slice.sv,$(BIST_WRITE_MUTANT_RTL),$(TB_SOURCES)) \
+	  > $(BIST_WRITE_MUTANT_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(BIST_WRITE_MUTANT_DIR)/build.log; exit 1; }
+
+.PHONY: bist-write-small bist-write-equivalence bist-write-rules-bench bist-write-rules-selftest \
+        bist-write-fault-in-pass bist-write-proof
+
+bist_write_equivalence = BIST_WRITE_SMALL=$(BIST_WRITE_SMALL) BIST_WRITE_WIDE=$(BIST_WRITE_WIDE) FORMAL_TIME_LIMIT=600 \
+  tests/formal/bist_write_tasks.sh tests/formal/bist_write_proof.sby $(BIST_WRITE_DIR) $(BIST_WRITE_THREADS) \
+  $(BIST_WRITE_TASKS)
+bist_write_rules_bench = tests/formal/bist_write_bench.sh $(BIST_WRITE_BENCH_BINARY) $(BIST_WRITE_BENCH_DIR)/logs \
+  $(TB_PERIOD_NS) $(TB_RUNS)
+bist_write_fault_in_pass = tests/formal/bist_write_onset.sh $(TB_BINARY) $(BIST_WRITE_MUTANT_BINARY) \
+  $(BIST_WRITE_MUTANT_DIR)/logs $(TB_PERIOD_NS) $(BIST_WRITE_ONSET_RUN)
+bist_write_rules_selftest = log=$(BIST_WRITE_BENCH_DIR)/selftest.log; \
+  $(BIST_WRITE_BENCH_BINARY) $$(echo "+$(BIST_WRITE_BAD_RUN)" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+  if grep -q 'bist write rule fault_fixed broken' $$log; then \
+    echo "pass  rules selftest: fault_fixed broken by a fault that appears in a pass"; \
+  else \
+    echo "FAIL  rules selftest: no rule broken by a fault that appears in a pass, $$log"; false; \
+  fi
+
+bist-write-small: $(BIST_WRITE_SMALL) $(BIST_WRITE_WIDE)
+
+bist-write-equivalence: $(BIST_WRITE_SMALL) $(BIST_WRITE_WIDE)
+	@$(bist_write_equivalence)
+
+bist-write-rules-bench: $(BIST_WRITE_BENCH_BINARY)
+	@$(bist_write_rules_bench)
+
+bist-write-rules-selftest: $(BIST_WRITE_BENCH_BINARY)
+	@$(bist_write_rules_selftest)
+
+bist-write-fault-in-pass: $(TB_BINARY) $(BIST_WRITE_MUTANT_BINARY)
+	@$(bist_write_fault_in_pass)
+
+# every part runs, and the target fails if any did
+bist-write-proof: $(BIST_WRITE_SMALL) $(BIST_WRITE_WIDE) $(BIST_WRITE_BENCH_BINARY) $(TB_BINARY) \
+                  $(BIST_WRITE_MUTANT_BINARY)
+	@parts=0; \
+	$(bist_write_equivalence) && parts=$$((parts + 1)); \
+	$(bist_write_rules_bench) && parts=$$((parts + 1)); \
+	( $(bist_write_rules_selftest) ) && parts=$$((parts + 1)); \
+	$(bist_write_fault_in_pass) && parts=$$((parts + 1)); \
+	echo "bist write proof: $$parts passed, $$((4 - parts)) failed"; \
+	test $$parts -eq 4
+
 endif

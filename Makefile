@@ -19,6 +19,7 @@ $(STAMPS)/%.sum: % FORCE
 -include flow/flow.mk
 -include handoff/handoff.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 -include tests/gate/bist_faults.mk
 -include tests/formal/formal.mk
 -include tests/collision.mk

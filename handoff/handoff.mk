@@ -354,7 +354,7 @@ SIGNOFF_STEPS := \
   check-floorplan-slice:build-slice check-floorplan-top:build-top test-check-floorplan-top:build-top \
   test-check-sram-clocks:build-slice \
   flat-timing:signoff-top port-clocks:signoff-top level-summary:signoff-top \
-  sram-clocks:signoff-top sram-toggles:signoff-top \
+  sram-clocks:signoff-top sram-toggles:signoff-top power-modes:signoff-top \
   model: walker-proof: bist-write-proof: collision-runs: bist-faults: bist-faults-gate:build-top \
   exception-coverage:build-top handoff:build-top handoff-readback:handoff handoff-readback-selftest:handoff
 

@@ -1,7 +1,8 @@
+`timescale 1ns/1ps
 module xcheck_top_tb;
 
-  localparam time CORE_HALF_PERIOD = 0.5555ns;
-  localparam time BUS_HALF_PERIOD = 1ns;
+  localparam realtime CORE_HALF_PERIOD = 0.5555ns;
+  localparam realtime BUS_HALF_PERIOD = 1ns;
   localparam int RESET_CYCLES = 20;
 
   // the sequencer needs the regulator ramp, 80 settle cycles and the slices' clearing

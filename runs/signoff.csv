@@ -3,32 +3,32 @@ ack_engine,bench_desc_per_kcycle,1000
 ack_engine,bench_rtx_latency_cycles,12
 ack_engine,bench_window_end_ns,12158
 ack_engine,bench_window_start_ns,11589
-ack_engine,cell_area_um2,3491.02
+ack_engine,cell_area_um2,3436.16
 ack_engine,core_area_um2,78303.3
 ack_engine,die_area_um2,80993.5
-ack_engine,excepted_endpoints,5188
+ack_engine,excepted_endpoints,5190
 ack_engine,exceptions,16
-ack_engine,hold_slack_ns,0.006545
+ack_engine,hold_slack_ns,0.010231
 ack_engine,max_delays_ns,13.111
 ack_engine,period_ns,1.111
-ack_engine,power_mw,225.428
-ack_engine,setup_slack_ns,0.101833
-ack_engine,synth_cells,16883
-ack_engine,timed_endpoints,31704
-ack_engine,wire_length_um,337299
+ack_engine,power_mw,134.411
+ack_engine,setup_slack_ns,0.088649
+ack_engine,synth_cells,16878
+ack_engine,timed_endpoints,31720
+ack_engine,wire_length_um,344656
 ack_slice,bench_desc_per_kcycle,1000
 ack_slice,bench_rtx_latency_cycles,12
 ack_slice,bench_window_end_ns,12158
 ack_slice,bench_window_start_ns,11589
-ack_slice,cell_area_um2,2315.16
+ack_slice,cell_area_um2,2323.95
 ack_slice,core_area_um2,6179
 ack_slice,die_area_um2,6250.3
 ack_slice,excepted_endpoints,0
 ack_slice,exceptions,3
-ack_slice,hold_slack_ns,0.017837
+ack_slice,hold_slack_ns,0.018427
 ack_slice,period_ns,1.111
-ack_slice,power_mw,47.8299
-ack_slice,setup_slack_ns,0.085802
-ack_slice,synth_cells,11495
-ack_slice,timed_endpoints,18462
-ack_slice,wire_length_um,114039
+ack_slice,power_mw,27.5743
+ack_slice,setup_slack_ns,0.065543
+ack_slice,synth_cells,11487
+ack_slice,timed_endpoints,18495
+ack_slice,wire_length_um,114455

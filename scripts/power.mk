@@ -22,8 +22,10 @@ POWER_ESTIMATES ?= fakeregfile_128x64 2.5 fakeregfile_64x64 1.8 fakeram7_2048x39
 POWER_SRAM_ENABLES ?= rclk ren_in wclk wen_in clk ce_in
 POWER_MIN_ANNOTATED_PCT ?= 95
 # Release 1.1 gates every SRAM clock. At 0 a clock pin charged at the full
-# rate is listed without failing.
+# rate is listed without failing. In shift scan_en holds every gate's test
+# enable high, so the SRAM clocks run at the full rate there by design.
 POWER_GATED_SRAM_CLOCKS ?= 1
+POWER_GATED_SRAM_CLOCKS_shift ?= 0
 
 # the workload window that the top's sign-off run took from the bench
 power_figure = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
@@ -79,7 +81,7 @@ $(POWER_OUT)/%/rows.tsv: FORCE
 	  POWER_MODE=$* POWER_OUT=$(@D) POWER_SDC=$(POWER_SDC_$*) POWER_SAIF=$(POWER_SAIF_$*) \
 	  POWER_SCOPE=$(POWER_SCOPE_$*) POWER_WINDOW_NS=$(POWER_WINDOW_NS_$*) POWER_SLICES_OFF=$(or $(POWER_SLICES_OFF_$*),0) \
 	  POWER_ESTIMATES="$(POWER_ESTIMATES)" POWER_SRAM_ENABLES="$(POWER_SRAM_ENABLES)" \
-	  POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT) POWER_GATED_SRAM_CLOCKS=$(POWER_GATED_SRAM_CLOCKS) \
+	  POWER_MIN_ANNOTATED_PCT=$(POWER_MIN_ANNOTATED_PCT) POWER_GATED_SRAM_CLOCKS=$(or $(POWER_GATED_SRAM_CLOCKS_$*),$(POWER_GATED_SRAM_CLOCKS)) \
 	  $(STA) scripts/power_modes.tcl > $(@D)/session.log 2>&1
 
 POWER_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/power.mk

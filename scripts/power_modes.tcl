@@ -210,7 +210,7 @@ foreach {cell level master} $srams {
     if {$rate < 0 || $duty < 0} {
       set verdict FAIL
     } elseif {$charged >= 99.0 && $duty < 99.0} {
-      set verdict [expr {$gated_required ? "FAIL" : "ungated"}]
+      set verdict [expr {$gated_required ? "FAIL" : "full rate"}]
     } else {
       set verdict pass
     }
@@ -227,7 +227,7 @@ dict for {key members} $groups {
   lassign $key level master clock enable
   set verdicts [lmap member $members { lindex $member 3 }]
   set verdict pass
-  foreach worse {ungated FAIL} {
+  foreach worse {{full rate} FAIL} {
     if {$worse in $verdicts} {
       set verdict $worse
     }

@@ -23,6 +23,7 @@ $(STAMPS)/%.sum: % FORCE
 -include tests/gate/bist_faults.mk
 -include tests/formal/formal.mk
 -include tests/collision.mk
+-include tests/mutants/mutants.mk
 
 .PHONY: check
 check:

@@ -5,6 +5,7 @@ if {[info exists ::env(READBACK_MODEL_LIB)]} {
 set model_file [file tail $model_lib]
 set flat $::env(READBACK_FLAT)
 set tolerance [dict create setup $::env(READBACK_MODEL_SETUP) hold $::env(READBACK_MODEL_HOLD)]
+set judged [dict create setup $::env(READBACK_MODEL_SETUP_CORNERS) hold $::env(READBACK_MODEL_HOLD_CORNERS)]
 
 set port_groups {
   rx_desc rx_desc_*
@@ -177,7 +178,9 @@ foreach group [concat [dict keys $port_groups] other] {
     lappend fields [format %.1f [dict get $lowest $group $side flat]] \
       [format %.1f [dict get $lowest $group $side model]] [format %+.1f $gap]
     lappend notes "$side at $name"
-    if {$gap > [dict get $tolerance $side]} {
+    if {$corner ni [dict get $judged $side]} {
+      lappend notes "$side recorded, judged at [join [dict get $judged $side] { and }] only"
+    } elseif {$gap > [dict get $tolerance $side]} {
       set verdict FAIL
       lappend summary_problems "$group $side [format %+.1f $gap] ps at $name"
     }

@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and
 who received only the requirements and the plan. Each worked concrete cases
 through it and reported only faults that could be shown with a failing case.
 A second round, on the same terms, added rows S1 to S5, and the protocol
-models added rows P1 to P4. Rows F1 to F3 come after the RTL freeze.
+models added rows P1 to P4. Rows F1 to F4 come after the RTL freeze, and
+rows G1 to G3, g1 and g2 from the review of release 1.1's SRAM clock gating.
 The table keeps each
 fault, its severity, the fix that went into the plan, and the test or run that
 covers it with its latest result. A result names the run that produced it:
@@ -359,3 +360,90 @@ change whose reason is its failing case.
        window, then ACKs connection 0), which failed on the frozen RTL with
        hresetn 6.75 ns after the slice was let go
      - pass: ``test=ahb_reset``
+   * - F4
+     - The slices' origins were rounded to the nearest 48 nm M5 track, so
+       the pitch alternated between 99.984 and 100.032 um and the channel
+       between ``u_slice1`` and ``u_slice2`` was 12.012 um, over the 12 um
+       channel rule. Release 1.0's README gave the nominal 11.98 um. Found
+       by the top's floorplan check, written for release 1.1.
+     - minor
+     - The slice pitch is a whole number of tracks rounded down from 100 um
+       (99.984 um), so every channel between slices is 11.964 um. The top
+       floorplan checks its derived outline against the frozen one.
+     - ``make check-floorplan-top`` (a required step of ``make signoff``) and
+       ``make test-check-floorplan-top`` (eighteen faulty copies rejected)
+     - pass: every channel 11.964 um or less
+
+Release 1.1 clocks each SRAM through clock gates of its own (plan, SRAM
+clocks). One reader, given the requirements and the whole plan with the
+change, looked for faults across operation, mode changes and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 25 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - G1
+     - A 1x ICG driving an SRAM clock pin (25 fF) gives about 357 ps of slew
+       at SS and 220 ps at TT, against the kit's 320 ps limit and the SRAM
+       views' 227 ps table edge, so the electrical check fails on every SRAM
+       clock pin and the macros' timing is extrapolated. Release 1.0 had
+       26 to 31 ps there from its SRAM clock buffers.
+     - serious
+     - The wrapper uses the kit's 8x gate, which layout gives the clock
+       buffers' LVT flavour.
+     - sign-off electrical and clocks checks at both levels; SRAM clock-pin
+       slew at SS, TT and FF (``make sram-clocks``)
+     - pass: 33 to 36 ps at SS and 22 to 24 ps at TT, 61 and 40 ps on the shared gate; electrical and clocks pass at both levels
+   * - G2
+     - With the gate's clock pin as the tree's sink, every macro pin is
+       clocked a gate delay (181 to 213 ps at SS) after the registers: the
+       one-cycle state loop through the ring reads and the map read lose
+       that much setup, SRAM input hold needs 77 to 91 ps more at about 700
+       pins, and the slice views' clock paths grow to 350 to 420 ps.
+     - serious
+     - The gates' clock pins come off before the tree is built. Each gate
+       is placed at its macro pin and fed from the net that feeds the
+       nearest register leaf, so the macro pin is balanced. The enable is
+       timed against the gate's early clock. A check after the tree fails
+       when an SRAM clock pin is not driven by its own gate.
+     - slice and top timing at SS and FF with the worst SRAM-launched and
+       SRAM-captured paths and the gates' enable checks
+       (``make sram-clocks``); the slice views' clock paths and the top's
+       balance; ``make test-check-sram-clocks``
+     - pass: macro pins 13 to 42 ps (slice) and 20 to 59 ps (top) after the registers' mean at SS; worst SRAM-launched setup +69.0 and +120.3 ps, enable setup +195.4 ps or more; the slice views' clock paths about 174 ps
+   * - G3
+     - Separate read and write gates let ``rclk`` and ``wclk`` of one macro
+       drift apart by tens of picoseconds. A post commit on connection X
+       writes ``u_state_hi`` while S0 reads X's word B at the same edge, and
+       relies on the old word: a collision window that no timing check or
+       zero-delay simulation sees then gives S2 a wrong tail or window.
+     - serious
+     - Both gates of a macro are of one size, side by side on one feed. One
+       gate enabled by read or write clocks both ports of ``u_state_hi``,
+       the only macro whose same-edge read and write is relied on.
+     - ``make collision-runs`` (only ``u_state_hi`` fails under corrupted
+       collisions); skew between each macro's two clock pins at SS, TT and
+       FF (``make sram-clocks``)
+     - pass: pair skew 0.7 ps or less at every corner; only ``u_state_hi`` fails under collisions
+   * - g1
+     - Sign-off's power check counts each slice at its workload power and
+       adds the per-macro estimates in every mode, so it cannot give sleep,
+       idle or shift power.
+     - minor
+     - Power by mode is the project's own computation from simulation
+       activity, with the estimates' share stated apart.
+     - ``make power-modes``; Integration notes, Power by mode
+     - pass: workload 133.8, idle 84.4, sleep 17.1 and shift 88.9 mW, of which the fixed estimates are 63.4 mW (9.0 mW asleep)
+   * - g2
+     - Power falls from about 225 to about 131 mW, so sign-off's record
+       check fails until the figures are recorded again.
+     - minor
+     - The figures are recorded again from the closing run.
+     - the record check in the clean ``make signoff``
+     - pass: recorded again, and the closing run's record check passes

@@ -116,6 +116,95 @@ copy of ``hresetn`` lets the ``clk_core`` side drop a half-received command.
 In timing, every crossing is bounded by a maximum delay of less than one
 destination period, ignoring clock latency, with hold not checked.
 
+SRAM clocks
+^^^^^^^^^^^
+
+Every SRAM is clocked through clock gates of its own wrapper
+(``sram_clock_gate``, the kit's 8x ICG), enabled by the same enable that
+the macro's pin receives after the BIST multiplexer: the read clock by the
+read enable, the write clock by the write enable, and the map's one clock by
+its chip enable. The macro's enable pins keep their drive, so a clock edge
+and its enable never disagree, and a macro whose clock is stopped keeps its
+read data, as it does with its read enable low. Release 1.0 clocked every
+SRAM in every cycle, and the macros' Liberty charges 1.345 pJ for each edge
+on each clock pin, about 128.5 mW of the engine's 225.4 mW over the
+workload window. In that window the ring banks are written in at most
+12.5% of cycles and read in about half, and the staging SRAMs are idle.
+
+The two ports of a macro are gated apart, except where the design relies
+on a read and a write of one address at the same edge returning the old
+word. There one gate, enabled by read or write, clocks both pins, so that
+the pins cannot drift apart. Each 1R1W macro model can return the
+complement of the old word when a read meets a write of the same address at
+the same edge (``+mem_collision=PATH``), and ``make collision-runs`` turns
+this on for one macro at a time over the twelve testbench runs and six
+directed cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Collisions in 18 runs
+     - Failed runs
+     - Old word relied on
+   * - ``u_state_lo``
+     - 2,585
+     - 0
+     - no
+   * - ``u_state_hi``
+     - 311
+     - 3
+     - yes, one gate
+   * - ``u_ring0`` to ``u_ring3``
+     - 41, 38, 38, 34
+     - 0
+     - no
+   * - ``u_cqe_stage_lo``, ``u_cqe_stage_hi``
+     - 0
+     - 0
+     - no
+
+``u_state_hi`` is written by a post commit while S0 reads the same
+connection, and S1 takes the old word B, because only an init's word B is
+forwarded. A corrupted word B gave a false retransmit request in
+``test=bist`` and ``test=random,seed=1`` and a CQE with error status in
+``test=random,seed=2``. Word A takes the most collisions and never fails,
+because S1 forwards the pending and written write-backs over the macro's
+word. The ring banks' colliding reads are of slots that no retirement
+counts yet, because a post is counted only from the cycle after its ring
+write. The staging SRAMs never collide, because the staging FIFO reads
+only a word that it holds and writes only when it is not full, so their
+separate gates rest on that structure rather than on an observed run. The
+QPN map is single-ported.
+
+An SRAM clock pin loads 25 fF. The kit's 1x gate drives it with about
+330 ps of slew at the slow corner, beyond the SRAM views' 227 ps table and
+the kit's 320 ps limit, so the wrapper uses the 8x gate. The layout gives
+the gates the clock buffers' LVT flavour, in which the shared gate of
+``u_state_hi`` drives its two pins (50 fF) with about 40 ps of slew at the
+typical corner, where sign-off allows 60 ps. The RVT gate would give about
+61 ps there.
+
+The clock tree is built with the gates' clock pins taken off. Each gate is
+then placed at the macro pin that it drives and fed from the net that feeds
+the register leaf nearest the macro, so that the macro pin, not the gate's
+clock pin, is balanced with the registers. Both gates of a macro share that
+feed. The gate's clock pin is early by the gate's own delay (about 35 ps at
+the slow corner), and the enable path into it is timed by the gate's setup
+check against that early edge. The enables are register outputs through the
+BIST multiplexer, except the post path's commit enable, which passes the
+occupancy select of the posted connection, and the shared gate's read or
+write. A check after the tree fails when an SRAM clock pin is driven by
+anything but its own wrapper's gate (``make test-check-sram-clocks`` sees it
+reject a bypassed pin), and ``make sram-clocks`` records each SRAM clock
+pin's driver, slew and arrival, the skew between a macro's two pins and the
+worst SRAM paths on the final netlists.
+
+The gates take ``scan_en`` on their test enable, like every other clock gate.
+In shift the gates are open and the macros' enables come from scan
+flip-flops, as in release 1.0, and BIST reaches the macros through the same
+enables.
+
 Top units
 ---------
 
@@ -341,10 +430,14 @@ Frozen outlines
 The synthesized slice has 1,736.0 um\ :sup:`2` of cells and 1,591.7
 um\ :sup:`2` of macros, so at 54% its core is 6,163 um\ :sup:`2`: 88.02 um
 wide and 70.20 um high, with the die three rows (0.81 um) higher for the pins
-on the north edge. The slice is 88.02 x 71.01 um, aspect 0.81, and the
-channels between slices are 11.98 um. The top's die is 445.068 x 181.980 um
-with a 2.16 um margin to the core on every side, an aspect of 2.45. Both
-outlines are fixed at RTL freeze.
+on the north edge. The slice is 88.02 x 71.01 um, aspect 0.81. The slices'
+M5 pins must land on the top's 48 nm M5 tracks, so the slice pitch is a
+whole number of tracks, 2,083 of them (99.984 um), rounded down from two bump
+pitches. Every channel between slices is then 11.964 um. Release 1.0 rounded
+each slice origin to the nearest track instead, which left the channel
+between ``u_slice1`` and ``u_slice2`` at 12.012 um (review row F4). The top's
+die is 445.068 x 181.980 um with a 2.16 um margin to the core on every side,
+an aspect of 2.45. Both outlines are fixed at RTL freeze.
 
 Power grid and bumps
 --------------------

@@ -5,16 +5,25 @@ BUILD ?= build
 
 SURVIVOR_DIR := $(abspath $(BUILD))/survivors
 SURVIVOR_MUTANTS := $(SURVIVOR_DIR)/mutants
-SURVIVOR_MUTANT_NAMES := read_gate_open read_gate_and_pin write_gate_open completion_empty
+SURVIVOR_MUTANT_NAMES := read_gate_open read_gate_and_pin write_gate_open completion_empty \
+                         completion_buffer_ignored sequencer_one_cycle_filter
 SURVIVOR_MUTANT_FILES := $(addprefix $(SURVIVOR_MUTANTS)/,$(addsuffix .sv,$(SURVIVOR_MUTANT_NAMES)))
 
 # proof file, task and the outcome it must have
 SURVIVOR_PROOFS := read_gate_proof:read_gate_open:pass \
                    read_gate_proof:read_gate_and_pin:fail \
                    read_gate_proof:write_gate_open_every_edge:fail \
-                   drain_proof:completion_empty_pdr:pass
+                   completion_idle_proof:completion_idle:pass \
+                   completion_idle_proof:completion_idle_reached:pass \
+                   completion_idle_proof:completion_idle_buffer_ignored:fail \
+                   sequencer_pulse_proof:sequencer_pulse:pass \
+                   sequencer_pulse_proof:sequencer_pulse_reached:pass \
+                   sequencer_pulse_proof:sequencer_pulse_three:pass \
+                   sequencer_pulse_proof:sequencer_pulse_four:fail \
+                   sequencer_pulse_proof:sequencer_one_cycle_filter:fail
 
-$(SURVIVOR_MUTANTS)/%.sv: tests/mutants/survivor_mutant.py rtl/common/ram_1r1w_64x64.sv rtl/slice/slice_completion_queue.sv
+$(SURVIVOR_MUTANTS)/%.sv: tests/mutants/survivor_mutant.py rtl/common/ram_1r1w_64x64.sv rtl/slice/slice_completion_queue.sv \
+                          rtl/top/power_sequencer.sv
 	python3 tests/mutants/survivor_mutant.py $* $@
 
 .PHONY: survivor-mutants survivor-proofs

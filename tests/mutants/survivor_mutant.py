@@ -7,6 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 RAM = "rtl/common/ram_1r1w_64x64.sv"
 QUEUE = "rtl/slice/slice_completion_queue.sv"
+SEQUENCER = "rtl/top/power_sequencer.sv"
 
 READ_GATE = "u_read_gate (\n      .clk         (clk),\n      .enable      (macro_rd_en),"
 READ_GATE_OPEN = "u_read_gate (\n      .clk         (clk),\n      .enable      (1'b1),"
@@ -16,6 +17,9 @@ READ_PIN = ".ren_in    (macro_rd_en),"
 READ_PIN_HIGH = ".ren_in    (1'b1),"
 EMPTY = "assign empty = count == 2'd0 && buffer_empty;"
 EMPTY_STUCK = "assign empty = 1'b1 && buffer_empty;"
+EMPTY_NO_BUFFER = "assign empty = count == 2'd0 && 1'b1;"
+DRAIN_FILTER = "localparam logic [1:0] DRAIN_STABLE = 2'd3;"
+DRAIN_FILTER_ONE = "localparam logic [1:0] DRAIN_STABLE = 2'd0;"
 
 # file, module, and the text changes that make each one
 MUTANTS = {
@@ -23,6 +27,8 @@ MUTANTS = {
     "read_gate_and_pin": (RAM, "ram_1r1w_64x64", [(READ_GATE, READ_GATE_OPEN), (READ_PIN, READ_PIN_HIGH)]),
     "write_gate_open": (RAM, "ram_1r1w_64x64", [(WRITE_GATE, WRITE_GATE_OPEN)]),
     "completion_empty": (QUEUE, "slice_completion_queue", [(EMPTY, EMPTY_STUCK)]),
+    "completion_buffer_ignored": (QUEUE, "slice_completion_queue", [(EMPTY, EMPTY_NO_BUFFER)]),
+    "sequencer_one_cycle_filter": (SEQUENCER, "power_sequencer", [(DRAIN_FILTER, DRAIN_FILTER_ONE)]),
 }
 
 

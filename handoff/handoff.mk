@@ -362,7 +362,7 @@ SIGNOFF_STEPS := \
   test-check-sram-clocks:build-slice \
   flat-timing:signoff-top port-clocks:signoff-top level-summary:signoff-top \
   sram-clocks:signoff-top sram-toggles:signoff-top power-modes:signoff-top \
-  model: walker-proof: bist-write-proof: collision-runs: bist-faults: bist-faults-gate:build-top \
+  model: walker-proof: bist-write-proof: survivor-proofs: collision-runs: bist-faults: bist-faults-gate:build-top \
   exception-coverage:build-top handoff:build-top handoff-readback:handoff handoff-readback-selftest:handoff
 
 .PHONY: signoff signoff-clean signoff-step-build-slice signoff-step-build-top signoff-step-signoff-slice signoff-step-signoff-top

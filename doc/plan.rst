@@ -189,7 +189,7 @@ The clock tree is built with the gates' clock pins taken off. Each gate is
 then placed at the macro pin that it drives and fed from the net that feeds
 the register leaf nearest the macro, so that the macro pin, not the gate's
 clock pin, is balanced with the registers. Both gates of a macro share that
-feed. The gate's clock pin is early by the gate's own delay (about 35 ps at
+feed. The gate's clock pin is early by the gate's own delay (45 to 65 ps at
 the slow corner), and the enable path into it is timed by the gate's setup
 check against that early edge. The enables are register outputs through the
 BIST multiplexer, except the post path's commit enable, which passes the

@@ -12,9 +12,10 @@ resets, register window, scan chains and switched supply.
 Ports, registers and behaviour are specified in the Interface specification,
 and the floorplan, clocking and power grid are derived in the plan
 (Requester acknowledgment engine). Each measured figure below names the run
-that produced it. Both levels are signed off: ``make signoff`` on a clean
-checkout of commit 2bff547 gave ``SIGNOFF PASS`` at each level, held to the
-release bars (run record Closing sign-off from a clean checkout).
+that produced it. Both levels are signed off in release 1.1: ``make
+signoff`` on a clean checkout of commit 8fbcf39 gave ``SIGNOFF PASS`` at each
+level, held to the release bars (run record Release 1.1 sign-off from a
+clean checkout).
 
 What each engine needs from the chip
 ------------------------------------
@@ -61,8 +62,8 @@ Item                            Value                                 Source
 =============================== ===================================== ==================
 Die                             445.068 x 181.980 um, origin at 0 0   RTL freeze record
 Core                            2.160 2.160 to 442.908 179.820 um     RTL freeze record
-Slice                           88.02 x 71.01 um, four along the      ``ack_slice_full``
-                                south edge on a 100 um pitch
+Slice                           88.02 x 71.01 um, four along the      floorplan check
+                                south edge on a 99.984 um pitch
 Signal pins                     580                                   top abstract
 Supply pins                     36, one for each bump, on M9          top abstract
 =============================== ===================================== ==================
@@ -239,8 +240,8 @@ as five 2 um fingers joined by a bar at each end (16 um high and 14.5 um
 wide), with via arrays down to every M8 strap of its net under it.
 
 The top's share of the static drop is 1.7% of each rail, and the slice's
-0.7%. At the workload window's power the top measures VSS at 1.549%, each
-VDD_SW net at 1.47% and VDD at 1.07%, and the slice 0.548% (``make signoff`` at 2bff547). At
+0.7%. At the workload window's power the top measures VSS at 0.900%, each
+VDD_SW net at 0.848% and VDD at 0.571%, and the slice 0.290% (``make signoff`` at 8fbcf39). At
 1.25 times the workload a VDD_SW bump carries up to 40 mA (Design review,
 m4).
 
@@ -323,32 +324,300 @@ Power
      - Basis
      - Run
    * - func
-     - 225.4 mW in all, of which 47.8 mW in each slice. VDD_SW carries
-       191.3 mW and VDD the other 34.1 mW. The 27 SRAMs take 195.9 mW of
+     - 134.4 mW in all, of which 27.6 mW in each slice. VDD_SW carries
+       110.3 mW and VDD the other 24.1 mW. The 27 SRAMs take 105.5 mW of
        the total, 63.4 mW of it the specification's estimates.
      - The 512-cycle window of ``test=workload`` (11,589 to 12,158 ns)
        after all 256 rings are filled, with back-to-back ACKs retiring four
        WQEs each and posts at full rate. SRAM power comes from the kit's
        views and the specification's per-macro estimates.
-     - ``make signoff`` at 2bff547
+     - ``make signoff``
+   * - idle
+     - 84.4 mW, of which 16.8 mW in each slice.
+     - Gate-level activity, see Power by mode.
+     - ``make power-modes``
    * - sleep
-     - Not measured. VDD_SW is off and VDD carries the top alone.
-     -
-     -
+     - 17.1 mW, all of it in the top on VDD. VDD_SW is off.
+     - Gate-level activity, see Power by mode.
+     - ``make power-modes``
    * - shift
-     - Not measured. Both clocks run at 10 ns with all rails on.
-     -
-     -
+     - 88.9 mW with all rails on, both clocks at 10 ns.
+     - Gate-level activity, see Power by mode.
+     - ``make power-modes``
    * - supply design
      - 45 mW a slice, with a drop limit of 3% per rail at 1.25 times the
        workload power.
      - plan (Power grid and bumps)
      -
 
-At 0.7 V the workload draws about 273 mA from VDD_SW (68 mA a slice) and
-49 mA from VDD. The SRAMs take about 87% of the power, so the power
-figures, and the drop figures built on them, are estimates until the memory
-compiler's views replace the kit's.
+At 0.7 V the workload draws about 158 mA from VDD_SW (39 mA a slice) and
+34 mA from VDD. Each SRAM clock is gated by the enables at its pins (plan,
+SRAM clocks), so an SRAM draws clock power only in the cycles that read or
+write it. The SRAMs still take about 78% of the power, most of it the
+specification's fixed estimates, so the power figures, and the drop figures
+built on them, are estimates until the memory compiler's views replace the
+kit's.
+
+Power by mode
+-------------
+
+The power of each mode is computed from a gate-level simulation of the
+final netlists: the top's netlist with the slice's netlist in each of the
+four slice places, loaded by the extracted parasitics of both levels. The
+simulator records the activity of every cell pin over a window of the run,
+and OpenSTA reads it with the mode's constraints and gives the power of each
+instance from the kit's Liberty views at the sign-off power corner (TT,
+0.7 V, 25 C). ``make power-modes`` runs the four simulations and the power
+of each, writes the tables into ``build/power/power_modes.txt``, and fails
+when a simulation, a report or the annotation is missing or short, or when a
+gated SRAM clock is charged at the full rate outside shift.
+
+The figures below come from ``make power-modes`` on the release 1.1 sign-off
+runs of both levels. Each slice is listed once, as the four differ by less
+than 0.1 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 16 14 18
+
+   * - Mode
+     - Level
+     - Cells (mW)
+     - SRAMs, Liberty (mW)
+     - SRAMs, estimates (mW)
+     - Total (mW)
+     - Supply
+   * - workload
+     - top
+     - 12.26
+     - 2.80
+     - 9.00
+     - 24.06
+     - VDD
+   * -
+     - each slice
+     - 4.14 to 4.17
+     - 9.65 to 9.68
+     - 13.60
+     - 27.39 to 27.45
+     - VDD_SW
+   * -
+     - engine
+     - 28.89
+     - 41.45
+     - 63.40
+     - 133.75
+     -
+   * - idle
+     - top
+     - 7.76
+     - 0.39
+     - 9.00
+     - 17.14
+     - VDD
+   * -
+     - each slice
+     - 2.44
+     - 0.77
+     - 13.60
+     - 16.81
+     - VDD_SW
+   * -
+     - engine
+     - 17.50
+     - 3.48
+     - 63.40
+     - 84.38
+     -
+   * - sleep
+     - top
+     - 7.71
+     - 0.39
+     - 9.00
+     - 17.10
+     - VDD
+   * -
+     - each slice
+     - 0
+     - 0
+     - 0
+     - 0
+     - VDD_SW off
+   * -
+     - engine
+     - 7.71
+     - 0.39
+     - 9.00
+     - 17.10
+     -
+   * - shift
+     - top
+     - 2.39
+     - 1.73
+     - 9.00
+     - 13.13
+     - VDD
+   * -
+     - each slice
+     - 1.34 to 1.35
+     - 4.00
+     - 13.60
+     - 18.94 to 18.96
+     - VDD_SW
+   * -
+     - engine
+     - 7.78
+     - 17.75
+     - 63.40
+     - 88.93
+     -
+
+The cell and SRAM columns are what the Liberty views give for the recorded
+activity, leakage included (0.40 mW in the top and 0.78 mW in each slice
+while powered). The SRAM column holds the views' clock-pin energy, 1.345 pJ
+for each edge, and the SRAMs' leakage. The estimates are the specification's
+figure for each powered SRAM (2.5 mW for a 128x64, 1.8 mW for a 64x64 and
+4.0 mW for the 2048x39), added as sign-off adds them. They do not depend on
+activity, so they are stated apart: 9.0 mW in the top and 13.6 mW in each
+slice. Without them the engine draws 70.4 mW in the workload, 21.0 mW idle,
+8.1 mW asleep and 25.5 mW in shift. In shift ``scan_en`` holds every SRAM
+clock gate's test enable high, so the SRAM clocks run at the full rate
+there, as in release 1.0.
+
+The workload figures match sign-off's power check (134.4 mW in all and
+27.6 mW a slice) to within 0.7 mW. Sign-off counts each slice at its own run
+of the same window, where this computation simulates the four slices in
+the engine. On release 1.0's netlists the same computation gave 224.7 mW in
+the workload, 213.4 mW idle, 29.2 mW asleep and 88.9 mW in shift.
+
+Basis
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Mode
+     - Simulation
+     - Window
+   * - workload
+     - The testbench's ``test=workload`` run, stopped at the end of the
+       window. The bench's own window must round to the same nanoseconds.
+     - 11,589 to 12,158 ns, the window of sign-off's power check, 512
+       cycles of back-to-back ACKs and posts after all 256 rings are full
+   * - idle
+     - Reset, the sequencer in ON and the slices ready, then no descriptor,
+       post or bus transfer. Both clocks run.
+     - 1,024 ``clk_core`` cycles from 3,000 ns
+   * - sleep
+     - ``POWER_CMD`` sleep taken, the sequencer in OFF with ``pwr_sw_req``
+       and ``pwr_sw_good`` low, clamps closed and slice clocks stopped. The
+       top's clocks run. The slices draw nothing, leakage included.
+     - 1,024 ``clk_core`` cycles from 3,000 ns
+   * - shift
+     - ``scan_en`` and ``test_mode`` high, both clocks at 10 ns, random bits
+       into all 21 chains and random words in the SRAMs.
+     - 1,000 cycles from 12,000 ns, once the longest chain (1,122 flip-flops)
+       is full
+
+Flip-flops start from random values, as they would in silicon, and the benches
+check that each state holds through its window. Every figure rests on
+these checks of each mode's activity, all of which passed:
+
+* The activity spans exactly the window, and ``clk_core`` toggles at the
+  constraints' period within 1%.
+* The activity annotates at least 95% of the cell pins, and apart from
+  them 95% of the clock pins. All 346,053 cell pins and 16,718 clock pins
+  were annotated in every mode.
+* Every pin is charged at the rate that the activity gives. The power
+  calculation charges the pins of an ungated clock network at the clock's
+  own rate, so a gated SRAM clock charged at the full rate would show here.
+
+SRAM clock pins
+^^^^^^^^^^^^^^^
+
+Each SRAM clock pin's toggle rate in the workload, as a share of
+``clk_core``'s edges, beside the share of time its port's enable is high
+in the same simulation. The rate is the one that the power calculation
+charged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 10 14 22 14
+
+   * - Level
+     - SRAM
+     - Pin
+     - Pins
+     - Rate
+     - Enable high
+     - Verdict
+   * - top
+     - fakeregfile_128x64
+     - ``rclk``
+     - 2
+     - 0%
+     - 0% (``ren_in``)
+     - pass
+   * - top
+     - fakeregfile_128x64
+     - ``wclk``
+     - 2
+     - 0%
+     - 0% (``wen_in``)
+     - pass
+   * - top
+     - fakeram7_2048x39
+     - ``clk``
+     - 1
+     - 99.6%
+     - 99.7% (``ce_in``)
+     - pass
+   * - slice
+     - fakeregfile_128x64
+     - ``rclk``
+     - 16
+     - 49.2 to 49.4%
+     - 49.2 to 49.6% (``ren_in``)
+     - pass
+   * - slice
+     - fakeregfile_128x64
+     - ``wclk``
+     - 16
+     - 0 to 12.5%
+     - 0 to 12.5% (``wen_in``)
+     - pass
+   * - slice
+     - fakeregfile_64x64
+     - ``rclk``
+     - 8
+     - 24.6 to 48.0%
+     - 24.6 to 24.8% (``ren_in``)
+     - pass
+   * - slice
+     - fakeregfile_64x64
+     - ``wclk``
+     - 8
+     - 24.4 to 48.0%
+     - 23.0 to 24.6% (``wen_in``)
+     - pass
+
+The 48% rows are ``u_state_hi``, whose one gate opens on read or write.
+A pin fails when it is charged at the full clock rate while its enable is
+high for less of the time. In release 1.0 every SRAM clock pin ran at the
+full rate in every mode.
+
+Left out
+^^^^^^^^
+
+* Glitches. The simulation has no delays, so each net toggles at most once
+  for each clock edge.
+* The slices' inputs to the clamps while VDD_SW is off. The simulation
+  keeps the slices' netlists in reset with their clocks stopped, so the
+  clamp inputs stay steady.
+* Scan capture, which is not among the delivered modes.
+* The regulator, the package and the bumps, and any SRAM power that the
+  kit's views and the estimates do not hold.
 
 Clocks and resets
 -----------------
@@ -372,9 +641,9 @@ The two clocks are asynchronous. Timing is closed at the slow corner (SS,
 0.63 V, 100 C) with 5% on-chip variation, 10% on the SRAM cells whose views
 are typical only, 33 ps of setup uncertainty and 10 ps of hold uncertainty.
 Hold is closed at the fast corner too. The top's tree puts the registers'
-clock 335 ps after the ``clk_core`` pin at the slow corner, with 32 ps of
-skew, 23 ps of skew among the port registers and 30.5 ps of slew
-(``make signoff`` at 2bff547). The chip's tree should count that insertion delay as
+clock 351 ps after the ``clk_core`` pin at the slow corner, with 44 ps of
+skew, 35 ps of skew among the port registers and 27.3 ps of slew
+(``make signoff`` at 8fbcf39). The chip's tree should count that insertion delay as
 the engine's.
 
 ``rst_n`` resets everything in ``clk_core`` but the contents of the QPN
@@ -603,8 +872,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``,
 and the Hand-off views document lists the files. The engine is delivered
-as its top with the slice's views beside it. No timing model of the whole
-engine is delivered, so the chip times it from its netlists and parasitics.
+as its top with the slice's views beside it, and with a timing model of the
+whole engine (``ack_engine_CORNER.lib``) for the chip's block-level timing.
 
 .. list-table::
    :header-rows: 1
@@ -627,6 +896,14 @@ engine is delivered, so the chip times it from its netlists and parasitics.
      - SRAM timing rests on the kit's typical-only views at every corner.
        The kit has one RC corner, so the three SPEF files of a level hold
        the same parasitics.
+   * - Block-level timing of the chip, with the engine as one cell
+     - ``ack_engine_CORNER.lib`` at the slow, typical and fast corners
+     - Holds only the arcs at the engine's ports, with the slices' insides
+       as their own views. Read back against flat timing of the ports:
+       within 2.3 ps where each check binds, and 6.3 ps optimistic for setup
+       at ``cqe_ready`` at the typical corner. The model counts its checks
+       from its clock pin, so the asynchronous inputs' bounds must be set at
+       the chip from the clock at the engine's registers.
    * - Functional and power-aware simulation
      - ``ack_engine.v``, ``ack_slice.v`` and the two UPF files
      - exact
@@ -646,7 +923,7 @@ reads the views back as they stand and fails on any view that does not read
 Figures
 -------
 
-The figures come from ``make signoff`` on a clean checkout of commit 2bff547.
+The figures come from ``make signoff`` on a clean checkout of commit 8fbcf39.
 
 .. list-table::
    :header-rows: 1
@@ -656,22 +933,22 @@ The figures come from ``make signoff`` on a clean checkout of commit 2bff547.
      - Value
      - Run
    * - Setup slack, SS, every mode
-     - +85.8 ps slice, +101.8 ps top, +85.8 ps flat
+     - +65.5 ps slice, +88.6 ps top, +65.5 ps flat
      - ``ack_slice``, ``ack_engine``, ``make flat-timing``
    * - Hold slack, FF, every mode
-     - +17.8 ps slice, +6.5 ps top, +5.7 ps flat
+     - +18.4 ps slice, +10.2 ps top, +10.8 ps flat
      - same
    * - Clock insertion of the top, SS
-     - 335 ps, skew 32 ps, port-register skew 23 ps
+     - 351 ps, skew 44 ps, port-register skew 35 ps
      - ``ack_engine``
    * - Power over the workload window (est.)
-     - 225.4 mW in all, 47.8 mW a slice
+     - 134.4 mW in all, 27.6 mW a slice
      - ``ack_engine``, ``ack_slice``
    * - Static drop, slice (est.)
-     - 0.548% against 0.7%
+     - 0.290% against 0.7%
      - ``ack_slice``
    * - Static drop, top (est.)
-     - VSS 1.549%, VDD_SW\ *k* 1.47%, VDD 1.07% against 1.7%
+     - VSS 0.900%, VDD_SW\ *k* 0.848%, VDD 0.571% against 1.7%
      - ``ack_engine``
    * - DRC and LVS
      - clean at both levels, the SRAMs as their LEF pins
@@ -680,7 +957,7 @@ The figures come from ``make signoff`` on a clean checkout of commit 2bff547.
      - 13 of 13 items pass
      - ``ack_engine``
    * - Cells placed
-     - 15,756 a slice, 23,525 in the top
+     - 15,925 a slice, 22,683 in the top
      - ``ack_slice``, ``ack_engine``
    * - Throughput
      - 1000 descriptors a kcycle
@@ -701,3 +978,6 @@ No sign-off item is open. The limits that reach the chip are these:
   progress. Such a post may be kept with PSNs from before the init (Design
   review, F2).
 * ``BIST_STATUS`` names the failing unit, not the failing SRAM.
+* The top's timing model is judged against flat timing at the corners where
+  setup and hold sign the design off, and reads 6.3 ps optimistic for setup
+  at ``cqe_ready`` at the typical corner (Hand-off views).

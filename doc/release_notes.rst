@@ -1,6 +1,117 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 recovers the SRAMs' clock power of release 1.0 and completes the
+hand-off. It is a new netlist through the whole flow, not an ECO, and release
+1.0 stays buildable from its own commit. Both levels are signed off: one
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+8fbcf39 gave ``SIGNOFF PASS`` at ``ack_slice`` and at ``ack_engine``, held
+to the release bars with nothing open, and all 32 steps of the run passed.
+The release commit adds documents, records and the survivor proofs' step to
+8fbcf39, and none of the documents or records is read by the build or
+sign-off.
+
+Changes from release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Every SRAM clock is gated by the enables at its pins (plan, SRAM clocks).
+  Each wrapper holds 8x clock gates of its own: the read clock on the read
+  enable, the write clock on the write enable, the map's clock on its chip
+  enable, and one gate on read or write for both ports of ``u_state_hi``,
+  the only macro whose same-edge read of a written address the design
+  relies on (``make collision-runs``). This is an RTL change after the
+  freeze, and its reason is release 1.0's power report (review rows G1 to
+  G3, g1 and g2).
+* Layout places each gate at its macro pin, fed from the net that feeds the
+  nearest register leaf, in the LVT flavour, and a check after the clock
+  tree fails when an SRAM clock pin is driven by anything but its own gate.
+* The slice pitch at the top is a whole number of M5 tracks, 99.984 um, so
+  every channel between slices is 11.964 um. Release 1.0 left one at
+  12.012 um (review row F4).
+* New hand-off views: Liberty of ``ack_engine`` at the slow, typical and
+  fast corners, read back against flat timing of the top's ports.
+* New checks: the top's floorplan check (now a required step of ``make
+  signoff``), the SRAM clock record (``make sram-clocks``), the SRAM
+  clock-pin toggle rates against their enables (``make sram-toggles``),
+  power by mode (``make power-modes``), and fault tests of each.
+
+Figures
+^^^^^^^
+
+All from ``make signoff SIGNOFF_FLAGS=--release`` at 8fbcf39 (run
+record Release 1.1 sign-off from a clean checkout), and from ``make
+power-modes`` for power by mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ack_slice`` 1.1 (1.0)
+     - ``ack_engine`` 1.1 (1.0)
+   * - cells, synthesized and placed
+     - 11,487 and 15,925 (11,495 and 15,756)
+     - 16,878 and 22,683 (16,883 and 23,525)
+   * - setup, SS (ps)
+     - +65.5 (+85.8)
+     - +88.6 (+101.8)
+   * - hold, FF (ps)
+     - +18.4 (+17.8)
+     - +10.2 (+6.5)
+   * - power over the workload window (est.)
+     - 27.6 mW (47.8 mW)
+     - 134.4 mW in all (225.4 mW)
+   * - power by mode, engine (est.)
+     -
+     - workload 133.8, idle 84.4, sleep 17.1, shift 88.9 mW
+   * - static drop, worst net (est.)
+     - 0.290% of 0.7% (0.548%)
+     - 0.900% of 1.7% (1.549%)
+   * - SRAM clock-pin slew, SS (ps)
+     - 33 to 36, 61 on the shared gate (39 to 40)
+     - 33 to 35 (27 to 50)
+   * - throughput, descriptor to retransmit request
+     - 1000 descriptors a kcycle, 12 cycles
+     -
+
+Flat timing across the hierarchy gives +65.5 ps of setup and +10.8 ps of
+hold (release 1.0: +85.8 and +5.7 ps). The setup margin of the slice fell
+because its worst path is now the S2 state loop at the margin that repair
+aims for, and the SRAM-launched paths lost 10 to 17 ps to the later macro
+clock. The top's fell because the hold buffers on its RX inputs came out
+slower (run record SRAM clock gating).
+
+Known limits
+^^^^^^^^^^^^
+
+* SRAM timing rests on the kit's typical-only views, derated by 10%, and SRAM
+  power on those views plus the specification's per-macro estimates, which
+  sign-off adds in full whatever the clock does. Power and drop figures are
+  estimates until a memory compiler's views replace them, and the SRAMs are
+  empty cells in the GDS.
+* The hand-off SPEF comes from the layout tool's extraction, and sign-off
+  extracts its own. The top's timing model agrees with flat timing on the
+  hand-off parasitics within 2.3 ps at the corners where each check binds,
+  and reads 6.3 ps optimistic for setup at ``cqe_ready`` at the typical
+  corner, which is recorded and not judged. Against sign-off's parasitics it
+  is up to 14.9 ps optimistic at some ports (hand-off notes).
+* Mutants: the slice keeps release 1.0's three survivors and the top has two
+  new ones (run record SRAM clock gating). The testbench is locked for this
+  release, so no case joins the sign-off runs. Ring bank 3's inverted BIST
+  write enable is proved equal under four written rules that the bench
+  keeps, and a fault that appears in the last elements of a BIST pass tells
+  the two apart (``make bist-write-proof``). The top's two survivors, a
+  held-open read gate and a completion queue's empty flag held at 1, are
+  proved equal at the ports (``make survivor-proofs``).
+* A post accepted for a connection before its ``INIT_CMD`` access completes
+  may be kept with PSNs from before the init (review row F2), as in release
+  1.0.
+* BIST reports a failure for each unit, not for each SRAM.
+* The ASAP7 kit has no LVS deck. Sign-off traces the GDS's metal and vias to
+  the cells' pins and extracts no device.
+
 Release 1.0
 -----------
 
@@ -84,4 +195,5 @@ Known limits
   map defines it.
 * The ASAP7 kit has no LVS deck. Sign-off traces the GDS's metal and vias to
   the cells' pins and extracts no device.
-* Sleep and shift power are not measured.
+* Power was measured over the workload window only. Release 1.1 adds power
+  by mode (Integration notes, Power by mode).

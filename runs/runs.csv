@@ -47,3 +47,4 @@ ack_slice_release_check,2026-12-20,ack_slice,signoff,0.0858,0,0.0178,0,0,2315.2,
 make_signoff_2,2026-12-20,both,signoff,0.0858,0,0.0065,0,0,3491.0,SIGNOFF PASS at both levels with --release from a clean checkout of 2bff547; every project check passes (signoff_closing.rst)
 release11_slice_first,2026-12-20,ack_slice,signoff,0.0655,0,0.0184,,0,2323.9,FAIL record only: SRAM clocks gated; 27.6 mW; IR 0.290% (sram_clock_gating.rst)
 release11_top_first,2026-12-20,ack_engine,signoff,0.0886,0,0.0102,,0,3436.2,FAIL levels and record only: 134.4 mW; IR 0.900% VSS; channels 11.964 um (sram_clock_gating.rst)
+release11_closing,2026-12-20,both,signoff,0.0655,0,0.0102,,0,3436.2,SIGNOFF PASS at both levels with --release from a clean checkout of 8fbcf39; all 32 steps pass (signoff_release_1_1.rst)

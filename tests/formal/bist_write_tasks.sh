@@ -14,11 +14,11 @@ run_task() {
   local task=${1%%:*}
   local expect=${1##*:}
   local trace=$work/$task/engine_0/trace.vcd
-  local brief=
+  local short=
   "$here/sby_task.sh" "$sby_file" "$task" "$work/$task" "$expect" > "$work/$task.out" 2>&1
-  case $task in reach_*) brief=--brief ;; esac
+  case $task in reach_*) short=--short ;; esac
   if [ -f "$trace" ]; then
-    python3 "$here/bist_write_trace.py" $brief "$trace" 2>&1 | sed 's/^/      /' >> "$work/$task.out"
+    python3 "$here/bist_write_trace.py" $short "$trace" 2>&1 | sed 's/^/      /' >> "$work/$task.out"
   fi
 }
 

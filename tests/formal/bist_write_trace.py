@@ -88,7 +88,7 @@ def show_words(values, bits):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--brief", action="store_true", help="the fault and the final differences only")
+    parser.add_argument("--short", action="store_true", help="the fault and the final differences only")
     parser.add_argument("trace", type=Path)
     args = parser.parse_args()
 
@@ -137,7 +137,7 @@ def main():
                  if state[f"{march}.mem_sel"] != 5 and state[f"{rings['mutant']}.macro_wr_en"]
                  and fields(state["original"], copy_layout)["running"])
     print(f"before       the mutant's bank is written in {before} cycles of the other memories' tests")
-    cycles_shown = [] if args.brief else cycles
+    cycles_shown = [] if args.short else cycles
     if cycles_shown:
         print("cycle  memory    element     original        mutant          fail  " +
               "  ".join(f"word {w} orig/mut" for w in sorted(watched)))

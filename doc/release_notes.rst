@@ -10,9 +10,10 @@ hand-off. It is a new netlist through the whole flow, not an ECO, and release
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
 8fbcf39 gave ``SIGNOFF PASS`` at ``ack_slice`` and at ``ack_engine``, held
 to the release bars with nothing open, and all 32 steps of the run passed.
-The release commit adds documents, records and the survivor proofs' step to
-8fbcf39, and none of the documents or records is read by the build or
-sign-off.
+The release commit adds documents, records, the survivor proofs' step and a
+renamed option of a proof script to 8fbcf39. None of them changes what the
+build or sign-off reads for either level, and the survivor proofs and the
+renamed script were run on their own (11 of 11 and 4 of 4 parts).
 
 Changes from release 1.0
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -94,6 +94,20 @@ cores)::
      - clean
      - clean
 
+From the power checks of the two sign-off runs, with the project's power
+by mode on the same netlists::
+
+   ack_slice   power total pass  27.57 mW on the run test=workload, mode func, corner TT
+   ack_engine  power total pass  134.4 mW on the run test=workload, mode func, corner TT
+               note: each ack_slice counts with the 27.57 mW of its own run
+   power-modes workload  engine  28.89  41.45  3.52  63.40  133.75  activity  levels on
+   power-modes idle      engine  17.50   3.48  3.53  63.40   84.38  activity  levels on
+   power-modes sleep     engine   7.71   0.39  0.40   9.00   17.10  activity  levels on
+   power-modes shift     engine   7.78  17.75  3.51  63.40   88.93  activity  levels on
+
+(power-modes columns: cells, SRAM Liberty, leakage within them, estimates,
+total, in mW.)
+
 Flat timing gave +65.5 ps of setup (the S2 state loop in ``u_slice0``) and
 +10.8 ps of hold (``wqe_post_data[67]`` into the post skid buffer at the fast
 corner). Power by mode came to 133.75 mW in the workload, 84.38 mW idle,

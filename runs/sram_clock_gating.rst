@@ -145,6 +145,16 @@ BUFx4 and a BUFx2, against five BUFx2), which accounts for most of the
 The map-launched paths lost 51 ps (+120.3 against +171.8 ps), of which
 7 ps is the map pin's later clock against the registers' mean.
 
+The top was laid out again from the slice's new views, whose clock tree
+paths are about 174 ps at SS (release 1.0: about 165 ps). Its tree stage
+reports the slices' flops against the top's registers::
+
+   slow: top registers 375.5, u_slice0 185.9 + 174.5 = -15.1, u_slice1 181.6 + 172.1 = -21.8, u_slice2 188.2 + 171.0 = -16.3, u_slice3 192.8 + 174.5 = -8.2
+   fast: top registers 228.1, u_slice0 109.8 + 105.5 = -12.8, u_slice1 106.2 + 104.3 = -17.5, u_slice2 113.7 + 103.7 = -10.6, u_slice3 117.6 + 105.5 = -4.9
+
+Release 1.0 had the slices 5 to 22 ps ahead at SS and 8 to 24 ps at FF,
+so the balance held.
+
 Floorplan
 ---------
 

@@ -24,6 +24,7 @@ $(STAMPS)/%.sum: % FORCE
 -include tests/formal/formal.mk
 -include tests/collision.mk
 -include tests/mutants/mutants.mk
+-include eco/eco.mk
 
 .PHONY: check
 check:

@@ -192,6 +192,29 @@ A connection init (register ``INIT_CMD``) with PSN ``P`` sets ``valid``,
 clears ``error`` and ``retry``, sets ``una`` and ``nxt`` to ``P``,
 ``msn`` to 0, and empties the ring without completions.
 
+The edge at which the slice accepts the init (``cfg_init_valid`` and
+``cfg_init_ready`` high) divides the connection's posts:
+
+* A post whose ring write took place at or before that edge is in the ring,
+  and the init empties it, unless a descriptor accepted before the init has
+  already retired it.
+* A post of that connection that is still in the engine outside the ring at
+  that edge is discarded where it stands. It causes no ring write, no write
+  of the connection state, no change of tail or occupancy, no completion and
+  no count. This covers every place a post can wait (the north pin register,
+  the skid entries, the post register and its spare entry above the slice,
+  and the slice's two-entry post buffer) and every move between them at that
+  edge.
+* A post taken at the north port at that edge or later is kept, behind the
+  init.
+
+A post taken before the ``INIT_CMD`` access starts is therefore never kept
+behind the init, and one taken after the access ends with OKAY always is.
+Posts of other connections, of other slices, and of the same connection
+number in another slice are not affected. When ``hresetn`` ends the access
+early, the init stays presented to the slice and is accepted later, so the
+acceptance edge, not the AHB response, divides the posts.
+
 For a READ entry ``R`` at the place where retirement stops, the first missing
 response, which is also the expected read-response PSN, is
 ``missing(R) = later(una, R.first_psn)``.
@@ -365,13 +388,8 @@ connection                         the post's ring entry was written sees
 Ring slot read and written at      the read returns the old entry; a post is
 one edge                           made visible only after its write, so no
                                    retirement reads a slot being written
-Init and post, one connection      a post accepted at the north edge after
-                                   the ``INIT_CMD`` access has completed is
-                                   kept; one accepted earlier may be
-                                   discarded by the init or kept ahead of
-                                   the posts that follow it, so software
-                                   must not post to a connection while its
-                                   ``INIT_CMD`` access is in progress
+Init and post, one connection      divided by the edge at which the slice
+                                   accepts the init (see below)
 Descriptors back to back on one    each sees the state left by the one before
 connection                         it, however long either one stays in the
                                    pipeline
@@ -519,3 +537,8 @@ Port                     Dir   Description
 ======================== ===== =================================================
 
 While clamped, every slice output reads 0 at the top.
+
+``post_valid`` is the one valid on these ports that may fall without a
+transfer. It does so in the cycle after the slice accepts an init of the
+presented post's connection, because the top discards that post. Every other
+valid of either level keeps the rule of the conventions above.

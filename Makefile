@@ -18,6 +18,7 @@ $(STAMPS)/%.sum: % FORCE
 -include model/model.mk
 -include flow/flow.mk
 -include handoff/handoff.mk
+-include scripts/signoff.mk
 -include scripts/checks.mk
 -include scripts/power.mk
 -include tests/gate/bist_faults.mk

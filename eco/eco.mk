@@ -33,4 +33,32 @@ eco-sim-base: $(ECO_SRC)/patched
 	$(MAKE) --no-print-directory sim TB_DIR=$(BUILD)/eco/tb_base RTL_FILES="$(ECO_BASE_RTL_FILES)" \
 	  TB_FILES="$(ECO_TB_FILES)" TB_INC="$(ECO_TB_INC)" TB_RUNS="$(ECO_TB_RUNS)"
 
+# The rebuilt base against a build of the release 1.1 commit, made from an
+# archive of that commit in a folder of its own: every cell, pin, net and
+# wire of both routed layouts, and both GDS files shape by shape.
+RELEASE_1_1 := 4145c66
+BASE_REFERENCE ?= $(BUILD)/base_reference
+BASE_REFERENCE_THREADS ?= 4
+
+.PHONY: base-reference base-compare test-compare-layouts
+base-reference: $(BASE_REFERENCE)/build/top/6_final.gds
+
+$(BASE_REFERENCE)/build/top/6_final.gds:
+	rm -rf $(BASE_REFERENCE) && mkdir -p $(BASE_REFERENCE)/src $(BASE_REFERENCE)/build
+	git archive $(RELEASE_1_1) | tar -x -C $(BASE_REFERENCE)/src
+	$(MAKE) --no-print-directory -C $(BASE_REFERENCE)/src BUILD=$(abspath $(BASE_REFERENCE))/build \
+	  THREADS=$(BASE_REFERENCE_THREADS) slice-final slice-views top-final > $(BASE_REFERENCE)/make.log 2>&1 \
+	  || { tail -20 $(BASE_REFERENCE)/make.log; exit 1; }
+
+base-compare: $(BASE_REFERENCE)/build/top/6_final.gds $(SLICE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
+	python3 scripts/compare_layouts.py $(BASE_REFERENCE)/build/slice/6_final.def $(SLICE_BUILD)/6_final.def
+	python3 scripts/compare_layouts.py $(BASE_REFERENCE)/build/top/6_final.def $(TOP_BUILD)/6_final.def
+	strmcmp $(BASE_REFERENCE)/build/slice/6_final.gds $(SLICE_BUILD)/6_final.gds
+	strmcmp $(BASE_REFERENCE)/build/top/6_final.gds $(TOP_BUILD)/6_final.gds
+	@echo "base equals release 1.1 ($(RELEASE_1_1)): both levels, cells, nets, wires and GDS"
+
+# the comparison must fail on a moved cell, wire or connection
+test-compare-layouts: $(SLICE_BUILD)/6_final.def
+	tests/test_compare_layouts.sh $<
+
 endif

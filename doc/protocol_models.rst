@@ -15,7 +15,7 @@ Running the models
 ``make model`` runs both models and the variants listed under *Runs*. It
 installs the Debian package rumur when the command is missing. Generated C,
 verifiers and one log per run are written to ``build/model/``. Every run uses
-4 threads and is stopped after five minutes, which counts as a failure. A
+2 threads and is stopped after five minutes, which counts as a failure. A
 variant passes only when it fails on the check named for it, so each run of
 the target also shows that the checks can fail. The target is not part of CI.
 
@@ -122,6 +122,8 @@ modelled as the slice RTL builds it.
 * State word B (``nxt``, tail pointer) is written only by the post path: by
   a post together with its ring entry, and by an init in the init's S2
   cycle, in which the post path writes no post.
+* The slice accepts an init at the edge at which it enters S0, because the
+  input registers in front of S0 are left out.
 * The state macros and the ring banks return the old word for a read and a
   write of one address at one edge.
 * S1 takes word A, newest first, from S2's result in this cycle, from the
@@ -144,7 +146,16 @@ modelled as the slice RTL builds it.
 * The post path keeps its own tail and occupancy. The occupancy follows the
   write-back register, one cycle behind S2, and an init sets it to 0 (1 when
   a post is written at that edge). A post waits while its ring is full and
-  in an init's S2 cycle.
+  from an init's acceptance to the end of the init's S2 cycle.
+* A post taken at the north port goes into the slice's post register, or,
+  with ``NORTH_REGISTER`` set, into a north register in front of it that
+  stands for the places above the slice. It moves down at every edge at
+  which the post register is empty or empties.
+* At the edge at which the slice accepts an init, the post register and the
+  north register drop a post of the init's connection, and a post moving
+  from one to the other at that edge is dropped too. A post written into the
+  ring at that edge is kept, and the init empties it. A post taken at that
+  edge is kept. Posts of the other connection are not touched.
 
 The reference holds the state of each connection. It applies a descriptor in
 one step at the edge at which the descriptor leaves S1, before the post
@@ -157,10 +168,28 @@ whether a post written in between is seen. The reference walks the ring from
 the table of posted WQEs with the rules of the specification, the pipeline
 from the ring banks with the walker's terms.
 
-The environment posts to a connection only while no init of it is in S0 or
-S1, and inits a connection only while no post to it waits in the post path.
-The variant ``pipeline_post_after_init`` drops the first rule (see
-*Findings*).
+The table lists the posts that the init rule of the interface specification
+keeps, by ring position. At the edge at which the slice accepts an init, the
+posts of that connection behind the last one written into the ring leave the
+table, and the next post taken gets the position after that one. The table
+does not depend on where the pipeline holds a post, so it checks the drops
+rather than repeating them. The environment posts to either connection and
+inits connection 0 at any edge, so an init can meet posts of its connection
+in every place and in every move.
+
+=========================== ===================================================
+Constant                    Effect
+=========================== ===================================================
+``NORTH_REGISTER``          1 adds the north register in front of the post
+                            register
+``OPERATIONS``              descriptors and inits per run
+``OTHER_POSTS``             posts of connection 1 per run
+``HOLD_REGISTER``           0 takes S1's base from the macro output register in
+                            every cycle
+``POST_WAITS_INIT``         0 holds a post only while an init is in S2
+``SUPERSEDED_INIT``         1 keeps the posts that an init's acceptance drops,
+                            the rule of release 1.1
+=========================== ===================================================
 
 ================ =============================================================
 Item             Size
@@ -168,28 +197,38 @@ Item             Size
 Connections      2 in one slice
 Ring             depth 3, so the fourth post of connection 0 reuses a slot
 RETIRE_WIDTH     2
-Connection 0     4 posts (SEND or READ), ACKs, sequence-error NAKs and read
-                 responses at ``una`` + 0 to 2, and an init with PSN 0
-Connection 1     2 SEND posts, and ACKs covering every WQE it has
-Operations       3 descriptors or inits per run
+Connection 0     4 posts in the ring (SEND or READ), ACKs, sequence-error NAKs
+                 and read responses at ``una`` + 0 to 2, and an init with
+                 PSN 0
+Connection 1     0 to 2 SEND posts, and ACKs covering every WQE it has
+Operations       2 or 3 descriptors or inits per run
+Posts in flight  at most 2 (north register and post register), 1 without
+                 the north register
 PSN              one packet per WQE, no wrap, restarting at 0 after an init
 ================ =============================================================
 
 Connection 1 has to put a different connection between two operations of
-connection 0, and its walk of one S2 cycle can be held by a full queue. The
-model leaves out the fatal NAK and the error state, RNR NAKs (the path of a
-sequence-error NAK with another outcome for ``retry``), malformed syndromes
-and the ``valid`` bit (a descriptor is dropped only outside the window),
-multi-packet WQEs, ``msn``, PSN wrap, the contents of CQEs and requests, the
-ring's bank addressing (S2 reads ring positions), the input registers in
-front of S0 (an operation enters only when S0 is free at that edge), an init
-and a descriptor arriving together, the second entry of the post buffer, the
-connection clear and the memory test, inits of connection 1, and more than
-three operations per run. Two operations give 403,351 states and three give
-6.6 million. A run with four had passed 15.5 million states, with 3.3
-million still queued, when it was stopped at five minutes. With three posts
-on connection 1, three operations gave 11.0 million states in 269 s, too
-close to the limit.
+connection 0, and its walk of one S2 cycle can be held by a full queue. Its
+posts share the post path with connection 0, so an init of connection 0
+meets them there. The model leaves out the fatal NAK and the error state,
+RNR NAKs (the path of a sequence-error NAK with another outcome for
+``retry``), malformed syndromes and the ``valid`` bit (a descriptor is
+dropped only outside the window), multi-packet WQEs, ``msn``, PSN wrap, the
+contents of CQEs and requests, the ring's bank addressing (S2 reads ring
+positions), the input registers in front of S0 (an operation enters only
+when S0 is free at that edge), an init and a descriptor arriving together,
+the second entry of the post buffer, the places above the slice beyond the
+one north register (so a post dropped at an init's acceptance is dropped
+from one of two places), the ``hresetn`` path that presents an init late,
+power-down, the counters, the connection clear and the memory test, inits
+of connection 1, and more than three operations per run.
+
+The sizes of each run keep it well inside five minutes with 2 threads. At
+two operations the north register takes the states from 420,675 to
+1,182,432, so it runs at three operations only with connection 1 left
+without posts. Before posts and inits were allowed to meet, the main run
+with two posts on connection 1 gave 6.6 million states in 229 s with 2
+threads, too close to the limit, so the main run now has one.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +238,11 @@ close to the limit.
      - Failure message
    * - When a descriptor leaves S1, word A equals the reference and word B is one that the post path wrote from the descriptor's acceptance on (its tail lies between the tail at acceptance and the reference's, and ``nxt`` belongs to that tail)
      - ``descriptor sees a state other than the reference``
-   * - An init keeps every post accepted after it
+   * - A ring write is the next post in the table, so no post dropped by an init's acceptance reaches the ring, and the posts kept reach it in order
+     - ``ring write other than the next kept post``
+   * - When idle, every post in the table is in the ring
+     - invariant ``kept post missing from the ring``
+   * - No post is written between an init's acceptance and the edge at which it takes its head, so the init empties exactly the posts that were in the ring at its acceptance
      - ``init discards a post accepted after it``
    * - Word B has one write port
      - ``two writes of word B at one edge``
@@ -216,40 +259,89 @@ close to the limit.
    * - No deadlock
      - ``pipeline makes no progress without input``
 
+The two checks of the init rule were seen to fail on trial edits of the
+model, which were not kept. Dropping a post of connection 1 at an init of
+connection 0, or a post taken at the acceptance edge, failed the invariant.
+Letting a post of connection 0 move down at that edge instead of dropping
+it failed the ring-write check, with the north register at two operations.
+
 The deadlock check is a ranking argument checked in every state. In a cycle
 without input and without a full queue, a weighted count of the work in S0,
-S1, S2, the write-back register and the post register must fall. The
-exception is a slice that is empty apart from a post waiting on a ring whose
-entries are all live, which waits for an ACK as specified. rumur's liveness
-check proved about 3,500 states a second on an earlier version of this
-model, far too slow for five minutes, so it is not used here.
+S1, S2, the write-back register, the post register and the north register
+must fall. The exception is a slice that is empty apart from a post waiting
+on a ring whose entries are all live, and a post behind it in the north
+register, which wait for an ACK as specified. rumur's liveness check proved
+about 3,500 states a second on an earlier version of this model, far too slow
+for five minutes, so it is not used here.
 
 Runs
 ----
 
-Figures from ``make model`` on 2026-12-20, with 4 threads on the shared
-15-core machine, which took 3 min 37 s in all, the compiles included. Times
-vary with the load. The state count at which a variant fails varies from run
-to run, because four threads search at once.
+Figures from ``make model`` on 2026-12-20, with 2 threads on the shared
+15-core machine under a load average of about 7 from other work, which took
+5 min 15 s in all, the compiles included. Times vary with the load. The
+state count at which a variant fails varies from run to run, because two
+threads search at once.
 
-============================== ======================== =========== ========= =====
-Run                            Constants                Result      States    Time
-============================== ======================== =========== ========= =====
-``message``                    current rules            pass        1,845,716 15 s
-``message_superseded_fatal``   ``SUPERSEDED_FATAL`` 1   fails on    1,964     <1 s
-                                                        fatal
-                                                        status
-``message_superseded_erp``     ``SUPERSEDED_ERP`` 1     fails on    32,783    <1 s
-                                                        restart PSN
-``message_superseded_implied`` ``SUPERSEDED_IMPLIED`` 1 fails on    44,288    <1 s
-                                                        loss
-                                                        episode
-``pipeline``                   as the RTL               pass        6,644,320 150 s
-``pipeline_no_hold``           ``HOLD_REGISTER`` 0      fails on    170,300   1 s
-                                                        state
-``pipeline_post_after_init``   ``POST_AFTER_INIT`` 1    fails on    85,228    <1 s
-                                                        init
-============================== ======================== =========== ========= =====
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 16 12 8
+
+   * - Run
+     - Constants
+     - Result
+     - States
+     - Time
+   * - ``message``
+     - current rules
+     - pass
+     - 1,845,716
+     - 14 s
+   * - ``message_superseded_fatal``
+     - ``SUPERSEDED_FATAL`` 1
+     - fails on fatal status
+     - 5,296
+     - <1 s
+   * - ``message_superseded_erp``
+     - ``SUPERSEDED_ERP`` 1
+     - fails on restart PSN
+     - 24,123
+     - 1 s
+   * - ``message_superseded_implied``
+     - ``SUPERSEDED_IMPLIED`` 1
+     - fails on loss episode
+     - 69,117
+     - <1 s
+   * - ``pipeline``
+     - as the RTL, 3 operations, 1 post of connection 1
+     - pass
+     - 3,714,874
+     - 131 s
+   * - ``pipeline_north``
+     - ``NORTH_REGISTER`` 1, ``OPERATIONS`` 2, ``OTHER_POSTS`` 2
+     - pass
+     - 1,182,432
+     - 34 s
+   * - ``pipeline_north_single``
+     - ``NORTH_REGISTER`` 1, ``OTHER_POSTS`` 0
+     - pass
+     - 2,566,512
+     - 75 s
+   * - ``pipeline_no_hold``
+     - ``HOLD_REGISTER`` 0
+     - fails on state
+     - 660,664
+     - 10 s
+   * - ``pipeline_unheld``
+     - ``POST_WAITS_INIT`` 0
+     - fails on init
+     - 28,505
+     - <1 s
+   * - ``pipeline_superseded_init``
+     - ``SUPERSEDED_INIT`` 1, otherwise as ``pipeline_north``
+     - fails on ring write
+     - 159,222
+     - 2 s
 
 Findings
 --------
@@ -336,17 +428,41 @@ The post path is now the only writer of word B, and a post waits only on a
 full ring and in an init's S2 cycle. Bench case: ``response_meets_post``.
 
 **Post accepted behind an init** (``model_post_after_init``). With posts
-allowed to follow an init into the slice at once, the variant
-``pipeline_post_after_init`` fails. The init takes its head from the post
-path's tail in its S2 cycle, so a post written into the ring between the
-init's acceptance and that cycle is discarded without a CQE. The slice takes
-the init into its input register while S1 and S2 are held, and the
-``INIT_CMD`` access completes then, so with a full completion queue a post
-that software makes after the access has completed can be discarded. This
-breaks the meeting point of init and post in the interface specification.
-Neither the specification nor the RTL has been changed for it yet. The
-engine bench posts to a connection only after its init has settled, so no
-bench case covers it.
+allowed to follow an init into the slice at once, and the post path waiting
+only in the init's S2 cycle, the model fails. The init takes its head from
+the post path's tail in its S2 cycle, so a post written into the ring
+between the init's acceptance and that cycle is discarded without a CQE. The
+slice takes the init into its input register while S1 and S2 are held, and
+the ``INIT_CMD`` access completes then, so with a full completion queue a
+post that software made after the access had completed could be lost. The
+post path now writes no post from the init's acceptance to the end of its
+S2 cycle (``POST_WAITS_INIT``), and the variant ``pipeline_unheld``, which
+waits only in the S2 cycle, must fail. Bench case: ``init_post_race``.
+
+**Post taken before an init** (Design review, row F2). The hold above also
+keeps a post that was already in the engine, outside the ring, when the
+slice accepted the init, and writes it behind the init with its PSN from
+before the init. The interface specification now lets the acceptance edge
+divide the connection's posts (section *Connection state*). A post written
+into the ring at or before that edge is emptied by the init, a post still
+outside the ring is discarded where it stands, and a post taken at that edge
+or later is kept. The model drops posts as described above, and the variant
+``pipeline_superseded_init`` keeps them, as release 1.1 did, and must fail.
+Its shortest trace is six edges long. A SEND of connection 0 is taken into
+the north register, and at the next edge the slice accepts the init of
+connection 0 while the SEND moves down into the post register. The post path
+holds the SEND while the init is in S0, S1 and S2, and at the sixth edge
+writes it at ring position 0, behind the head that the init set, with PSN 0
+from before the init. The table has no post at that position, so the
+ring-write check fails. With a READ in its place, a later sequence-error NAK
+at ``una`` would restart at the READ's first PSN, and an ACK covering it
+would complete the stale WQE. The search with 2 threads does not keep to the
+shortest trace, so the trace in the run's log varies, but it ends at the
+same check. The same configuration with the rule as specified is run as
+``pipeline_north`` and passes. Bench cases of the ECO: ``f2_stale_read``
+(the READ and NAK at the ports), ``init_edge_divide`` (posts at every edge
+around the acceptance) and ``init_stale_places`` (a stale post in every
+place and move above the ring).
 
 The pipeline model also settled the points below.
 

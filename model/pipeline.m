@@ -4,16 +4,22 @@ const
   DEPTH : 3;
   WIDTH : 2;
   POSTS : 4;
-  OTHER_POSTS : 2;
+  OTHER_POSTS : 1;
   OFFSETS : 3;
   OPERATIONS : 3;
+  INIT_CONN : 0;
 
   -- 0 takes S1's base from the macro output register in every cycle
   HOLD_REGISTER : 1;
 
-  -- 1 lets a post to a connection arrive while that connection's init is
-  -- still in S0 or S1
-  POST_AFTER_INIT : 0;
+  -- 1 puts back the init rule that the interface specification has replaced,
+  -- which keeps the posts of the connection that are outside the ring when
+  -- the slice accepts the init, as release 1.1 did
+  SUPERSEDED_INIT : 0;
+
+  -- 1 puts a register for the places above the slice in front of the slice's
+  -- post register, and 0 takes a post straight into the post register
+  NORTH_REGISTER : 0;
 
   -- 1 holds every post in the post path while an init is in S0, S1 or S2, as
   -- the design does; 0 holds it only while the init is in S2
@@ -85,7 +91,8 @@ type
   end;
 
 var
-  -- send scheduler, RX parser and configuration
+  -- send scheduler, RX parser and configuration, where the posts that are
+  -- kept are listed by ring position and posted is the next free one
   opcode_of : array[conn_t] of array[0..POSTS-1] of opcode_t;
   psn_of : array[conn_t] of array[0..POSTS-1] of psn_t;
   posted : array[conn_t] of pointer_t;
@@ -101,7 +108,11 @@ var
   mem_b : array[conn_t] of word_b;
   ring : array[conn_t] of array[slot_t] of entry_t;
 
-  -- post path
+  -- north register, which stands for every place above the slice, and the
+  -- slice's post register
+  north_valid : boolean;
+  north_conn : conn_t;
+  north_entry : entry_t;
   post_valid : boolean;
   post_conn : conn_t;
   post_entry : entry_t;
@@ -152,6 +163,7 @@ var
   s0_opens : array[boolean] of boolean;
   op_allowed : array[1..INIT_CHOICE] of boolean;
   post_allowed : array[1..POST_CHOICES] of boolean;
+  port_open : array[boolean] of boolean;
 
 -- descriptor rule of the specification
 function bound_of(d : op_t) : 0..POSTS+1;
@@ -413,7 +425,7 @@ var
 begin
   undefine d.psn;
   if choice = INIT_CHOICE then
-    d.conn := 0;
+    d.conn := INIT_CONN;
     d.kind := INIT;
     d.psn := 0;
     return d;
@@ -438,11 +450,6 @@ begin
   return d;
 end;
 
-function init_pending(c : conn_t) : boolean;
-begin
-  return s0_valid & s0.kind = INIT & s0.conn = c | s1_valid & s1.kind = INIT & s1.conn = c;
-end;
-
 function op_ok(choice : 1..INIT_CHOICE) : boolean;
 var
   d : op_t;
@@ -453,8 +460,7 @@ begin
   end;
   d := op_of(choice);
   if d.kind = INIT then
-    -- a post accepted before the init may be discarded by it, so none is in flight
-    return !(post_valid & post_conn = d.conn);
+    return true;
   end;
   if isundefined(d.psn) then
     return false;
@@ -491,13 +497,29 @@ var
   c : conn_t;
 begin
   c := post_conn_of(choice);
-  if POST_AFTER_INIT = 0 & init_pending(c) then
-    return false;
-  end;
   if c = 1 then
     return posted[1] < OTHER_POSTS;
   end;
   return posted[0] < POSTS;
+end;
+
+-- posts of the init's connection outside the ring when the slice accepts it
+function register_discards(accepting : boolean) : boolean;
+begin
+  return SUPERSEDED_INIT = 0 & accepting & post_valid & post_conn = INIT_CONN
+    & !commit_now;
+end;
+
+function north_discards(accepting : boolean) : boolean;
+begin
+  return SUPERSEDED_INIT = 0 & accepting & north_valid & north_conn = INIT_CONN;
+end;
+
+-- the move down to the slice, into a register that empties at this edge
+function north_moves(accepting : boolean) : boolean;
+begin
+  return north_valid & !north_discards(accepting)
+    & (!post_valid | commit_now | register_discards(accepting));
 end;
 
 procedure derive();
@@ -516,20 +538,27 @@ begin
     op_allowed[choice] := op_ok(choice);
   end;
   for choice : 1..POST_CHOICES do
-    post_allowed[choice] := post_ok(choice) & (!post_valid | commit_now);
+    post_allowed[choice] := post_ok(choice);
+  end;
+  for accepting : boolean do
+    if NORTH_REGISTER = 1 then
+      port_open[accepting] := !north_valid | north_discards(accepting) | north_moves(accepting);
+    else
+      port_open[accepting] := !post_valid | commit_now | register_discards(accepting);
+    end;
   end;
 end;
 
 function idle() : boolean;
 begin
-  return !s0_valid & !s1_valid & !s2_valid & !pending_valid & !post_valid;
+  return !s0_valid & !s1_valid & !s2_valid & !pending_valid & !post_valid & !north_valid;
 end;
 
 -- a post held by a ring whose entries are all live waits for an ACK, as specified
 function settled() : boolean;
 begin
   return !s0_valid & !s1_valid & !s2_valid & !pending_valid
-    & (!post_valid | tail_copy[post_conn] - cpl_next[post_conn] = DEPTH);
+    & (post_valid & tail_copy[post_conn] - cpl_next[post_conn] = DEPTH | !post_valid & !north_valid);
 end;
 
 -- work left, which every cycle without input or refusal must reduce
@@ -555,6 +584,9 @@ begin
   end;
   if post_valid then
     total := total + 1;
+  end;
+  if north_valid then
+    total := total + 2;
   end;
   return total;
 end;
@@ -595,6 +627,9 @@ begin
   end;
   undefine ring;
 
+  north_valid := false;
+  undefine north_conn;
+  undefine north_entry;
   post_valid := false;
   undefine post_conn;
   undefine post_entry;
@@ -634,8 +669,7 @@ ruleset op_choice : 0..INIT_CHOICE; post_choice : 0..POST_CHOICES; stall : boole
   rule "clock"
     (!stall | stall_allowed)
     & (op_choice = 0 | op_allowed[op_choice] & s0_opens[stall])
-    & (post_choice = 0 | post_allowed[post_choice]
-       & (POST_AFTER_INIT = 1 | !(op_choice = INIT_CHOICE & post_conn_of(post_choice) = 0)))
+    & (post_choice = 0 | post_allowed[post_choice] & port_open[op_choice = INIT_CHOICE])
   ==>
   var
     c2 : conn_t;
@@ -658,6 +692,10 @@ ruleset op_choice : 0..INIT_CHOICE; post_choice : 0..POST_CHOICES; stall : boole
     old_pending_a : word_a;
     old_pending_count : level_t;
     d : op_t;
+    accepting : boolean;
+    register_discard : boolean;
+    north_discard : boolean;
+    north_move : boolean;
     draining : boolean;
     work : 0..32*DEPTH;
   begin
@@ -667,6 +705,10 @@ ruleset op_choice : 0..INIT_CHOICE; post_choice : 0..POST_CHOICES; stall : boole
     if op_choice > 0 then
       d := op_of(op_choice);
     end;
+    accepting := op_choice = INIT_CHOICE;
+    register_discard := register_discards(accepting);
+    north_discard := north_discards(accepting);
+    north_move := north_moves(accepting);
 
     -- S2
     undefine c2;
@@ -838,6 +880,11 @@ ruleset op_choice : 0..INIT_CHOICE; post_choice : 0..POST_CHOICES; stall : boole
     end;
     if commit_now then
       assert !s2_init "two writes of word B at one edge";
+      assert tail_copy[post_conn] < POSTS
+        & !isundefined(psn_of[post_conn][tail_copy[post_conn]])
+        & psn_of[post_conn][tail_copy[post_conn]] = post_entry.psn
+        & opcode_of[post_conn][tail_copy[post_conn]] = post_entry.opcode
+        "ring write other than the next kept post";
       slot := tail_copy[post_conn] % DEPTH;
       assert isundefined(ring[post_conn][slot].psn) "post overwrites a live ring entry";
       ring[post_conn][slot] := post_entry;
@@ -909,22 +956,62 @@ ruleset op_choice : 0..INIT_CHOICE; post_choice : 0..POST_CHOICES; stall : boole
       s0 := d;
       s0_seen := tail_copy[d.conn];
       sent := sent + 1;
+      -- The acceptance edge divides the posts. Those in the ring after this
+      -- edge's write stay until the init empties it, every other one taken
+      -- before this edge is gone, and the next one taken follows them.
       if d.kind = INIT then
         next_psn[d.conn] := d.psn;
+        for k := 0 to POSTS - 1 do
+          if tail_copy[d.conn] <= k then
+            undefine opcode_of[d.conn][k];
+            undefine psn_of[d.conn][k];
+          end;
+        end;
+        posted[d.conn] := tail_copy[d.conn];
         psn_base[d.conn] := posted[d.conn];
       end;
     end;
 
-    if post_choice > 0 then
+    -- discards at the init's acceptance, then the move down to the slice
+    if register_discard then
+      post_valid := false;
+      undefine post_conn;
+      undefine post_entry;
+    end;
+    if north_discard then
+      north_valid := false;
+      undefine north_conn;
+      undefine north_entry;
+    end;
+    if north_move then
       assert !post_valid "post register still full";
       post_valid := true;
-      post_conn := post_conn_of(post_choice);
-      post_entry.psn := next_psn[post_conn];
-      post_entry.opcode := post_opcode_of(post_choice);
-      opcode_of[post_conn][posted[post_conn]] := post_entry.opcode;
-      psn_of[post_conn][posted[post_conn]] := post_entry.psn;
-      posted[post_conn] := posted[post_conn] + 1;
-      next_psn[post_conn] := next_psn[post_conn] + 1;
+      post_conn := north_conn;
+      post_entry := north_entry;
+      north_valid := false;
+      undefine north_conn;
+      undefine north_entry;
+    end;
+
+    if post_choice > 0 then
+      assert !north_valid "north register still full";
+      north_valid := true;
+      north_conn := post_conn_of(post_choice);
+      north_entry.psn := next_psn[north_conn];
+      north_entry.opcode := post_opcode_of(post_choice);
+      opcode_of[north_conn][posted[north_conn]] := north_entry.opcode;
+      psn_of[north_conn][posted[north_conn]] := north_entry.psn;
+      posted[north_conn] := posted[north_conn] + 1;
+      next_psn[north_conn] := next_psn[north_conn] + 1;
+      if NORTH_REGISTER = 0 then
+        assert !post_valid "post register still full";
+        post_valid := true;
+        post_conn := north_conn;
+        post_entry := north_entry;
+        north_valid := false;
+        undefine north_conn;
+        undefine north_entry;
+      end;
     end;
 
     if draining then
@@ -939,4 +1026,9 @@ invariant "idle memories equal the reference"
   idle() -> forall c : conn_t do
     mem_a[c] = ref[c].a & mem_b[c] = ref[c].b & cpl_next[c] = ref[c].a.head
     & occupancy[c] = ref[c].b.tail - ref[c].a.head
+  end;
+
+invariant "kept post missing from the ring"
+  idle() -> forall c : conn_t do
+    tail_copy[c] = posted[c]
   end;

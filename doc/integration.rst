@@ -874,6 +874,10 @@ Hand-off views
 and the Hand-off views document lists the files. The engine is delivered
 as its top with the slice's views beside it, and with a timing model of the
 whole engine (``ack_engine_CORNER.lib``) for the chip's block-level timing.
+The netlists and SPEF files of both levels are those of the sign-off run
+that judged each layout, and the constraints and the timing models of both
+levels are written from those parasitics, so the chip times the engine on
+the extraction that signed it off.
 
 .. list-table::
    :header-rows: 1
@@ -894,16 +898,21 @@ whole engine (``ack_engine_CORNER.lib``) for the chip's block-level timing.
        ``ack_slice.v`` and ``ack_slice_CORNER.spef`` read under each slice
        instance, and ``ack_engine_MODE.sdc``
      - SRAM timing rests on the kit's typical-only views at every corner.
-       The kit has one RC corner, so the three SPEF files of a level hold
-       the same parasitics.
+       Sign-off extracts the kit's one RC corner, so the three SPEF files
+       of a level hold the same parasitics.
    * - Block-level timing of the chip, with the engine as one cell
      - ``ack_engine_CORNER.lib`` at the slow, typical and fast corners
      - Holds only the arcs at the engine's ports, with the slices' insides
-       as their own views. Read back against flat timing of the ports:
-       within 2.3 ps where each check binds, and 6.3 ps optimistic for setup
-       at ``cqe_ready`` at the typical corner. The model counts its checks
-       from its clock pin, so the asynchronous inputs' bounds must be set at
-       the chip from the clock at the engine's registers.
+       as their own views. Read back against flat timing of the ports on
+       sign-off's parasitics, for each edge: within 1.6 ps at every port
+       but ``cqe_ready`` on release 1.1's layouts. The layout tool's model
+       writer leaves out the full adder's arcs from ``CON`` to ``SN``, so
+       the setup arc of a rising ``cqe_ready`` is 18.8 ps optimistic at the
+       slow corner (11.5 ps typical, 7.9 ps fast), and the chip must have it
+       arrive that much earlier than the model asks (Hand-off views, Full
+       adders in the model). The model counts its checks from its clock
+       pin, so the asynchronous inputs' bounds must be set at the chip from
+       the clock at the engine's registers.
    * - Functional and power-aware simulation
      - ``ack_engine.v``, ``ack_slice.v`` and the two UPF files
      - exact
@@ -918,7 +927,9 @@ whole engine (``ack_engine_CORNER.lib``) for the chip's block-level timing.
 The slice's timing models hold only the arcs at its pins, so timing the top
 with them leaves out the paths inside the slices. ``make handoff-readback``
 reads the views back as they stand and fails on any view that does not read
-(Hand-off views, Read-back).
+or any finding that fails (Hand-off views, Read-back). On release 1.1's
+layouts it fails on the rising edge of ``cqe_ready`` at the slow corner and
+passes everything else.
 
 Figures
 -------

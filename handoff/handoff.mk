@@ -60,20 +60,73 @@ upf-selftest: upf/ack_engine.upf upf/check.tcl upf/selftest.sh $(TOP_SYNTH)/synt
 	  upf/selftest.sh $(abspath $(UPF_BUILD))/faults
 
 # hand-off views
+# The views come from the final layout of each level and from the whole
+# sign-off run that judged it: the run's layout netlist and its extraction
+# are handed off as they stand, and the timing views are written from that
+# extraction. HANDOFF_FROM=eco takes the ECO's layouts and runs.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift sleep
+HANDOFF_PROCESS_slow := SS
+HANDOFF_PROCESS_typical := TT
+HANDOFF_PROCESS_fast := FF
 
-# The kit's extraction rules hold one RC corner, so every corner is
-# extracted with the same file until the kit has more.
-HANDOFF_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-HANDOFF_RULES_slow ?= $(HANDOFF_RULES)
-HANDOFF_RULES_typical ?= $(HANDOFF_RULES)
-HANDOFF_RULES_fast ?= $(HANDOFF_RULES)
+HANDOFF_FROM ?= base
+ifeq ($(HANDOFF_FROM),base)
+HANDOFF_SLICE_LAYOUT ?= $(SLICE_BUILD)
+HANDOFF_TOP_LAYOUT ?= $(TOP_BUILD)
+HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/ack_slice
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/ack_engine
+HANDOFF_SLICE_SYNTH ?= $(SLICE_SYNTH)
+HANDOFF_TOP_SYNTH ?= $(TOP_SYNTH)
+HANDOFF_DESIGNS ?=
+else ifeq ($(HANDOFF_FROM),eco)
+HANDOFF_SLICE_LAYOUT ?= $(BUILD)/slice_eco
+HANDOFF_TOP_LAYOUT ?= $(BUILD)/top_eco
+HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/ack_slice_eco
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/ack_engine_eco
+HANDOFF_SLICE_SYNTH ?= $(BUILD)/ack_slice_eco/synth
+HANDOFF_TOP_SYNTH ?= $(BUILD)/ack_engine_eco/synth
+HANDOFF_DESIGNS ?= _eco
+else
+$(error HANDOFF_FROM is base or eco, not $(HANDOFF_FROM))
+endif
+
+# sources of the equivalence and power intent checks
+HANDOFF_SLICE_SOURCES = $(call synth_json_files,designs/ack_slice$(HANDOFF_DESIGNS).json)
+HANDOFF_SLICE_INCLUDES = $(call synth_json_includes,designs/ack_slice$(HANDOFF_DESIGNS).json)
+HANDOFF_TOP_SOURCES = $(call synth_json_files,designs/ack_engine$(HANDOFF_DESIGNS).json)
+HANDOFF_TOP_INCLUDES = $(call synth_json_includes,designs/ack_engine$(HANDOFF_DESIGNS).json)
+HANDOFF_TOP_RTL = $(filter %/top/ack_engine.sv,$(HANDOFF_TOP_SOURCES))
 
 HANDOFF_RUN = HANDOFF_OUT=$(abspath $(dir $@)) HANDOFF_FLOW=$(abspath flow) THREADS=$(PNR_THREADS) $(PNR_RUN) handoff/views.tcl
 
-# level, layout folder, extra Liberty for timing, netlist outputs, netlist variables
+# The sign-off run must have judged exactly the layout that is handed off,
+# and must hold its layout netlist and the SPEF file of each corner. Its log
+# changes only with the files, so the copies are redone only then.
+# level, layout folder, sign-off run, other files that the run read
+define handoff_run
+$(HANDOFF)/$(1)/signoff.log: $(2)/6_final.def $(2)/6_final.gds $(4) handoff/signoff_run.tcl FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2)/6_final.def $(2)/6_final.gds $(4) $(3)/layout/final.v \
+	  $(foreach process,SS TT FF,$(3)/parasitics/$(process).spef) 2>&1 \
+	  | tclsh handoff/signoff_run.tcl $(3) $(2)/6_final.def $(2)/6_final.gds $(4) > $$@.new \
+	  || { cat $$@.new; rm -f $$@.new; exit 1; }
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/signoff.log
+	cp $(3)/layout/final.v $$@
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/signoff.log
+	cp $(3)/parasitics/$$(HANDOFF_PROCESS_$$*).spef $$@
+endef
+
+$(eval $(call handoff_run,ack_slice,$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_SIGNOFF),))
+$(eval $(call handoff_run,ack_engine,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_SIGNOFF),\
+  $(HANDOFF_SLICE_LAYOUT)/ack_slice.lef $(HANDOFF_SLICE_LAYOUT)/6_final.gds))
+
+# level, layout folder, Liberty of the blocks inside by corner (% for the
+# corner), outputs of the database session, its further variables
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: $(2)/6_final.gds
 	mkdir -p $$(dir $$@)
@@ -84,40 +137,47 @@ $(4) &: $(2)/6_final.odb handoff/views.tcl
 	HANDOFF_DESIGN=$(1) HANDOFF_VIEW=netlist HANDOFF_DB=$$(abspath $$<) $(5) $$(HANDOFF_RUN) \
 	  > $(HANDOFF)/$(1)/netlist.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/netlist.log; rm -f $(4); exit 1; }
 
-$(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.odb handoff/views.tcl
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_slow.spef $(subst %,slow,$(3)) \
+  $(wildcard constraints/$(1)*.sdc) handoff/views.tcl
 	mkdir -p $$(dir $$@)
-	HANDOFF_DESIGN=$(1) HANDOFF_VIEW=spef HANDOFF_CORNER=$$* HANDOFF_RULES=$$(HANDOFF_RULES_$$*) \
-	  HANDOFF_DB=$$(abspath $$<) $$(HANDOFF_RUN) > $(HANDOFF)/$(1)/spef_$$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF)/$(1)/spef_$$*.log; rm -f $$@; exit 1; }
-
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_slow.spef $(3) $(wildcard constraints/$(1)*.sdc) handoff/views.tcl
-	mkdir -p $$(dir $$@)
-	HANDOFF_DESIGN=$(1) HANDOFF_VIEW=sdc HANDOFF_MODE=$$* HANDOFF_DB=$$(abspath $$<) \
-	  HANDOFF_SPEF=$$(abspath $(HANDOFF)/$(1)/$(1)_slow.spef) HANDOFF_LIBS="$(abspath $(3))" \
+	HANDOFF_DESIGN=$(1) HANDOFF_VIEW=sdc HANDOFF_MODE=$$* HANDOFF_CORNER=slow HANDOFF_DB=$$(abspath $$<) \
+	  HANDOFF_SPEF=$$(abspath $(HANDOFF)/$(1)/$(1)_slow.spef) HANDOFF_LIBS="$(abspath $(subst %,slow,$(3)))" \
 	  HANDOFF_SDC=$$(abspath constraints/$(1)$$(if $$(filter func,$$*),,_$$*).sdc) $$(HANDOFF_RUN) \
 	  > $(HANDOFF)/$(1)/sdc_$$*.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/sdc_$$*.log; rm -f $$@; exit 1; }
 	@if grep -E '$$(PNR_SDC_FAULTS)' $(HANDOFF)/$(1)/sdc_$$*.log; then \
 	  echo "$$*: the constraints name objects that do not exist"; rm -f $$@; exit 1; fi
 
-$(HANDOFF)/$(1)/$(1).upf: upf/$(1).upf $(UPF_BUILD)/$(1)_final.log
+# timing model of the level, each corner in a session of its own
+$(HANDOFF)/$(1)/$(1)_%.lib: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_%.spef $(3) $$(HANDOFF_MODEL_SDC_$(1)) \
+  $(wildcard constraints/$(1)*.sdc) handoff/views.tcl
+	mkdir -p $$(dir $$@)
+	HANDOFF_DESIGN=$(1) HANDOFF_VIEW=model HANDOFF_CORNER=$$* HANDOFF_DB=$$(abspath $$<) \
+	  HANDOFF_SPEF=$$(abspath $(HANDOFF)/$(1)/$(1)_$$*.spef) HANDOFF_LIBS="$$(abspath $$(subst %,$$*,$(3)))" \
+	  HANDOFF_SDC=$$(abspath $$(HANDOFF_MODEL_SDC_$(1))) $$(HANDOFF_RUN) > $(HANDOFF)/$(1)/model_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/model_$$*.log; rm -f $$@; exit 1; }
+	@if grep -E '$$(PNR_SDC_FAULTS)' $(HANDOFF)/$(1)/model_$$*.log; then \
+	  echo "$$*: the constraints name objects that do not exist"; rm -f $$@; exit 1; fi
+
+$(HANDOFF)/$(1)/$(1).upf: upf/$(1).upf $(HANDOFF)/upf/$(1)_final.log
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).gds $(4) $(HANDOFF)/$(1)/$(1).upf \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(4) $(HANDOFF)/$(1)/$(1).upf \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 endef
 
-$(eval $(call handoff_level,ack_slice,$(SLICE_BUILD),,$(HANDOFF)/ack_slice/ack_slice.v $(HANDOFF)/ack_slice/ack_slice_power.v,))
-$(eval $(call handoff_level,ack_engine,$(TOP_BUILD),$(SLICE_BUILD)/ack_slice_slow.lib,\
-  $(HANDOFF)/ack_engine/ack_engine.v $(HANDOFF)/ack_engine/ack_engine_power.v $(HANDOFF)/ack_engine/ack_engine.lef,HANDOFF_ABSTRACT=1))
+# The models carry no driving cell, so that no driver is counted into their
+# arcs. The top's slices are timed by the slice's models of the hand-off.
+HANDOFF_MODEL_SDC_ack_slice ?= constraints/ack_slice_views.sdc
+HANDOFF_MODEL_SDC_ack_engine ?= constraints/ack_engine_views.sdc
 
-# block views of the slice, as its layout wrote them
-$(HANDOFF)/ack_slice/ack_slice.lef: $(SLICE_BUILD)/ack_slice.lef
-	mkdir -p $(dir $@)
-	cp $< $@
+$(eval $(call handoff_level,ack_slice,$(HANDOFF_SLICE_LAYOUT),,$(HANDOFF)/ack_slice/ack_slice_power.v,))
+$(eval $(call handoff_level,ack_engine,$(HANDOFF_TOP_LAYOUT),$(HANDOFF)/ack_slice/ack_slice_%.lib,\
+  $(HANDOFF)/ack_engine/ack_engine_power.v $(HANDOFF)/ack_engine/ack_engine.lef,HANDOFF_ABSTRACT=1))
 
-$(HANDOFF)/ack_slice/ack_slice_%.lib: $(SLICE_BUILD)/ack_slice_%.lib
+# the slice's abstract, as its layout wrote it
+$(HANDOFF)/ack_slice/ack_slice.lef: $(HANDOFF_SLICE_LAYOUT)/ack_slice.lef
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -125,28 +185,20 @@ $(HANDOFF)/ack_engine/bumps.csv: flow/top/bumps.csv
 	mkdir -p $(dir $@)
 	cp $< $@
 
-HANDOFF_FILES += $(HANDOFF)/ack_slice/ack_slice.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ack_slice/ack_slice_$(corner).lib) \
-  $(HANDOFF)/ack_engine/bumps.csv
+HANDOFF_FILES += $(HANDOFF)/ack_slice/ack_slice.lef $(HANDOFF)/ack_engine/bumps.csv
 
-# timing model of the top, each corner in a session of its own
-# The slices are timed by their own views of the same corner, as in the
-# top's flow, and the constraints carry no driving cell.
-HANDOFF_MODEL_SDC ?= constraints/ack_engine_views.sdc
-HANDOFF_MODEL_INPUTS := $(HANDOFF_MODEL_SDC) constraints/ack_engine_clocks.sdc constraints/ack_engine_crossings.sdc \
-  handoff/views.tcl
+# power intent, checked against the layouts that are handed off
+# The checks keep their logs in the hand-off, whatever UPF_BUILD the command
+# line gives, so that a hand-off of other layouts never finds them done.
+$(HANDOFF)/upf/ack_slice_final.log: upf/ack_slice.upf upf/check.tcl $(HANDOFF_SLICE_LAYOUT)/6_final.def
+	$(let UPF_BUILD,$(HANDOFF)/upf,\
+	  $(call upf_check,ack_slice,ack_slice_final,UPF_TOP=ack_slice UPF_DEF=$(HANDOFF_SLICE_LAYOUT)/6_final.def))
 
-$(HANDOFF)/ack_engine/ack_engine_%.lib: $(TOP_BUILD)/6_final.odb $(HANDOFF)/ack_engine/ack_engine_%.spef \
-  $(SLICE_BUILD)/ack_slice_%.lib $(HANDOFF_MODEL_INPUTS)
-	mkdir -p $(dir $@)
-	HANDOFF_DESIGN=ack_engine HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_DB=$(abspath $<) \
-	  HANDOFF_SPEF=$(abspath $(word 2,$^)) HANDOFF_LIBS=$(abspath $(word 3,$^)) HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) \
-	  $(HANDOFF_RUN) > $(HANDOFF)/ack_engine/model_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF)/ack_engine/model_$*.log; rm -f $@; exit 1; }
-	@if grep -E '$(PNR_SDC_FAULTS)' $(HANDOFF)/ack_engine/model_$*.log; then \
-	  echo "$*: the constraints name objects that do not exist"; rm -f $@; exit 1; fi
-
-HANDOFF_FILES += $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ack_engine/ack_engine_$(corner).lib)
+$(HANDOFF)/upf/ack_engine_final.log: upf/ack_engine.upf upf/check.tcl $(HANDOFF_TOP_LAYOUT)/6_final.def \
+  $(HANDOFF_SLICE_LAYOUT)/ack_slice.lef flow/top/bumps.csv $(HANDOFF_TOP_RTL)
+	$(let UPF_BUILD UPF_TOP_RTL,$(HANDOFF)/upf $(HANDOFF_TOP_RTL),\
+	  $(call upf_check,ack_engine,ack_engine_final,$(UPF_TOP_ENV) UPF_DEF=$(HANDOFF_TOP_LAYOUT)/6_final.def \
+	  UPF_LEFS=$(HANDOFF_SLICE_LAYOUT)/ack_slice.lef))
 
 .PHONY: handoff handoff-slice handoff-top
 handoff: $(HANDOFF)/MANIFEST.sha256
@@ -169,7 +221,10 @@ READBACK ?= $(BUILD)/readback
 READBACK_THREADS ?= 2
 READBACK_JOBS ?= 1
 READBACK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(HANDOFF) READBACK=$(READBACK)
-READBACK_HELD = -o $(SLICE_SYNTH)/synth.v -o $(TOP_SYNTH)/synth.v
+READBACK_HELD = -o $(HANDOFF_SLICE_SYNTH)/synth.v -o $(HANDOFF_TOP_SYNTH)/synth.v
+READBACK_SOURCES = EQ_SLICE_SYNTH=$(HANDOFF_SLICE_SYNTH) EQ_TOP_SYNTH=$(HANDOFF_TOP_SYNTH) \
+  EQ_SLICE_SOURCES="$(HANDOFF_SLICE_SOURCES)" EQ_SLICE_INCLUDES="$(HANDOFF_SLICE_INCLUDES)" \
+  EQ_TOP_SOURCES="$(HANDOFF_TOP_SOURCES)" EQ_TOP_INCLUDES="$(HANDOFF_TOP_INCLUDES)"
 READBACK_HEADER := check	file	mode	corner	value	verdict	detail
 
 READBACK_TIMING := $(foreach level,slice top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -219,15 +274,14 @@ $(READBACK)/timing/%/rows.tsv: FORCE
 # Flat timing reads the netlists and parasitics of both levels, those of the
 # hand-off unless named here, and the top's functional constraints. In a
 # parasitics path {corner} stands for slow, typical or fast and {process}
-# for SS, TT or FF. It writes each port's slack and the wrapper's
-# constraints, in which every port delay counts from the clock edge. The
-# model is then timed in a wrapper under those constraints. A model more
-# optimistic than flat timing by more than READBACK_MODEL_SETUP or
-# READBACK_MODEL_HOLD (ps) at any port fails, at the corners where that
-# check signs the design off: setup at the slow corner, hold at the slow and
-# the fast one. Elsewhere the difference is recorded only, because the
-# release 1.1 model read 6.3 ps optimistic for setup at cqe_ready at the
-# typical corner, where that port has 239 ps of slack.
+# for SS, TT or FF. It writes each port's slack for a rising and a falling
+# edge and the wrapper's constraints, in which every port delay counts from
+# the clock edge. The model is then timed in a wrapper under those
+# constraints. A model more optimistic than flat timing by more than
+# READBACK_MODEL_SETUP or READBACK_MODEL_HOLD (ps) at any port and edge
+# fails, at the corners where that check signs the design off: setup at the
+# slow corner, hold at the slow and the fast one. Elsewhere the difference
+# is recorded only.
 READBACK_MODEL_SETUP ?= 5
 READBACK_MODEL_HOLD ?= 5
 READBACK_MODEL_SETUP_CORNERS ?= slow
@@ -243,11 +297,11 @@ READBACK_PROCESS_fast := FF
 # corner, path
 readback_path = $(abspath $(subst {corner},$(1),$(subst {process},$(READBACK_PROCESS_$(1)),$(2))))
 
-# corner, output folder
+# corner, output folder, further variables
 readback_flat = TIMING_LEVEL=flat TIMING_CORNER=$(READBACK_PROCESS_$(1)) TIMING_SEQ_DIR=$(abspath $(FLAT_BUILD)/lib) \
   TOP_NETLIST=$(abspath $(READBACK_FLAT_TOP_NETLIST)) TOP_SPEF=$(call readback_path,$(1),$(READBACK_FLAT_TOP_SPEF)) \
   SLICE_NETLIST=$(abspath $(READBACK_FLAT_SLICE_NETLIST)) SLICE_SPEF=$(call readback_path,$(1),$(READBACK_FLAT_SLICE_SPEF)) \
-  PORT_TIMING_SDC=$(abspath constraints/ack_engine.sdc) PORT_TIMING_OUT=$(abspath $(2)) \
+  PORT_TIMING_SDC=$(abspath constraints/ack_engine.sdc) PORT_TIMING_OUT=$(abspath $(2)) $(3) \
   sta -no_splash -threads $(READBACK_THREADS) -exit handoff/port_timing.tcl > $(2)/session.log 2>&1
 
 # corner, flat timing folder, output folder, further variables
@@ -267,9 +321,12 @@ $(READBACK)/model/%/rows.tsv: FORCE
 
 # The read-back of the model must pass the slow model and fail on a copy
 # with one arc 20% faster, on one without the pin pwr_sw_req and on one cut
-# off halfway.
+# off halfway. The model writer leaves out the full adder's arcs from CON to
+# SN, which makes the model optimistic at cqe_ready, so flat timing leaves
+# them out here too. The selftest then judges the comparison alone.
 READBACK_SELFTEST := $(READBACK)/selftest
 READBACK_FAULTS := $(READBACK_SELFTEST)/faults
+READBACK_SELFTEST_ARCS := PORT_TIMING_DISABLE='*/FAx1_ASAP7_75t_* CON SN'
 
 # case, model, expected verdict, pattern of the row
 define model_verdict
@@ -291,10 +348,10 @@ handoff-readback-selftest:
 	@mkdir -p $(READBACK_SELFTEST)/flat
 	@test -f $(HANDOFF)/ack_engine/ack_engine_slow.lib || { echo "no $(HANDOFF)/ack_engine/ack_engine_slow.lib"; exit 1; }
 	@$(READBACK_MAKE) -s $(FLAT_SEQ_LIBS)
-	$(call readback_flat,slow,$(READBACK_SELFTEST)/flat)
+	$(call readback_flat,slow,$(READBACK_SELFTEST)/flat,$(READBACK_SELFTEST_ARCS))
 	CASE_MODEL=$(HANDOFF)/ack_engine/ack_engine_slow.lib CASE_OUT=$(READBACK_FAULTS) tclsh tests/cases/timing_model_faults.tcl
 	$(call model_verdict,good,$(HANDOFF)/ack_engine/ack_engine_slow.lib,pass,^model[[:space:]].*[[:space:]]pass[[:space:]])
-	$(call model_verdict,scaled_arc,$(READBACK_FAULTS)/scaled_arc.lib,FAIL,^model[[:space:]].*[[:space:]]FAIL[[:space:]].*cqe setup \+[0-9.]+ ps at cqe_valid)
+	$(call model_verdict,scaled_arc,$(READBACK_FAULTS)/scaled_arc.lib,FAIL,^model[[:space:]].*[[:space:]]FAIL[[:space:]].*cqe setup \+[0-9.]+ ps at cqe_valid (rise|fall))
 	$(call model_verdict,missing_port,$(READBACK_FAULTS)/missing_port.lib,FAIL,^model[[:space:]].*[[:space:]]FAIL[[:space:]].*pwr_sw: pwr_sw_req without setup timing in the model)
 	$(call model_verdict,unreadable,$(READBACK_FAULTS)/unreadable.lib,FAIL,^model[[:space:]].*[[:space:]]FAIL[[:space:]]not read: )
 
@@ -302,7 +359,7 @@ $(READBACK)/equivalence/ack_slice/rows.tsv: FORCE
 	@rm -rf $(@D) $(READBACK)/verif
 	@mkdir -p $(@D) $(READBACK)/verif/ack_slice
 	@if cp $(HANDOFF)/ack_slice/ack_slice.v $(READBACK)/verif/ack_slice/layout.v && \
-	  $(READBACK_MAKE) $(READBACK_HELD) -o $(READBACK)/verif/ack_slice/layout.v VERIF=$(READBACK)/verif \
+	  $(READBACK_MAKE) $(READBACK_HELD) -o $(READBACK)/verif/ack_slice/layout.v VERIF=$(READBACK)/verif $(READBACK_SOURCES) \
 	  EQ_THREADS=$(READBACK_THREADS) equivalence-slice > $(@D)/session.log 2>&1; then \
 	  $(call readback_row,equivalence,ack_slice.v,pass,equal to the RTL); \
 	else $(call readback_row,equivalence,ack_slice.v,FAIL,see $(@D)/session.log); fi
@@ -312,7 +369,7 @@ $(READBACK)/equivalence/ack_engine/rows.tsv: FORCE
 	@mkdir -p $(@D)
 	@if [ -f $(HANDOFF)/ack_engine/ack_engine.v ] && \
 	  $(READBACK_MAKE) $(READBACK_HELD) -o $(HANDOFF)/ack_engine/ack_engine.v EQ_TOP_NETLIST=$(HANDOFF)/ack_engine/ack_engine.v \
-	  VERIF=$(READBACK)/verif-top EQ_THREADS=$(READBACK_THREADS) equivalence-top > $(@D)/session.log 2>&1; then \
+	  VERIF=$(READBACK)/verif-top $(READBACK_SOURCES) EQ_THREADS=$(READBACK_THREADS) equivalence-top > $(@D)/session.log 2>&1; then \
 	  $(call readback_row,equivalence,ack_engine.v,pass,equal to the RTL with the slices as black boxes); \
 	else $(call readback_row,equivalence,ack_engine.v,FAIL,see $(@D)/session.log); fi
 
@@ -325,14 +382,15 @@ $(READBACK)/upf/%/rows.tsv: FORCE
 	else $(call readback_row,upf,$*.upf,FAIL,see $(@D)/session.log); fi
 
 .PHONY: readback-upf-ack_slice readback-upf-ack_engine
-readback-upf-%: UPF_BUILD = $(READBACK)/upf/check
 readback-upf-ack_slice:
-	$(call upf_check,ack_slice,ack_slice,UPF_TOP=ack_slice UPF_FILE=$(HANDOFF)/ack_slice/ack_slice.upf \
-	  UPF_NETLIST=$(HANDOFF)/ack_slice/ack_slice.v)
+	$(let UPF_BUILD,$(READBACK)/upf/check,\
+	  $(call upf_check,ack_slice,ack_slice,UPF_TOP=ack_slice UPF_FILE=$(HANDOFF)/ack_slice/ack_slice.upf \
+	  UPF_NETLIST=$(HANDOFF)/ack_slice/ack_slice.v))
 
 readback-upf-ack_engine:
-	$(call upf_check,ack_engine,ack_engine,$(UPF_TOP_ENV) UPF_FILE=$(HANDOFF)/ack_engine/ack_engine.upf \
+	$(let UPF_BUILD UPF_TOP_RTL,$(READBACK)/upf/check $(HANDOFF_TOP_RTL),\
+	  $(call upf_check,ack_engine,ack_engine,$(UPF_TOP_ENV) UPF_FILE=$(HANDOFF)/ack_engine/ack_engine.upf \
 	  UPF_BUMPS=$(HANDOFF)/ack_engine/bumps.csv UPF_NETLIST=$(HANDOFF)/ack_engine/ack_engine.v \
-	  UPF_LEFS=$(HANDOFF)/ack_slice/ack_slice.lef)
+	  UPF_LEFS=$(HANDOFF)/ack_slice/ack_slice.lef))
 
 endif

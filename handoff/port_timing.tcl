@@ -3,6 +3,13 @@ set out $::env(PORT_TIMING_OUT)
 file mkdir $out
 source $root/scripts/read_level.tcl
 
+# arcs left out, as Liberty cells, from pin and to pin
+if {[info exists ::env(PORT_TIMING_DISABLE)]} {
+  foreach {cells from to} $::env(PORT_TIMING_DISABLE) {
+    set_disable_timing -from $from -to $to [get_lib_cells $cells]
+  }
+}
+
 # The port budgets count from the mean clock arrival at the top's own
 # registers. The slices' clock roots are held while the constraints are
 # read, so that the reference register is not chosen inside a slice.
@@ -98,14 +105,16 @@ foreach {names bound} $bounds {
 close $wrapper
 close $references
 
-# slack at every port
+# slack at every port, setup and hold for a rising and a falling edge
 # OpenSTA reports a slack at an input that drives nothing, which the
 # read-back must not take for a path, so the loads of each input are
 # counted. A port's net has the port's name.
 proc slacks {} {
   set found {}
   foreach port [get_ports *] {
-    dict set found [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+    dict set found [get_full_name $port] [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      get_property $port $property
+    }]
   }
   return $found
 }
@@ -124,7 +133,7 @@ dict for {name slack} [slacks] {
     set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
   }
   set bounded [expr {[lsearch -exact [concat {*}[dict keys $bounds]] $name] >= 0}]
-  set top_setup [expr {$bounded ? [lindex [dict get $under_bound $name] 0] : "-"}]
+  set top_setup [expr {$bounded ? [tcl::mathfunc::min {*}[lrange [dict get $under_bound $name] 0 1]] : "-"}]
   puts $ports [join [list $name $direction {*}$slack $loads $top_setup] \t]
 }
 close $ports

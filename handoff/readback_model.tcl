@@ -94,14 +94,15 @@ close $file
 set file [open $flat/ports.tsv]
 set flat_slack {}
 foreach line [split [string trim [read $file]] \n] {
-  lassign [split $line \t] name direction setup hold loads top_setup
-  dict set flat_slack $name [list $setup $hold $loads $top_setup]
+  lassign [split $line \t] name direction setup_rise setup_fall hold_rise hold_fall loads top_setup
+  dict set flat_slack $name [list $setup_rise $setup_fall $hold_rise $hold_fall $loads $top_setup]
 }
 close $file
 
-# slack of each port, model against flat
+# slack of each port and edge, model against flat
 # The difference is the model's slack less flat timing's, so a positive
-# one is optimism of the model.
+# one is optimism of the model. The edges are compared apart, because the
+# model has an arc of its own for each.
 set groups {}
 set compared {}
 set unused {}
@@ -120,7 +121,7 @@ foreach port [get_ports *] {
     dict lappend problems $group "$name not in flat timing"
     continue
   }
-  lassign [dict get $flat_slack $name] flat_setup flat_hold loads top_setup
+  lassign [dict get $flat_slack $name] setup_rise setup_fall hold_rise hold_fall loads top_setup
   if {$top_setup ne "-"} {
     dict lappend bounded $group $name
   }
@@ -128,23 +129,32 @@ foreach port [get_ports *] {
     dict lappend unused $group $name
     continue
   }
-  if {![timed $flat_setup] && ![timed $flat_hold]} {
+  set timed_edges 0
+  foreach value [list $setup_rise $setup_fall $hold_rise $hold_fall] {
+    incr timed_edges [timed $value]
+  }
+  if {!$timed_edges} {
     dict lappend problems $group "$name untimed in flat timing"
     continue
   }
   dict incr compared $group
-  foreach side {setup hold} property {slack_max slack_min} flat_value [list $flat_setup $flat_hold] {
+  set missing {}
+  foreach side {setup setup hold hold} edge {rise fall rise fall} property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} \
+    flat_value [list $setup_rise $setup_fall $hold_rise $hold_fall] {
     if {![timed $flat_value]} {
       continue
     }
     set model_value [get_property $port $property]
     if {![timed $model_value]} {
-      dict lappend problems $group "$name without $side timing in the model"
+      if {$side ni $missing} {
+        lappend missing $side
+        dict lappend problems $group "$name without $side timing in the model"
+      }
       continue
     }
     set gap [expr {round(($model_value - $flat_value) * 10) / 10.0}]
     if {![dict exists $worst $group $side] || $gap > [lindex [dict get $worst $group $side] 2]} {
-      dict set worst $group $side [list $flat_value $model_value $gap $name]
+      dict set worst $group $side [list $flat_value $model_value $gap "$name $edge"]
     }
     foreach {key value} [list flat $flat_value model $model_value] {
       if {![dict exists $lowest $group $side $key] || $value < [dict get $lowest $group $side $key]} {
@@ -214,9 +224,9 @@ row model $model_file $value $verdict $detail
 foreach group [dict keys $worst] {
   foreach side {setup hold} direction {max min} {
     if {[dict exists $worst $group $side]} {
-      set name [lindex [dict get $worst $group $side] 3]
+      lassign [lindex [dict get $worst $group $side] 3] name edge
       set port [get_ports $name]
-      set ends [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+      set ends [expr {[get_property $port direction] eq "input" ? "-${edge}_from" : "-${edge}_to"}]
       report_checks $ends $port -path_delay $direction -format full_clock_expanded -digits 1 >> $out/paths.rpt
     }
   }

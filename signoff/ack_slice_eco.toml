@@ -10,6 +10,8 @@ gds = "build/slice_eco/6_final.gds"
 [frozen]
 start = "build/slice/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
+except = ["_14210_", "_14212_", "_15709_", "_15710_", "_15711_", "_15712_", "_17576_"]
+reason = "gates of the post buffer's old count and entry enable, left without loads once the fan-in cones of the changed endpoints were copied from the resynthesized netlist, and swept"
 
 [[macro]]
 name = "fakeregfile_64x64"

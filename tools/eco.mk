@@ -1,0 +1,2 @@
+-include tools/eco_synth.mk
+-include tools/eco_equivalence.mk

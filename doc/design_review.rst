@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it and
 who received only the requirements and the plan. Each worked concrete cases
 through it and reported only faults that could be shown with a failing case.
 A second round, on the same terms, added rows S1 to S5, and the protocol
-models added rows P1 to P4. Rows F1 to F4 come after the RTL freeze, and
-rows G1 to G3, g1 and g2 from the review of release 1.1's SRAM clock gating.
+models added rows P1 to P4. Rows F1 to F4 come after the RTL freeze,
+rows G1 to G3, g1 and g2 from the review of release 1.1's SRAM clock gating,
+and rows H1 to H5 and h1 to h3 from the review of release 1.2's ECO.
 The table keeps each
 fault, its severity, the fix that went into the plan, and the test or run that
 covers it with its latest result. A result names the run that produced it:
@@ -335,14 +336,18 @@ change whose reason is its failing case.
        sequence-error NAK at ``una`` restarts at the READ's first PSN instead
        of at ``una`` (walker alone: READ 005000 to 005001 at the head,
        ``una`` 000100, NAK at 000100 restarts at 005000). Found by reasoning
-       while proving the walker's inputs; not simulated at the ports.
+       while proving the walker's inputs.
      - minor
-     - No RTL change. The Interface specification now requires software not
-       to post to a connection while its ``INIT_CMD`` access is in progress,
-       and such a post may be kept or discarded.
-     - walker input rule ``entry_order`` (``make walker-proof``) states the
-       two orders a ring can hold
-     - open: weakness listed; no bench case builds the state
+     - Release 1.1 left it to software. Release 1.2 fixes it in hardware as
+       an ECO: the edge at which the slice accepts the init divides the
+       connection's posts, and every post of that connection outside the
+       ring at that edge is discarded where it stands (Interface
+       specification, Connection state; rows H1 to H5 and h1 to h3 below).
+     - ECO bench case ``f2_stale_read`` (the walker example at the ports);
+       ``make model`` runs ``pipeline_superseded_init``, which must fail
+       with the F2 trace, and ``pipeline_north``, which must pass
+     - pass: ``test=review`` on the patched RTL; on release 1.1's RTL the
+       case fails with the restart at 005000
    * - F3
      - An ``INIT_CMD`` waits behind an init still presented to its slice
        from an access that an ``hresetn`` abandoned. A second ``hresetn``
@@ -447,3 +452,121 @@ change, looked for faults across operation, mode changes and budgets.
      - The figures are recorded again from the closing run.
      - the record check in the clean ``make signoff``
      - pass: recorded again, and the closing run's record check passes
+
+Release 1.2 fixes row F2 in hardware, as a functional ECO on the routed
+layouts of release 1.1 (plan, Late functional changes). One reader, given the
+requirements and the whole plan with the change, looked for faults in the
+rule, in the mechanism at both levels and in the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 25 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - H1
+     - Dropping the post steering's entries where they stand misses posts
+       that move at the acceptance edge. ``P_Y`` waits on Y's full ring in
+       slice 0, ``P_X2`` is in the post register and ``P_X3`` in the spare.
+       At the edge the slice accepts init X while ``P_X2`` transfers, and
+       the same edge loads ``P_X3`` from the spare into the register.
+       ``P_X3`` enters the slice afterwards, waits out the P4 hold and is
+       written behind the init with old PSNs. A post in the north pin
+       register that bypasses to the post register does the same.
+     - serious
+     - Every place and every move at the acceptance edge is covered: the
+       pin register, the skid entries, the spare and the post register, and
+       each load between them is suppressed for a post of that slice and
+       connection.
+     - bench cases with a stale post in each place and each move at the
+       acceptance edge, each failing on release 1.1's RTL
+     - pass: ``init_stale_places`` (eight parts, ``test=review``); each part fails on release 1.1's RTL
+   * - H2
+     - An ECO that copies only the changed registers' fan-in cones leaves
+       the ring write enables, ``u_state_hi``'s write enable and the SRAM
+       clock-gate enables on the old ``commit``. A discarded post at the
+       head then still writes a ring bank and word B while occupancy stays
+       0, and an ACK later retires the stale WQE with a CQE.
+     - serious
+     - The ECO stage copies the cone of every changed endpoint: registers,
+       macro input pins and clock-gate enable pins.
+     - sign-off ``equiv`` and ``rtl`` on the ECO configurations; eqcheck of
+       the ECO netlists against the patched RTL; the gate-level benches on
+       the ECO netlists
+     - pass: 8 changed endpoints in the slice, five of them clock-gate enables, and 293 in the top; a patch without the five enables was proved different by eqcheck; ``equiv``, ``rtl`` and eqcheck pass on both ECO layouts
+   * - H3
+     - New discard-mark flip-flops placed beside the post buffer and hung
+       on the nearest clock leaf land on the leaf of the 70-bit entries'
+       inferred gate, which is enabled only on a push. At the acceptance
+       edge with no push the mark stays 0 and the stale post commits.
+     - serious
+     - Each new flip-flop is clocked through the same gate as in the
+       resynthesized netlist, and a check after the ECO compares them.
+     - that check, seen to fail on a mark hung on a gated leaf; ``equiv``;
+       the bench on the ECO netlists
+     - pass: the patch adds no flip-flop; every clock pin of both ECO layouts is on its own gate (2,958 and 4,890 pins); ``make test-eco-clock-gates-slice`` rejects a changed register moved to the entry gate's leaf
+   * - H4
+     - A discarded entry behind a blocked head still counts in ``held`` and
+       ``cfg_post_held``. A sleep request then finds the slice drained and
+       adds 2 to ``CNT_POST_DROPPED`` where one real post is held. The
+       entry also keeps ``post_ready`` low.
+     - serious
+     - A discarded entry leaves the slice's post buffer at the acceptance
+       edge, wherever it stands, so ``held``, ``post_ready``, ``blocked``
+       and ``cfg_post_held`` never count it.
+     - bench case: a stale post behind a post on a full ring, then sleep,
+       reading ``CNT_POST_DROPPED``
+     - pass: ``discard_counts`` (sleep counts the 2 real posts); on release 1.1's RTL it counted 5
+   * - H5
+     - The rule that every post accepted before the access is discarded is
+       false for a WQE retired by an ACK before the init, and the dividing
+       edge was undefined. Blocking a ring write in the acceptance cycle
+       itself would put ``cfg_init_*``, arriving at 40% of the period, onto
+       ``commit``, the ring write enables and the SRAM gate enables.
+     - serious
+     - The acceptance edge divides the posts: a ring write at or before it
+       is in the ring, a post outside the ring at it is discarded, a post
+       after it is kept. The acceptance reaches only registers, never that
+       cycle's ``commit``.
+     - bench cases one cycle either side of the acceptance edge; the
+       slice's timing of the ``cfg_init_*`` inputs and the gating checks
+       after the ECO
+     - pass: ``init_edge_divide``; the slice's ``cfg_init_*`` inputs reach only registers and the head entry's gate enables (352 ps setup slack at SS), the ring write gates' enables keep 217 ps and ``u_state_hi``'s 196 ps
+   * - h1
+     - When ``hresetn`` ends the access early, the init stays presented and
+       is accepted later, so "a post after the access ends is kept" fails
+       for posts between the two.
+     - minor
+     - The acceptance edge, not the AHB response, divides the posts, and
+       the Interface specification says so.
+     - bench case: ``hresetn`` during an ``INIT_CMD`` access with posts of
+       that connection
+     - pass: ``init_hreset`` (``test=ahb_reset``); fails on release 1.1's RTL
+   * - h2
+     - The slice's Liberty gains arcs from ``cfg_init_data`` and
+       ``post_data``, so the slice's abstract does not stay as it was.
+     - minor
+     - Only the LEF, pins and pin order stay those of release 1.1.
+     - ``[frozen]`` pins and pin order; the top's ECO timed on the ECO
+       slice's views
+     - pass: ``[frozen]`` outline, pins, pin order and ports at both levels; the slice's LEF equals release 1.1's; the top's ECO is timed on the ECO slice's views
+   * - h3
+     - A marked head on a full ring kept ``blocked`` one more cycle, so
+       ``CNT_POST_BLOCKED`` counted a cycle for a discarded post.
+     - minor
+     - Removed with H4.
+     - the H4 case reads ``CNT_POST_BLOCKED`` too
+     - pass: ``discard_counts`` counts no blocked cycle after the discard; on release 1.1's RTL it counted 214
+
+The reference model of the testbench changed in that rule alone. An init
+now takes the edge at which its slice accepts it. Every post of that
+connection taken at the north port before that edge either leaves with the
+ring or is dropped from the posts that the model holds behind a full ring,
+and counts nowhere. Posts taken at that edge or later stay behind the init,
+and a discarded post that waited on a full ring releases the posts held
+behind it. An init given without an edge, as the bench's ordinary init is,
+takes every post made so far, held ones included.

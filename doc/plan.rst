@@ -483,6 +483,68 @@ block's current at one node tied to the middle of each of its M7 pins, so the
 top's share includes the run along the slice's pins from the nearest M8 strap
 of each net, 3.1 mV on VDD_SW and 4.1 mV on VSS.
 
+Late functional changes
+-----------------------
+
+A functional change to a signed-off release is made as an engineering
+change order (ECO) on that release's routed layouts, so that everything the
+change does not reach keeps its placement, wiring and sign-off. Release 1.2
+is the example: the init discards the posts of its connection made before
+it (Interface specification, Connection state).
+
+The released RTL, testbench and flow scripts stay as they are, so that
+``make`` rebuilds the released layouts of both levels (the base). ``make
+base-compare`` builds the release commit from an archive in a folder of its
+own and compares the two builds: every pin, component and net of each routed
+DEF, with every wire segment, and both GDS files shape by shape. The change
+itself is a patch: ``eco/rtl.patch`` for the RTL and ``eco/tb.patch`` for
+the testbench, with new testbench cases as files of their own in
+``eco/tests/cases``. ``make eco-sources`` applies the patches to a copy in
+``build/eco/src``, from which the ECO's synthesis, testbench and sign-off read.
+
+The ECO stage of each level runs on its routed base:
+
+#. The patched RTL is synthesized with the unchanged synthesis script. For
+   the top, the ECO slice's views stand for the slices.
+#. Every endpoint whose function differs between the base's synthesized
+   netlist and the new one is found: register inputs, macro input pins,
+   clock-gate enables and output ports. Both netlists are cut at their
+   state elements, which keep their names, and each endpoint's pair of
+   cones is proved equal or found different. Every endpoint that is not
+   proved equal counts as changed, so a change is never missed, though an
+   unchanged cone may be copied.
+#. The fan-in cone of each changed endpoint is copied from the new netlist
+   into the routed database, back to the registers, ports and macro outputs
+   that both share, and the endpoints are moved onto the new logic. Gates
+   left without loads are removed. A register that the patch adds becomes a
+   scan flip-flop on an existing chain, clocked through the same clock gate
+   as in the new netlist.
+#. New cells are placed in free sites near their logic with every start
+   cell locked. Fill cells are moved aside where the new cells need room.
+   Repair sizes and buffers only new cells and the nets that the patch
+   touched.
+#. The nets whose pins changed lose their wires and are routed again
+   incrementally; every other wire stays. Fill, extraction, GDS and, for the
+   slice, its views follow as in the base flow.
+
+A check after the stage compares the clock gate of every register whose
+cone was copied with the gate that clocks it in the new netlist, and is seen
+to fail on a register moved to the leaf of another gate (``make
+test-eco-clock-gates-slice``). Each level has its own sign-off configuration
+for the ECO (``signoff/ack_slice_eco.toml`` and
+``signoff/ack_engine_eco.toml``), with the same limits, the patched RTL and
+testbench, the new synthesized netlist for equivalence, and a ``[frozen]``
+table against the base. The table keeps the outline, the pins and their
+order, the ports, the clock tree and every start cell's place. The cells that
+the stage removes are listed under its exceptions. The top's ECO is timed
+with the ECO slice's views, whose LEF equals the base's.
+
+In release 1.2 the slice's patch replaces the post buffer's count and the
+head entry's enable, and the top's the skid buffer's pointers and the post
+registers' loads. The acceptance of the init reaches only registers, so
+the slice's ``commit``, the ring write enables and the SRAM clock-gate
+enables keep their logic.
+
 Test
 ----
 

@@ -430,3 +430,47 @@ proc eco_write_list {path rows} {
   }
   close $file
 }
+
+# A full adder becomes two gates for SN and two for CON, in its own
+# threshold flavour and at its own place, with the carry input on the last
+# gate of SN. The new cells are returned for legalization.
+proc eco_split_adder {inst} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set name [eco_plain_name [$inst getName]]
+  regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt
+  foreach pin {A B CI CON SN} {
+    set net($pin) [[$inst findITerm $pin] getNet]
+  }
+  lassign [$inst getLocation] x y
+  odb::dbInst_destroy $inst
+
+  set gates {}
+  if {$net(SN) ne "NULL"} {
+    set parity [odb::dbNet_create $block eco_split${name}parity]
+    lappend gates [list sum XOR2x1 [list A $net(A) B $net(B) Y $parity]]
+    lappend gates [list sn XNOR2x1 [list A $parity B $net(CI) Y $net(SN)]]
+  }
+  if {$net(CON) ne "NULL"} {
+    set majority [odb::dbNet_create $block eco_split${name}majority]
+    lappend gates [list carry MAJx2 [list A $net(A) B $net(B) C $net(CI) Y $majority]]
+    lappend gates [list con INVx1 [list A $majority Y $net(CON)]]
+  }
+  set cells {}
+  foreach gate $gates {
+    lassign $gate role master_name pins
+    set master [$db findMaster ${master_name}_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+      error "eco: no master ${master_name}_ASAP7_75t_$vt for $name"
+    }
+    set cell [odb::dbInst_create $block $master eco_split${name}$role]
+    foreach {pin pin_net} $pins {
+      [$cell findITerm $pin] connect $pin_net
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+  }
+  puts "eco: full adder $name split into [join [lmap cell $cells {$cell getName}] {, }]"
+  return $cells
+}

@@ -37,6 +37,47 @@ set cleared [eco_clear_fill $added 3.0 1.08]
 eco_legalize $start
 global_route -end_incremental
 
+# full adders on the worst paths of the input ports
+# The layout tool's model writer leaves out the full adder's arc from CON to
+# SN, so a port whose worst setup path takes that arc reads optimistic in
+# the top's timing model. Each such adder is split into plain gates, and the
+# ports are timed again until no worst path takes the arc.
+for {set round 1} {1} {incr round} {
+  estimate_parasitics -global_routing
+  set adders {}
+  foreach port [all_inputs -no_clocks] {
+    foreach edge {-rise_from -fall_from} {
+      foreach path [find_timing_paths $edge $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        set previous ""
+        foreach point [get_property $path points] {
+          set pin [get_full_name [get_property $point pin]]
+          if {[regexp {^(.*)/SN$} $pin -> cell] && $previous eq "$cell/CON"} {
+            dict lappend adders $cell "[get_full_name $port] [string range $edge 1 4]"
+          }
+          set previous $pin
+        }
+      }
+    }
+  }
+  if {![dict size $adders]} {
+    break
+  }
+  if {$round > 4} {
+    error "eco: worst port paths still run from CON to SN at [join [dict keys $adders] {, }]"
+  }
+  global_route -start_incremental
+  set split {}
+  dict for {cell ports} $adders {
+    set inst [eco_find_inst $cell]
+    puts "eco: round $round, $cell from CON to SN on the worst path of [join [lsort -unique $ports] {, }]"
+    lappend removed [list [eco_plain_name [$inst getName]] [[$inst getMaster] getName]]
+    lappend split {*}[eco_split_adder $inst]
+  }
+  lappend cleared {*}[eco_clear_fill $split 3.0 1.08]
+  eco_legalize $start
+  global_route -end_incremental
+}
+
 # repair of the new logic
 # Start cells keep their size and place, and start nets that took no new
 # pin keep theirs, so that repair sizes the new cells and buffers only the

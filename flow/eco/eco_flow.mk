@@ -89,7 +89,7 @@ $(ECO_SLICE_BUILD)/ack_slice.png: $(ECO_SLICE_BUILD)/6_final.def flow/common/pic
 $(ECO_SLICE_BUILD)/ack_slice_region.png: $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_BUILD)/5_eco_patch.odb \
   flow/eco/region.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_CELLS=$(abspath $(ECO_SLICE_BUILD)/eco_added.tsv) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/eco/region.tcl \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/eco/region.tcl \
 	  > $(ECO_SLICE_BUILD)/region.log 2>&1 || { tail -20 $(ECO_SLICE_BUILD)/region.log; exit 1; }
 	grep '^region' $(ECO_SLICE_BUILD)/region.log
 
@@ -194,7 +194,7 @@ $(ECO_TOP_BUILD)/ack_engine.png: $(ECO_TOP_BUILD)/6_final.def flow/top/picture.t
 $(ECO_TOP_BUILD)/ack_engine_region.png: $(ECO_TOP_BUILD)/6_final.def $(ECO_TOP_BUILD)/5_eco_patch.odb flow/eco/region.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_CELLS=$(abspath $(ECO_TOP_BUILD)/eco_added.tsv) \
 	  SLICE_LEF=$(abspath $(ECO_SLICE_BUILD)/ack_slice.lef) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/eco/region.tcl > $(ECO_TOP_BUILD)/region.log 2>&1 \
+	  openroad -gui -no_init -no_splash -exit flow/eco/region.tcl > $(ECO_TOP_BUILD)/region.log 2>&1 \
 	  || { tail -20 $(ECO_TOP_BUILD)/region.log; exit 1; }
 	grep '^region' $(ECO_TOP_BUILD)/region.log
 

@@ -32,6 +32,13 @@ puts [format "region: %d added cells within %.3f %.3f %.3f %.3f um" [llength $bo
   [expr {$x0 / double($units)}] [expr {$y0 / double($units)}] [expr {$x1 / double($units)}] [expr {$y1 / double($units)}]]
 set margin [expr {2.0 * $units}]
 
+# the added cells stand out from the start cells around them
+foreach name $names {
+  if {[$block findInst $name] ne "NULL"} {
+    gui::highlight_inst $name 0
+  }
+}
+
 # cells and clock nets only, as in the block pictures
 save_image -width 800 -area [list [expr {($x0 - $margin) / double($units)}] [expr {($y0 - $margin) / double($units)}] \
   [expr {($x1 + $margin) / double($units)}] [expr {($y1 + $margin) / double($units)}]] \

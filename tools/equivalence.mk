@@ -18,6 +18,7 @@ EQ_SLICE_INCLUDES ?= $(SLICE_INCLUDES)
 EQ_TOP_SYNTH ?= $(TOP_SYNTH)
 EQ_TOP_SOURCES ?= $(TOP_SOURCES)
 EQ_TOP_INCLUDES ?= $(TOP_INCLUDES)
+EQ_TOP_CONSTANTS ?= scan_en: 0
 
 # netlist of a layout, for the checks and simulations that read Verilog
 define layout_netlist
@@ -42,7 +43,7 @@ equivalence-slice: $(VERIF_SLICE_LAYOUT) $(EQ_SLICE_SYNTH)/synth.v
 
 equivalence-top: $(EQ_TOP_NETLIST) $(EQ_TOP_SYNTH)/synth.v
 	EQ_DIR=$(VERIF)/eqcheck/ack_engine EQ_TOP=ack_engine EQ_NETLIST=$(EQ_TOP_NETLIST) \
-	  EQ_HINTS=$(EQ_TOP_SYNTH)/hints EQ_CLOCKS="clk_core hclk" EQ_BOXES=ack_slice \
+	  EQ_HINTS=$(EQ_TOP_SYNTH)/hints EQ_CLOCKS="clk_core hclk" EQ_BOXES=ack_slice EQ_CONSTANTS="$(EQ_TOP_CONSTANTS)" \
 	  EQ_SOURCES="$(EQ_TOP_SOURCES)" EQ_INCLUDES="$(EQ_TOP_INCLUDES)" $(EQ_RUN)
 
 # one AND gate of the slice netlist turned into an OR gate must be found

@@ -32,8 +32,9 @@ $(POWER_SIM)/%/settings.txt: FORCE
 
 POWER_SIM_INPUTS = $(POWER_CELLS) $(SIM_MACROS) $(call stamp,$(POWER_NETLISTS)) $(POWER_SIM)/$(1)/settings.txt
 
-$(POWER_SIM)/workload/activity.saif: $(call POWER_SIM_INPUTS,workload) $(TB_FILES) \
-  $(wildcard tb/*.svh tests/cases/*.svh) tests/gate/power_workload_tb.sv
+TB_HEADERS ?= $(wildcard tb/*.svh tests/cases/*.svh)
+$(POWER_SIM)/workload/activity.saif: $(call POWER_SIM_INPUTS,workload) $(TB_FILES) $(TB_HEADERS) \
+  tests/gate/power_workload_tb.sv
 	rm -f $@ $(@D)/activity.new.saif
 	$(POWER_SIM_RUN) $(@D) pass power_workload_tb $(POWER_SIM_START) $(POWER_SIM_FILES) \
 	  $(addprefix +incdir+,$(TB_INC)) $(TB_FILES) tests/gate/power_workload_tb.sv \

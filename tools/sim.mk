@@ -13,9 +13,10 @@ XCHECK_TOP_NETLIST ?= $(TOP_SYNTH)/synth.v
 ISOLATION_TOP_NETLIST ?= $(TOP_SYNTH)/synth.v
 SCAN_SLICE_NETLIST ?= $(VERIF_SLICE_LAYOUT)
 VERIF_TOP_DEF ?= $(BUILD)/top/3_place.def
+VERIF_SLICE_LEF ?= $(BUILD)/slice/ack_slice.lef
 SCAN_TOP_NETLIST ?= $(VERIF)/ack_engine/layout.v
 
-$(eval $(call layout_netlist,$(VERIF)/ack_engine/layout.v,$(VERIF_TOP_DEF),$(abspath $(BUILD)/slice/ack_slice.lef)))
+$(eval $(call layout_netlist,$(VERIF)/ack_engine/layout.v,$(VERIF_TOP_DEF),$(abspath $(VERIF_SLICE_LEF))))
 
 # kit cell models in every threshold-voltage flavour, and the memory models
 SIM_CELLS := $(VERIF)/cells/cells.f
@@ -60,7 +61,8 @@ xcheck-selftest: $(SIM_CELLS) $(XCHECK_SLICE_NETLIST) $(VERIF)/faults/ack_slice_
 
 # isolation of the switched slices
 # The slices of the top netlist become power models around the slice RTL.
-ISOLATION_FILES = -f $(SIM_CELLS) $(SIM_MACROS) $(SLICE_SOURCES) tests/gate/switched_supply_pkg.sv \
+ISOLATION_SLICE_SOURCES ?= $(SLICE_SOURCES)
+ISOLATION_FILES = -f $(SIM_CELLS) $(SIM_MACROS) $(ISOLATION_SLICE_SOURCES) tests/gate/switched_supply_pkg.sv \
   tests/gate/regulator_model.sv tests/gate/switched_slice.sv $(1)/ack_engine.v +incdir+$(1) \
   tests/gate/isolation_tb.sv
 

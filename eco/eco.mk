@@ -57,6 +57,17 @@ base-compare: $(BASE_REFERENCE)/build/top/6_final.gds $(SLICE_BUILD)/6_final.gds
 	strmcmp $(BASE_REFERENCE)/build/top/6_final.gds $(TOP_BUILD)/6_final.gds
 	@echo "base equals release 1.1 ($(RELEASE_1_1)): both levels, cells, nets, wires and GDS"
 
+# The floorplan check of an ECO layout must reject an added cell in a
+# macro's halo; the case names a cell that the clock-tree repair of release
+# 1.1 left in the halo of u_ring0.
+.PHONY: test-check-floorplan-added
+test-check-floorplan-added: $(SLICE_BUILD)/6_final.def
+	if CHECK_DEF=$< CHECK_ADDED_CELLS=tests/cases/floorplan_added_in_halo.tsv CHECK_SETTINGS=flow/slice/settings.tcl \
+	  CHECK_LIMITS=signoff/ack_slice.limits.toml openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/eco/floorplan_added.log 2>&1; then \
+	  echo "the check accepted an added cell in a halo"; exit 1; fi
+	grep '^FAIL halos' $(BUILD)/eco/floorplan_added.log
+
 # the comparison must fail on a moved cell, wire or connection
 test-compare-layouts: $(SLICE_BUILD)/6_final.def
 	tests/test_compare_layouts.sh $<

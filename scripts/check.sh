@@ -28,17 +28,27 @@ verdict() {
 
 THREADS=${THREADS:-4}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
-mkdir -p build/ci
+CHECKS=${CHECKS:-lock,design,bench,coverage,mutants}
+export BUILD=${BUILD:-build}
+ci=$BUILD/ci
+mkdir -p "$ci"
 
 step lock signoff lock
-step bench_top verdict signoff/ack_engine.toml --only "${CHECKS:-lock,design,bench,coverage,mutants}" -j "$SIGNOFF_JOBS" --out build/ci/ack_engine
-step bench_slice verdict signoff/ack_slice.toml --only "${CHECKS:-lock,design,bench,coverage,mutants}" -j "$SIGNOFF_JOBS" --out build/ci/ack_slice
+step bench_top verdict signoff/ack_engine.toml --only "$CHECKS" -j "$SIGNOFF_JOBS" --out "$ci/ack_engine"
+step bench_slice verdict signoff/ack_slice.toml --only "$CHECKS" -j "$SIGNOFF_JOBS" --out "$ci/ack_slice"
+
+# The ECO's design files name the patched copies under build/eco/src, whatever
+# BUILD is.
+step eco_sources make BUILD=build eco-sources
+step bench_top_eco verdict signoff/ack_engine_eco.toml --only "$CHECKS" -j "$SIGNOFF_JOBS" --out "$ci/ack_engine_eco"
+step bench_slice_eco verdict signoff/ack_slice_eco.toml --only "$CHECKS" -j "$SIGNOFF_JOBS" --out "$ci/ack_slice_eco"
+
 step slice_global_place make THREADS="$THREADS" slice-gpl
 step slice_floorplan_check make check-floorplan-slice
 step slice_equivalence make THREADS="$THREADS" equivalence-slice
-step slice_early verdict signoff/ack_slice.toml --early build/slice/3_1_global.def --out build/ci/ack_slice.early
+step slice_early verdict signoff/ack_slice.toml --early "$BUILD/slice/3_1_global.def" --out "$ci/ack_slice.early"
 step top_synthesis make THREADS="$THREADS" synth-top
-step top_early verdict signoff/ack_engine.toml --early build/ack_engine/synth/synth.v --out build/ci/ack_engine.early
+step top_early verdict signoff/ack_engine.toml --early "$BUILD/ack_engine/synth/synth.v" --out "$ci/ack_engine.early"
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

@@ -187,6 +187,24 @@ foreach master [dict keys $expected] {
 verdict macros $faults "[llength $macros] macros, orientations $macro_orients, on sites and rows"
 
 # halos on the pin side hold only taps, ties and buffers
+# On a final layout that an ECO patched, only the cells that it added are
+# held to this, since the clock tree and its repair put cells there by design.
+set halo_cells $cells
+if {[info exists ::env(CHECK_ADDED_CELLS)]} {
+  set file [open $::env(CHECK_ADDED_CELLS)]
+  set added [dict create]
+  foreach line [split [string trim [read $file]] "\n"] {
+    dict set added [lindex [split $line "\t"] 0] 1
+  }
+  close $file
+  if {[dict size $added] == 0} {
+    error "halos: $::env(CHECK_ADDED_CELLS) names no cell"
+  }
+  set halo_cells [lmap cell $cells {expr {[dict exists $added [$cell getName]] ? $cell : [continue]}}]
+  if {[llength $halo_cells] != [dict size $added]} {
+    error "halos: [expr {[dict size $added] - [llength $halo_cells]}] added cells are not in the layout"
+  }
+}
 set faults {}
 set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
 foreach inst $macros {
@@ -226,7 +244,7 @@ foreach inst $macros {
   if {!$covered} {
     lappend faults "[$inst getName] has no blockage over its $sides halo"
   }
-  foreach cell $cells {
+  foreach cell $halo_cells {
     if {[kind [$cell getMaster]] in {tap tie buffer fill}} {
       continue
     }

@@ -23,7 +23,8 @@ COLLISION_RELIED := u_state_hi
 
 collision-build: $(COLLISION_BINARY)
 
-$(COLLISION_BINARY): $(TB_SOURCES) $(wildcard tb/*.svh tests/cases/*.svh)
+TB_HEADERS ?= $(wildcard tb/*.svh tests/cases/*.svh)
+$(COLLISION_BINARY): $(TB_SOURCES) $(TB_HEADERS)
 	@mkdir -p $(COLLISION_DIR)
 	verilator --binary --timing -j $(COLLISION_JOBS) --threads 1 --top-module $(TB_TOP) \
 	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

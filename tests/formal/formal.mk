@@ -6,6 +6,10 @@ BUILD ?= build
 ifndef TB_SOURCES
 include tb/tb.mk
 endif
+TB_HEADERS ?= $(wildcard tb/*.svh tests/cases/*.svh)
+
+# RTL files named in a proof's [files]
+sby_rtl ?= $(shell sed -n '/^\[files\]/,/^\[/{/^rtl\//p}' $(1))
 
 FORMAL_DIR := $(abspath $(BUILD))/formal
 WALKER_DIR := $(FORMAL_DIR)/walker
@@ -31,11 +35,14 @@ WALKER_BENCH_BINARY := $(WALKER_BENCH_DIR)/obj/V$(TB_TOP)
 WALKER_BENCH_FILES := tests/formal/walker_input_rules.sv tests/formal/walker_rules_bench.sv
 WALKER_THREADS := 3
 
+WALKER_PROOF_RTL = $(sort rtl/slice/slice_retire_walker.sv \
+  $(call sby_rtl,tests/formal/walker_proof.sby) $(call sby_rtl,tests/formal/walker_rules_pipeline.sby))
+
 $(WALKER_MUTANT_DIR)/%.sv: tests/formal/walker_mutant.py rtl/slice/slice_retire_walker.sv
 	python3 tests/formal/walker_mutant.py $* $@
 
 # the engine bench as it stands, with the walker rules bound into every slice
-$(WALKER_BENCH_BINARY): $(TB_SOURCES) $(wildcard tb/*.svh tests/cases/*.svh) $(WALKER_BENCH_FILES)
+$(WALKER_BENCH_BINARY): $(TB_SOURCES) $(TB_HEADERS) $(WALKER_BENCH_FILES)
 	@mkdir -p $(WALKER_BENCH_DIR)
 	verilator --binary --timing --assert -j $(WALKER_THREADS) --threads 1 --top-module $(TB_TOP) \
 	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -115,6 +122,9 @@ BIST_WRITE_BENCH_DIR := $(FORMAL_DIR)/bist_write_bench
 BIST_WRITE_BENCH_BINARY := $(BIST_WRITE_BENCH_DIR)/obj/V$(TB_TOP)
 BIST_WRITE_BENCH_FILES := tests/formal/bist_write_rules_bench.sv
 
+BIST_WRITE_PROOF_RTL = $(sort rtl/slice/slice_bist.sv rtl/common/ram_1r1w_128x64.sv \
+  $(call sby_rtl,tests/formal/bist_write_proof.sby))
+
 $(BIST_WRITE_SMALL): tests/formal/bist_write_small.py rtl/slice/slice_bist.sv rtl/common/ram_1r1w_128x64.sv
 	python3 tests/formal/bist_write_small.py --address-bits 3 $@
 
@@ -122,7 +132,7 @@ $(BIST_WRITE_WIDE): tests/formal/bist_write_small.py rtl/slice/slice_bist.sv rtl
 	python3 tests/formal/bist_write_small.py --address-bits 4 $@
 
 # the engine bench as it stands, with the BIST rules bound into every slice
-$(BIST_WRITE_BENCH_BINARY): $(TB_SOURCES) $(wildcard tb/*.svh tests/cases/*.svh) $(BIST_WRITE_BENCH_FILES)
+$(BIST_WRITE_BENCH_BINARY): $(TB_SOURCES) $(TB_HEADERS) $(BIST_WRITE_BENCH_FILES)
 	@mkdir -p $(BIST_WRITE_BENCH_DIR)
 	verilator --binary --timing --assert -j $(BIST_WRITE_THREADS) --threads 1 --top-module $(TB_TOP) \
 	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -141,17 +151,22 @@ BIST_WRITE_MUTANT_RTL := $(BIST_WRITE_MUTANT_DIR)/rtl/ack_slice.sv $(BIST_WRITE_
 BIST_WRITE_MUTANT_BINARY := $(BIST_WRITE_MUTANT_DIR)/obj/V$(TB_TOP)
 BIST_WRITE_ONSET_RUN := test=bist,mem_fault0=u_slice0.u_ring3:couple:1:0:0:write:1,mem_fault0_from_ns=7600
 
-$(BIST_WRITE_MUTANT_RTL) &: tests/formal/bist_write_full.py rtl/slice/ack_slice.sv rtl/common/ram_1r1w_128x64.sv
-	python3 tests/formal/bist_write_full.py $(BIST_WRITE_MUTANT_DIR)/rtl
+# The generator reads the slice from its own copy of the tree, so a patched
+# tree (a folder ending in /) gives the patched slice with the mutant.
+BIST_WRITE_TREE ?=
+BIST_WRITE_SLICE := $(BIST_WRITE_TREE)rtl/slice/ack_slice.sv
 
-$(BIST_WRITE_MUTANT_BINARY): $(filter-out rtl/slice/ack_slice.sv,$(TB_SOURCES)) $(BIST_WRITE_MUTANT_RTL) \
-                             $(wildcard tb/*.svh tests/cases/*.svh)
+$(BIST_WRITE_MUTANT_RTL) &: $(BIST_WRITE_TREE)tests/formal/bist_write_full.py $(BIST_WRITE_SLICE) \
+                            $(BIST_WRITE_TREE)rtl/common/ram_1r1w_128x64.sv
+	python3 $(BIST_WRITE_TREE)tests/formal/bist_write_full.py $(BIST_WRITE_MUTANT_DIR)/rtl
+
+$(BIST_WRITE_MUTANT_BINARY): $(filter-out $(BIST_WRITE_SLICE),$(TB_SOURCES)) $(BIST_WRITE_MUTANT_RTL) $(TB_HEADERS)
 	@mkdir -p $(BIST_WRITE_MUTANT_DIR)
 	verilator --binary --timing -j $(BIST_WRITE_THREADS) --threads 1 --top-module $(TB_TOP) \
 	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  $(addprefix +incdir+,$(TB_INC) $(RTL_INC)) \
 	  -Mdir $(BIST_WRITE_MUTANT_DIR)/obj -o V$(TB_TOP) $(TB_CELL_ARGS) \
-	  $(subst rtl/slice/ack_slice.sv,$(BIST_WRITE_MUTANT_RTL),$(TB_SOURCES)) \
+	  $(patsubst $(BIST_WRITE_SLICE),$(BIST_WRITE_MUTANT_RTL),$(TB_SOURCES)) \
 	  > $(BIST_WRITE_MUTANT_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BIST_WRITE_MUTANT_DIR)/build.log; exit 1; }
 

@@ -43,7 +43,8 @@ BIST_GATE_BINARY := $(BIST_FAULTS)/gate/obj/V$(TB_TOP)
 BIST_GATE_SOURCES := tests/gate/flop_models.sv $(SIM_MACROS) $(BIST_FAULTS)/gate/ack_slice.v \
   $(BIST_FAULTS)/gate/ack_engine.v $(TB_FILES)
 
-$(BIST_GATE_BINARY): $(SIM_CELLS) $(BIST_GATE_SOURCES) $(wildcard tb/*.svh tests/cases/*.svh)
+TB_HEADERS ?= $(wildcard tb/*.svh tests/cases/*.svh)
+$(BIST_GATE_BINARY): $(SIM_CELLS) $(BIST_GATE_SOURCES) $(TB_HEADERS)
 	verilator --binary --timing -j $(TB_THREADS) --threads 1 --top-module $(TB_TOP) \
 	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 	  $(addprefix +incdir+,$(TB_INC)) -Mdir $(@D) -o $(@F) -f $(SIM_CELLS) $(wildcard tb/cells/*.vlt) \

@@ -22,8 +22,14 @@ SURVIVOR_PROOFS := read_gate_proof:read_gate_open:pass \
                    sequencer_pulse_proof:sequencer_pulse_four:fail \
                    sequencer_pulse_proof:sequencer_one_cycle_filter:fail
 
-$(SURVIVOR_MUTANTS)/%.sv: tests/mutants/survivor_mutant.py rtl/common/ram_1r1w_64x64.sv rtl/slice/slice_completion_queue.sv \
-                          rtl/top/power_sequencer.sv
+SURVIVOR_MUTANT_SOURCES := rtl/common/ram_1r1w_64x64.sv rtl/slice/slice_completion_queue.sv rtl/top/power_sequencer.sv
+
+# RTL that the proofs read: the mutants' sources and the files named in each proof
+sby_rtl ?= $(shell sed -n '/^\[files\]/,/^\[/{/^rtl\//p}' $(1))
+SURVIVOR_PROOF_FILES := $(sort $(foreach entry,$(SURVIVOR_PROOFS),tests/mutants/$(firstword $(subst :, ,$(entry))).sby))
+SURVIVOR_PROOF_RTL = $(sort $(SURVIVOR_MUTANT_SOURCES) $(foreach proof,$(SURVIVOR_PROOF_FILES),$(call sby_rtl,$(proof))))
+
+$(SURVIVOR_MUTANTS)/%.sv: tests/mutants/survivor_mutant.py $(SURVIVOR_MUTANT_SOURCES)
 	python3 tests/mutants/survivor_mutant.py $* $@
 
 .PHONY: survivor-mutants survivor-proofs

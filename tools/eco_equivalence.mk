@@ -4,7 +4,7 @@ ECO_EQUIVALENCE_MK := 1
 # The ECO layouts are proved equal to the patched RTL as release 1.1's are
 # to theirs: scan held off, the scan outputs taken off both sides, the
 # hints of the resynthesized netlist.
-ECO_EQ_DIR := $(BUILD)/h_eco/verif
+ECO_EQ_DIR := $(BUILD)/eco/verif
 ECO_EQ_SLICE_LAYOUT := $(ECO_EQ_DIR)/ack_slice/layout.v
 ECO_EQ_TOP_LAYOUT := $(ECO_EQ_DIR)/ack_engine/layout.v
 $(eval $(call layout_netlist,$(ECO_EQ_SLICE_LAYOUT),$(BUILD)/slice_eco/6_final.def))

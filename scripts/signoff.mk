@@ -13,6 +13,11 @@ SIGNOFF_MAKEFLAGS = --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # step:the steps it needs, joined by +, run in this order. Release 1.1's own
 # configurations are not run again: they stand as release 1.1 signed them off.
+# The BIST write proof of release 1.1 stood in for a test of ring bank 3's
+# inverted BIST write enable, under a rule that no fault appears during a
+# BIST pass. Release 1.2's bench plants such a fault, which catches that
+# mutant in sign-off's mutants check and breaks the proof's rule on purpose,
+# so the proof is not run on the ECO.
 SIGNOFF_STEPS := \
   build-slice: build-top:build-slice eco-sources: slice-eco:build-slice+eco-sources top-eco:build-top+slice-eco \
   signoff-slice-eco:slice-eco signoff-top-eco:top-eco \
@@ -23,7 +28,9 @@ SIGNOFF_STEPS := \
   test-check-sram-clocks:slice-eco \
   flat-timing:signoff-top-eco port-clocks:signoff-top-eco level-summary:signoff-top-eco \
   sram-clocks:signoff-top-eco sram-toggles:signoff-top-eco power-modes:signoff-top-eco \
-  model: walker-proof:eco-sources bist-write-proof:eco-sources survivor-proofs:eco-sources \
+  check-eco-clock-gates-slice:slice-eco check-eco-clock-gates-top:top-eco \
+  test-eco-clock-gates-slice:slice-eco test-eco-clock-gates-top:top-eco test-check-floorplan-added:build-slice \
+  model: walker-proof:eco-sources survivor-proofs:eco-sources \
   collision-runs:eco-sources bist-faults:eco-sources bist-faults-gate:top-eco \
   exception-coverage:top-eco handoff:signoff-top-eco handoff-readback:handoff handoff-readback-selftest:handoff
 
@@ -33,7 +40,10 @@ signoff-step-build-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/ack_slice.le
   $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_BUILD)/ack_slice_$(corner).lib)
 signoff-step-build-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.def
 
-signoff-step-eco-sources signoff-step-slice-eco signoff-step-top-eco:
+signoff-step-eco-sources signoff-step-slice-eco signoff-step-top-eco \
+  signoff-step-check-eco-clock-gates-slice signoff-step-check-eco-clock-gates-top \
+  signoff-step-test-eco-clock-gates-slice signoff-step-test-eco-clock-gates-top \
+  signoff-step-test-check-floorplan-added:
 	$(MAKE) $(SIGNOFF_MAKEFLAGS) $(@:signoff-step-%=%)
 
 # SIGNOFF_FLAGS=--release holds both levels to the release bars

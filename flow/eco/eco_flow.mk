@@ -10,7 +10,7 @@ $(ECO_SRC)/rtl/%: $(ECO_SRC)/patched ;
 
 ECO_TOOL := scripts/eco_netlist.py
 ECO_LIBERTY = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
-ECO_CHECKS := $(BUILD)/h_eco
+ECO_CHECKS := $(BUILD)/eco/checks
 
 # The ECO starts from release 1.1's routed slice. The endpoints whose
 # function differs between the two synthesized netlists are found first,
@@ -221,6 +221,19 @@ test-eco-clock-gates-top: $(ECO_TOP_BUILD)/6_final.def $(ECO_SLICE_BUILD)/ack_sl
 	  --layout $(ECO_CHECKS)/top_fault/layout.v --changed $(ECO_TOP_CHANGED) --liberty $(ECO_LIBERTY) $(ECO_TOP_BOX); then \
 	  echo "the check accepted a register on another gate's leaf"; exit 1; fi
 	echo "the check rejected the register on another gate's leaf"
+
+# the pictures that the documents show, copied from the ECO's folders
+.PHONY: eco-pictures
+ECO_PICTURES := doc/img/ack_slice_eco.png doc/img/ack_slice_eco_region.png doc/img/ack_engine_eco.png \
+  doc/img/ack_engine_eco_region.png
+eco-pictures: $(ECO_PICTURES)
+doc/img/ack_slice_eco.png: $(ECO_SLICE_BUILD)/ack_slice.png
+doc/img/ack_slice_eco_region.png: $(ECO_SLICE_BUILD)/ack_slice_region.png
+doc/img/ack_engine_eco.png: $(ECO_TOP_BUILD)/ack_engine.png
+doc/img/ack_engine_eco_region.png: $(ECO_TOP_BUILD)/ack_engine_region.png
+$(ECO_PICTURES):
+	mkdir -p $(@D)
+	cp $< $@
 
 endif
 

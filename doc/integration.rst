@@ -12,10 +12,18 @@ resets, register window, scan chains and switched supply.
 Ports, registers and behaviour are specified in the Interface specification,
 and the floorplan, clocking and power grid are derived in the plan
 (Requester acknowledgment engine). Each measured figure below names the run
-that produced it. Both levels are signed off in release 1.1: ``make
-signoff`` on a clean checkout of commit 8fbcf39 gave ``SIGNOFF PASS`` at each
-level, held to the release bars (run record Release 1.1 sign-off from a
-clean checkout).
+that produced it. Release 1.2 is signed off on its ECO configurations:
+``make signoff`` on a clean checkout of commit 347d3e4 gave ``SIGNOFF
+PASS`` at ``ack_slice_eco`` and ``ack_engine_eco``, held to the release bars
+(run record Release 1.2 sign-off from a clean checkout).
+
+Release 1.2 changes how an init meets the posts of its connection
+(Interface specification, Connection state) by an ECO on release 1.1's
+layouts. It adds, removes or moves no port or pin of either level, keeps
+both outlines and the slice's LEF, and moves no cell of release 1.1. The
+slice's timing models change at ``cfg_init_data`` and ``post_data``, and
+the top's model and netlists change with the ECO's cells (run record
+Release 1.2 ECO).
 
 What each engine needs from the chip
 ------------------------------------
@@ -372,7 +380,7 @@ of each, writes the tables into ``build/power/power_modes.txt``, and fails
 when a simulation, a report or the annotation is missing or short, or when a
 gated SRAM clock is charged at the full rate outside shift.
 
-The figures below come from ``make power-modes`` on the release 1.1 sign-off
+The figures below come from ``make power-modes`` on the release 1.2 sign-off
 runs of both levels. Each slice is listed once, as the four differ by less
 than 0.1 mW.
 
@@ -389,31 +397,31 @@ than 0.1 mW.
      - Supply
    * - workload
      - top
-     - 12.26
+     - 12.60
      - 2.80
      - 9.00
-     - 24.06
+     - 24.40
      - VDD
    * -
      - each slice
-     - 4.14 to 4.17
+     - 4.15 to 4.18
      - 9.65 to 9.68
      - 13.60
-     - 27.39 to 27.45
+     - 27.39 to 27.46
      - VDD_SW
    * -
      - engine
-     - 28.89
+     - 29.26
      - 41.45
      - 63.40
-     - 133.75
+     - 134.11
      -
    * - idle
      - top
-     - 7.76
+     - 7.77
      - 0.39
      - 9.00
-     - 17.14
+     - 17.16
      - VDD
    * -
      - each slice
@@ -424,17 +432,17 @@ than 0.1 mW.
      - VDD_SW
    * -
      - engine
-     - 17.50
+     - 17.52
      - 3.48
      - 63.40
-     - 84.38
+     - 84.40
      -
    * - sleep
      - top
-     - 7.71
+     - 7.73
      - 0.39
      - 9.00
-     - 17.10
+     - 17.11
      - VDD
    * -
      - each slice
@@ -445,31 +453,31 @@ than 0.1 mW.
      - VDD_SW off
    * -
      - engine
-     - 7.71
+     - 7.73
      - 0.39
      - 9.00
-     - 17.10
+     - 17.11
      -
    * - shift
      - top
-     - 2.39
+     - 2.48
      - 1.73
      - 9.00
-     - 13.13
+     - 13.22
      - VDD
    * -
      - each slice
-     - 1.34 to 1.35
+     - 1.34 to 1.36
      - 4.00
      - 13.60
      - 18.94 to 18.96
      - VDD_SW
    * -
      - engine
-     - 7.78
+     - 7.88
      - 17.75
      - 63.40
-     - 88.93
+     - 89.03
      -
 
 The cell and SRAM columns are what the Liberty views give for the recorded
@@ -479,12 +487,12 @@ for each edge, and the SRAMs' leakage. The estimates are the specification's
 figure for each powered SRAM (2.5 mW for a 128x64, 1.8 mW for a 64x64 and
 4.0 mW for the 2048x39), added as sign-off adds them. They do not depend on
 activity, so they are stated apart: 9.0 mW in the top and 13.6 mW in each
-slice. Without them the engine draws 70.4 mW in the workload, 21.0 mW idle,
-8.1 mW asleep and 25.5 mW in shift. In shift ``scan_en`` holds every SRAM
+slice. Without them the engine draws 70.7 mW in the workload, 21.0 mW idle,
+8.1 mW asleep and 25.6 mW in shift. In shift ``scan_en`` holds every SRAM
 clock gate's test enable high, so the SRAM clocks run at the full rate
 there, as in release 1.0.
 
-The workload figures match sign-off's power check (134.4 mW in all and
+The workload figures match sign-off's power check (134.8 mW in all and
 27.6 mW a slice) to within 0.7 mW. Sign-off counts each slice at its own run
 of the same window, where this computation simulates the four slices in
 the engine. On release 1.0's netlists the same computation gave 224.7 mW in
@@ -905,12 +913,10 @@ the extraction that signed it off.
      - Holds only the arcs at the engine's ports, with the slices' insides
        as their own views. Read back against flat timing of the ports on
        sign-off's parasitics, for each edge: within 1.6 ps at every port
-       but ``cqe_ready`` on release 1.1's layouts. The layout tool's model
-       writer leaves out the full adder's arcs from ``CON`` to ``SN``, so
-       the setup arc of a rising ``cqe_ready`` is 18.8 ps optimistic at the
-       slow corner (11.5 ps typical, 7.9 ps fast), and the chip must have it
-       arrive that much earlier than the model asks (Hand-off views, Full
-       adders in the model). The model counts its checks from its clock
+       and corner on release 1.2's layouts. The layout tool's model writer
+       leaves out the full adder's arcs from ``CON`` to ``SN``, so the top's
+       ECO splits each full adder on an input port's worst path (Hand-off
+       views, Full adders in the model). The model counts its checks from its clock
        pin, so the asynchronous inputs' bounds must be set at the chip from
        the clock at the engine's registers.
    * - Functional and power-aware simulation
@@ -927,14 +933,13 @@ the extraction that signed it off.
 The slice's timing models hold only the arcs at its pins, so timing the top
 with them leaves out the paths inside the slices. ``make handoff-readback``
 reads the views back as they stand and fails on any view that does not read
-or any finding that fails (Hand-off views, Read-back). On release 1.1's
-layouts it fails on the rising edge of ``cqe_ready`` at the slow corner and
-passes everything else.
+or any finding that fails (Hand-off views, Read-back). On release 1.2's
+views it passes at every corner.
 
 Figures
 -------
 
-The figures come from ``make signoff`` on a clean checkout of commit 8fbcf39.
+The figures come from ``make signoff`` on a clean checkout of commit 347d3e4.
 
 .. list-table::
    :header-rows: 1
@@ -945,31 +950,31 @@ The figures come from ``make signoff`` on a clean checkout of commit 8fbcf39.
      - Run
    * - Setup slack, SS, every mode
      - +65.5 ps slice, +88.6 ps top, +65.5 ps flat
-     - ``ack_slice``, ``ack_engine``, ``make flat-timing``
+     - ``ack_slice_eco``, ``ack_engine_eco``, ``make flat-timing``
    * - Hold slack, FF, every mode
-     - +18.4 ps slice, +10.2 ps top, +10.8 ps flat
+     - +18.3 ps slice, +10.3 ps top, +10.3 ps flat
      - same
    * - Clock insertion of the top, SS
-     - 351 ps, skew 44 ps, port-register skew 35 ps
-     - ``ack_engine``
+     - 353 ps, skew 44 ps, port-register skew 35 ps
+     - ``ack_engine_eco``
    * - Power over the workload window (est.)
-     - 134.4 mW in all, 27.6 mW a slice
-     - ``ack_engine``, ``ack_slice``
+     - 134.8 mW in all, 27.6 mW a slice
+     - ``ack_engine_eco``, ``ack_slice_eco``
    * - Static drop, slice (est.)
      - 0.290% against 0.7%
-     - ``ack_slice``
+     - ``ack_slice_eco``
    * - Static drop, top (est.)
-     - VSS 0.900%, VDD_SW\ *k* 0.848%, VDD 0.571% against 1.7%
-     - ``ack_engine``
+     - VSS 0.900%, VDD_SW\ *k* 0.849%, VDD 0.571% against 1.7%
+     - ``ack_engine_eco``
    * - DRC and LVS
      - clean at both levels, the SRAMs as their LEF pins
-     - ``ack_slice``, ``ack_engine``
+     - ``ack_slice_eco``, ``ack_engine_eco``
    * - Crossings
      - 13 of 13 items pass
-     - ``ack_engine``
+     - ``ack_engine_eco``
    * - Cells placed
-     - 15,925 a slice, 22,683 in the top
-     - ``ack_slice``, ``ack_engine``
+     - 15,977 a slice, 23,105 in the top
+     - ``ack_slice_eco``, ``ack_engine_eco``
    * - Throughput
      - 1000 descriptors a kcycle
      - ``test=workload``
@@ -985,10 +990,9 @@ No sign-off item is open. The limits that reach the chip are these:
 * SRAM timing rests on the kit's typical-only views and SRAM power on those
   views and the specification's estimates, so the power and drop figures are
   estimates, and the SRAMs are empty cells in the GDS.
-* Software must not post to a connection while its ``INIT_CMD`` access is in
-  progress. Such a post may be kept with PSNs from before the init (Design
-  review, F2).
 * ``BIST_STATUS`` names the failing unit, not the failing SRAM.
-* The top's timing model is judged against flat timing at the corners where
-  setup and hold sign the design off, and reads 6.3 ps optimistic for setup
-  at ``cqe_ready`` at the typical corner (Hand-off views).
+* The top's timing model is judged against flat timing on sign-off's
+  parasitics at the corners where setup and hold sign the design off. The
+  layout tool's model writer leaves out a full adder's arc from ``CON`` to
+  ``SN``, so the ECO splits every full adder on an input port's worst path
+  (Hand-off views, Full adders in the model).

@@ -1,6 +1,123 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 makes an init discard the posts of its connection that were
+made before it, in hardware (review row F2). It is a functional ECO on the
+routed layouts of release 1.1: release 1.1's RTL, testbench and flow
+scripts are unchanged, ``make`` rebuilds its layouts (``make base-compare``
+shows them equal to a build of release commit 4145c66, every cell, pin, net
+and wire of both levels and both GDS files), and the change is a patch in
+``eco/`` that ``make`` applies to a copy. Both ECO configurations are signed off: one ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 347d3e4
+gave ``SIGNOFF PASS`` at ``ack_slice_eco`` and at ``ack_engine_eco``, held to
+the release bars with nothing open, and all 41 steps of the run passed.
+Release 1.1's own configurations stand as release 1.1 signed them off, and
+release 1.1 stays buildable from its commit.
+
+Changes from release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The edge at which the slice accepts an init divides the connection's
+  posts (Interface specification, Connection state). A post whose ring
+  write came at or before that edge is emptied with the ring. A post of
+  that connection outside the ring at that edge is discarded where it
+  stands, in the north pin register, the skid entries, the post register
+  and its spare above the slice, or the slice's post buffer, and in every
+  move between them at that edge. A post taken at the north port at that
+  edge or later is kept. ``post_valid`` of the slice port may fall without
+  a transfer in the cycle after such an acceptance.
+* The acceptance reaches only registers: the slice's post count, its
+  ``post_ready`` and its head entry's load, and the top's skid and post
+  registers. The slice's ``commit``, ring write enables and SRAM clock-gate
+  enables keep their logic.
+* The ECO stage of each level (plan, Late functional changes) copies the
+  cone of every changed endpoint from the resynthesized patched RTL into the
+  routed database with every start cell locked. The slice gained 59 cells
+  and lost 7, the top gained 501 and lost 79; no start cell
+  moved or changed size, and the slice's LEF is release 1.1's.
+* The top's stage also splits a full adder whose ``CON`` to ``SN`` arc lies
+  on an input port's worst path, because the timing model writer leaves
+  that arc out. One adder was split, on the path of ``cqe_ready``.
+* The testbench's patch changes the reference model's rule alone and adds
+  six case files (the F2 case at the ports, a stale post in each place and
+  each move at the acceptance edge, the edge one cycle either side, the
+  counts of a discarded post, ``hresetn`` during the access, and the
+  neighbours of the connection). The BIST run plants a fault that appears
+  late in a pass, which catches ring bank 3's inverted BIST write enable.
+* The pipeline model takes the new rule, and the release 1.1 rule fails
+  with the F2 trace (``make model``).
+* The hand-off's netlists and SPEF are those of the sign-off runs, and both
+  levels' timing models are written from sign-off's parasitics. The
+  read-back compares each port's rising and falling edge.
+
+Figures
+^^^^^^^
+
+All from ``make signoff SIGNOFF_FLAGS=--release`` at 347d3e4 (run
+record Release 1.2 sign-off from a clean checkout; the ECO itself in run
+record Release 1.2 ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ack_slice_eco`` 1.2 (1.1)
+     - ``ack_engine_eco`` 1.2 (1.1)
+   * - cells, synthesized and placed
+     - 11,552 and 15,977 (11,487 and 15,925)
+     - 16,991 and 23,105 (16,878 and 22,683)
+   * - ECO: cells added, removed, resized, moved; nets rerouted
+     - 59, 7, 0, 0; 125
+     - 501, 79, 0, 0; 1,376
+   * - setup, SS (ps)
+     - +65.5 (+65.5)
+     - +88.6 (+88.6)
+   * - hold, FF (ps)
+     - +18.3 (+18.4)
+     - +10.3 (+10.2)
+   * - power over the workload window (est.)
+     - 27.6 mW (27.6 mW)
+     - 134.8 mW in all (134.4 mW)
+   * - power by mode, engine (est.)
+     -
+     - workload 134.1, idle 84.4, sleep 17.1, shift 89.0 mW
+   * - static drop, worst net (est.)
+     - 0.290% of 0.7% (0.290%)
+     - 0.900% of 1.7% (0.900%)
+   * - throughput, descriptor to retransmit request
+     - 1000 descriptors a kcycle, 12 cycles
+     -
+
+Flat timing across the hierarchy gives +65.5 ps of setup and +10.3 ps of
+hold (release 1.1: +65.5 and +10.8 ps). The worst paths of both levels are
+those of release 1.1. The new path from the top's ``init_data`` register into
+a slice's post count is the worst one into a slice at SS, with 139.5 ps of
+flat setup slack. The top's timing model, written from
+sign-off's parasitics, is within 1.6 ps of flat timing at every port, edge
+and corner (release 1.1's model against sign-off's parasitics: up to 14.9 ps,
+and 18.8 ps at a rising ``cqe_ready`` with each edge compared).
+
+Known limits
+^^^^^^^^^^^^
+
+* SRAM timing rests on the kit's typical-only views, derated by 10%, and SRAM
+  power on those views plus the specification's per-macro estimates. Power
+  and drop figures are estimates until a memory compiler's views replace
+  them, and the SRAMs are empty cells in the GDS.
+* Mutants: the slice keeps the retirement walker's two survivors, proved
+  equal at the ports (``make walker-proof``), and the top keeps its two,
+  proved equal (``make survivor-proofs``).
+* The top's timing model is written by the layout tool, whose writer leaves
+  out a full adder's ``CON`` to ``SN`` arc. The ECO splits such adders on
+  the ports' worst paths; a later change that puts a full adder there again
+  would make the model optimistic, which the read-back finds.
+* BIST reports a failure for each unit, not for each SRAM.
+* The ASAP7 kit has no LVS deck. Sign-off traces the GDS's metal and vias to
+  the cells' pins and extracts no device.
+
 Release 1.1
 -----------
 

@@ -48,3 +48,6 @@ make_signoff_2,2026-12-20,both,signoff,0.0858,0,0.0065,0,0,3491.0,SIGNOFF PASS a
 release11_slice_first,2026-12-20,ack_slice,signoff,0.0655,0,0.0184,,0,2323.9,FAIL record only: SRAM clocks gated; 27.6 mW; IR 0.290% (sram_clock_gating.rst)
 release11_top_first,2026-12-20,ack_engine,signoff,0.0886,0,0.0102,,0,3436.2,FAIL levels and record only: 134.4 mW; IR 0.900% VSS; channels 11.964 um (sram_clock_gating.rst)
 release11_closing,2026-12-20,both,signoff,0.0655,0,0.0102,,0,3436.2,SIGNOFF PASS at both levels with --release from a clean checkout of 8fbcf39; all 32 steps pass (signoff_release_1_1.rst)
+eco12_slice_first,2026-12-21,ack_slice_eco,signoff,0.0655,0,0.0183,,0,2328.9,SIGNOFF PASS without --release after --record: ECO 59 cells added 7 removed 0 moved (eco_release_1_2.rst)
+eco12_top_first,2026-12-21,ack_engine_eco,signoff,0.0869,0,0.0110,,0,3487.5,FAIL frozen only: except listed the full adder before it was split (eco_release_1_2.rst)
+release12_closing,2026-12-21,both,signoff,0.0655,0,0.0103,,0,3486.4,SIGNOFF PASS at ack_slice_eco and ack_engine_eco with --release from a clean checkout of 347d3e4; all 41 steps pass (signoff_release_1_2.rst)

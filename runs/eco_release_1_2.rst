@@ -11,7 +11,7 @@ checkout), and the release 1.1 figures from that release's closing run.
 The patch
 ---------
 
-``eco/rtl.patch`` changes six files, with 78 lines added and 12 removed.
+``eco/rtl.patch`` changes six files, with 84 lines added and 12 removed.
 
 * ``slice_post_path``: the post buffer's count is now the number of posts
   it keeps. At the edge at which the slice accepts an init, an entry of the

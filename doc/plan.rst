@@ -516,9 +516,11 @@ The ECO stage of each level runs on its routed base:
 #. The fan-in cone of each changed endpoint is copied from the new netlist
    into the routed database, back to the registers, ports and macro outputs
    that both share, and the endpoints are moved onto the new logic. Gates
-   left without loads are removed. A register that the patch adds becomes a
-   scan flip-flop on an existing chain, clocked through the same clock gate
-   as in the new netlist.
+   left without loads are removed. A register that the patch adds must
+   become a scan flip-flop on an existing chain, clocked through the same
+   clock gate as in the new netlist. Release 1.2 adds none, and the stage
+   stops with an error when the new netlist holds a register that the
+   layout lacks, so that such a register is not placed without that work.
 #. New cells are placed in free sites near their logic with every start
    cell locked. Fill cells are moved aside where the new cells need room.
    Repair sizes and buffers only new cells and the nets that the patch

@@ -588,6 +588,9 @@ task automatic run_ahb_reset();
 
   // commands whose data clk_core reads after hresetn has fallen
   case_ahb_reset_mid_command();
+
+  // an init whose access hresetn ends, taken by its slice later
+  case_init_hreset();
   finish_run();
 endtask
 
@@ -1104,9 +1107,10 @@ task automatic run_bist();
   reg_read(REG_BIST_STATUS, status);
   if (status[4:1] != 0)
     fail($sformatf("slice done bits %04b right after the start of a run over every word", status[4:1]));
-  wait_bist(5'b11110, 400, status);
+  wait_bist_late(5'b11110, status);
   if (status[12:9] != 0)
     fail($sformatf("slice BIST failed: BIST_STATUS %08h", status));
+  bist_late_retire(5'b11110);
   wait_engine_ready();
   foreach (active_list[i])
     init_conn(active_list[i], psn_t'(rng.next()));
@@ -1309,6 +1313,11 @@ task automatic run_review();
   case_init_post_race();
   case_init_meets_descriptor();
   case_post_spare_entry();
+  case_f2_stale_read();
+  case_init_edge_divide();
+  case_init_stale_places();
+  case_init_neighbours();
+  case_discard_counts();
   finish_run();
 endtask
 
@@ -1334,6 +1343,12 @@ task automatic run_directed();
     "post_spare_entry": case_post_spare_entry();
     "ecc_triple_error": case_ecc_triple_error();
     "ahb_reset_mid_command": case_ahb_reset_mid_command();
+    "init_edge_divide": case_init_edge_divide();
+    "init_stale_places": case_init_stale_places();
+    "f2_stale_read": case_f2_stale_read();
+    "discard_counts": case_discard_counts();
+    "init_hreset": case_init_hreset();
+    "init_neighbours": case_init_neighbours();
     default: fail($sformatf("no directed case named %s", test_name));
   endcase
   finish_run();

@@ -135,6 +135,7 @@ module ack_engine_tb;
   int seed;
 
   longint cycle;
+  real core_edge_ns;
   longint watchdog_limit;
   longint desc_seq;
   int core_reset_edges;
@@ -1001,6 +1002,7 @@ module ack_engine_tb;
 
     function automatic void on_core_edge();
       cycle++;
+      core_edge_ns = $realtime;
       if (cycle > watchdog_limit)
         fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
 
@@ -1706,6 +1708,13 @@ module ack_engine_tb;
     `include "ecc_triple_error.svh"
     `include "bist_faults.svh"
     `include "ahb_reset_mid_command.svh"
+    `include "init_edge.svh"
+    `include "init_edge_divide.svh"
+    `include "init_stale_places.svh"
+    `include "f2_stale_read.svh"
+    `include "discard_counts.svh"
+    `include "init_hreset.svh"
+    `include "init_neighbours.svh"
 
     // runs
     `include "ack_engine_runs.svh"
@@ -1732,7 +1741,9 @@ module ack_engine_tb;
         "review": run_review();
         "random": run_random();
         "post_stop": run_post_stop();
-        "init_post_race", "init_meets_descriptor", "post_spare_entry", "ecc_triple_error", "ahb_reset_mid_command": run_directed();
+        "init_post_race", "init_meets_descriptor", "post_spare_entry", "ecc_triple_error", "ahb_reset_mid_command",
+        "init_edge_divide", "init_stale_places", "f2_stale_read", "discard_counts",
+        "init_hreset", "init_neighbours": run_directed();
         default: fail($sformatf("no test named %s", test_name));
       endcase
 

@@ -88,6 +88,7 @@ package ack_ref_pkg;
     bit signaled;
     bit [12:0] tag;
     longint visible_cycle;
+    longint taken_cycle;
   } wqe_t;
 
   typedef struct {
@@ -294,6 +295,7 @@ package ack_ref_pkg;
     expect_t rtx_queue[4][$];
     longint produced_cqe;
     longint produced_rtx;
+    longint latest_cycle;
 
     function new();
       for (int h = 0; h < 256; h++)
@@ -306,6 +308,7 @@ package ack_ref_pkg;
       core_reset();
       produced_cqe = 0;
       produced_rtx = 0;
+      latest_cycle = 0;
     endfunction
 
     // rst_n restarts all of clk_core but the map macro keeps its words
@@ -342,9 +345,21 @@ package ack_ref_pkg;
         conn[slice * 64 + c].clear();
     endfunction
 
-    function void init(int handle, psn_t p);
+    // The edge at which the slice accepts the init divides the connection's
+    // posts. Those taken at the north port before it leave with the ring or
+    // are discarded where they wait, uncounted, and those taken at it or later
+    // stay behind the init. Without that edge every post taken so far goes.
+    function void init(int handle, psn_t p, longint accepted = -1);
       connection c;
+      wqe_t kept[$];
       c = conn[handle];
+      if (accepted >= 0)
+        foreach (c.ring[i])
+          if (c.ring[i].taken_cycle >= accepted)
+            kept.push_back(c.ring[i]);
+      for (int i = held.size() - 1; i >= 0; i--)
+        if (held[i].handle == handle && !(accepted >= 0 && held[i].wqe.taken_cycle >= accepted))
+          held.delete(i);
       c.valid = 1;
       c.error = 0;
       c.retry = 0;
@@ -353,6 +368,11 @@ package ack_ref_pkg;
       c.msn = 0;
       c.ring.delete();
       c.hidden = 0;
+      foreach (kept[i]) begin
+        c.ring.push_back(kept[i]);
+        c.nxt = kept[i].last_psn + 24'd1;
+      end
+      release_held(accepted >= 0 ? accepted : latest_cycle);
     endfunction
 
     function void map_write(int index, bit [31:0] data, bit [31:0] flip);
@@ -444,8 +464,10 @@ package ack_ref_pkg;
       post_t p;
       p.wqe = wqe;
       p.wqe.visible_cycle = cycle + SETTLE_CYCLES;
+      p.wqe.taken_cycle = cycle;
       p.handle = handle;
       p.waits = 0;
+      latest_cycle = cycle;
       if (held.size() > 0 || occupancy(handle) >= RING_DEPTH) begin
         held.push_back(p);
         mark_held();
@@ -523,6 +545,7 @@ package ack_ref_pkg;
       bit moved;
 
       prior = count;
+      latest_cycle = cycle;
       result.handle = -1;
       result.retired = 0;
       result.unknown_map = 0;

@@ -12,10 +12,18 @@ TB_PERIOD_NS := 1.111
 # cases with the lone post on a full ring (post_stop, R12), the init held in
 # its slice against later posts (init_post_race, P4) and against a descriptor
 # (init_meets_descriptor), and the post register's spare entry
-# (post_spare_entry); test=errors holds the three-bit map errors
-# (ecc_triple_error); test=ahb_reset holds hresetn in mid-command
-# (ahb_reset_mid_command). Each of these also runs alone as test=NAME,
-# outside the twelve.
+# (post_spare_entry), and the init's acceptance edge against the posts of its
+# connection: a stale READ (f2_stale_read, F2), posts on both sides of the
+# edge (init_edge_divide, H5), stale posts in every place and move
+# (init_stale_places, H1), other connections kept (init_neighbours, P4) and
+# the counters of discarded posts (discard_counts, H4 and h3, last because it
+# sleeps); test=errors holds the three-bit map errors (ecc_triple_error);
+# test=ahb_reset holds hresetn in mid-command (ahb_reset_mid_command) and
+# across INIT_CMD (init_hreset, h1). Each of these also runs alone as
+# test=NAME, outside the twelve. In test=bist, mem_fault0 appears in the last
+# elements of the slices' first pass, which must miss it. The run's name is
+# also its log's file name, which allows 251 characters, so it replaces the
+# ring fault that all slices gained in a second phase.
 TB_RUNS := test=workload \
            test=nak_latency \
            test=backpressure \
@@ -24,7 +32,7 @@ TB_RUNS := test=workload \
            test=power \
            test=psn_wrap \
            test=errors \
-           test=bist,mem_fault_from_ns=85000,mem_fault0=u_ring3:couple:127:1:63:rise:1,mem_fault0_from_ns=114000,mem_fault1=u_slice1.u_state_lo:stuck:63:0:1,mem_fault2=u_qpn_map:couple:2047:1024:38:fall:0 \
+           test=bist,mem_fault_from_ns=85000,mem_fault0=u_slice0.u_ring3:couple:1:0:0:write:1,mem_fault0_from_ns=7600,mem_fault0_late=1,mem_fault1=u_slice1.u_state_lo:stuck:63:0:1,mem_fault2=u_qpn_map:couple:2047:1024:38:fall:0 \
            test=review \
            test=random,seed=1 \
            test=random,seed=2

@@ -184,6 +184,8 @@ module ack_slice
     .post_valid        (post_valid),
     .post_data         (post_data),
     .post_ready        (post_ready),
+    .discard           (cfg_init_valid && cfg_init_ready),
+    .discard_connection (cfg_init_data[SLICE_INIT_WIDTH-1 -: CONNECTION_WIDTH]),
     .init_write        (init_write),
     .init_busy         (init_busy),
     .init_psn          (init_psn),

@@ -12,6 +12,9 @@ module slice_post_path
   input  logic [SLICE_POST_WIDTH-1:0]   post_data,
   output logic                          post_ready,
 
+  input  logic                          discard,
+  input  logic [CONNECTION_WIDTH-1:0]   discard_connection,
+
   input  logic                          init_write,
   input  logic                          init_busy,
   input  logic [PSN_WIDTH-1:0]          init_psn,
@@ -40,6 +43,9 @@ module slice_post_path
   logic                                 commit;
   logic                                 full;
   logic [1:0]                           held_next;
+  logic                                 keep_head;
+  logic                                 keep_second;
+  logic                                 keep_incoming;
   slice_post_t                          incoming;
   logic [CONNECTION_WIDTH-1:0]          connection;
   logic [RING_COUNT_WIDTH-1:0]          tail_now;
@@ -63,7 +69,18 @@ module slice_post_path
   // and a post written before that cycle would be discarded by the init.
   assign commit = held != 2'd0 && !full && !init_busy && !pause;
 
-  assign held_next = held + {1'b0, push} - {1'b0, commit};
+  // An init accepted at this edge discards the posts of its connection that
+  // stay in the buffer and one pushed at the same edge; a post committed at
+  // this edge is in the ring. The acceptance reaches only registers, never
+  // this cycle's commit.
+  assign keep_head = held != 2'd0 && !commit
+                  && !(discard && entry[0].connection == discard_connection);
+  assign keep_second = held == 2'd2
+                    && !(discard && entry[1].connection == discard_connection);
+  assign keep_incoming = push
+                      && !(discard && incoming.connection == discard_connection);
+
+  assign held_next = {1'b0, keep_head} + {1'b0, keep_second} + {1'b0, keep_incoming};
 
   // input buffer
   always_ff @(posedge clk) begin
@@ -76,8 +93,10 @@ module slice_post_path
     end
   end
 
+  // A discarded head is replaced as a committed one is. A discarded second
+  // entry or incoming post needs no move, because held no longer counts it.
   always_ff @(posedge clk) begin
-    if (commit) begin
+    if (commit || (held != 2'd0 && !keep_head)) begin
       entry[0] <= (held == 2'd2) ? entry[1] : incoming;
     end else if (push && held == 2'd0) begin
       entry[0] <= incoming;

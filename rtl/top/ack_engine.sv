@@ -405,6 +405,8 @@ module ack_engine
     .post_data     (post_data),
     .post_ready    (slice_post_ready),
     .slice_blocked (slice_blocked),
+    .init_accept   (init_valid & slice_init_ready),
+    .init_connection (init_data[SLICE_INIT_WIDTH-1 -: CONNECTION_WIDTH]),
     .held          (posts_held),
     .drained       (posts_drained)
   );

@@ -93,6 +93,8 @@ module ingress_steering
     .out_valid (skid_valid),
     .out_data  (skid_data),
     .out_ready (transit_load),
+    .discard   (1'b0),
+    .discard_key (1'b0),
     .arrived   (desc_accepted),
     .held      (skid_held)
   );

@@ -17,6 +17,10 @@ module post_steering
   input  logic [SLICES-1:0]                    post_ready,
   input  logic [SLICES-1:0]                    slice_blocked,
 
+  // init acceptance at the slice ports
+  input  logic [SLICES-1:0]                    init_accept,
+  input  logic [CONNECTION_WIDTH-1:0]          init_connection,
+
   output logic [3:0]                           held,
   output logic                                 drained
 );
@@ -31,13 +35,26 @@ module post_steering
   logic                   take;
   logic                   blocked;
   logic [3:0]             register_count;
+  logic [SLICE_WIDTH-1:0] init_slice;
+
+  // at most one slice takes an init at a time
+  always_comb begin
+    init_slice = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (init_accept[slice]) begin
+        init_slice = SLICE_WIDTH'(slice);
+      end
+    end
+  end
 
   // north skid buffer, arrivals are counted on the rx side only; it stops
   // taking posts while any slice holds a post on a full ring, so that
   // wqe_post_ready falls a cycle after the slice reports the wait
   /* verilator lint_off PINCONNECTEMPTY */
   input_skid_buffer #(
-    .WIDTH (72)
+    .WIDTH     (72),
+    .KEY_LSB   (64),
+    .KEY_WIDTH (SLICE_WIDTH + CONNECTION_WIDTH)
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -49,6 +66,8 @@ module post_steering
     .out_valid (skid_valid),
     .out_data  (skid_data),
     .out_ready (skid_ready),
+    .discard   (|init_accept),
+    .discard_key ({init_slice, init_connection}),
     .arrived   (),
     .held      (skid_held)
   );
@@ -73,9 +92,19 @@ module post_steering
     logic [SLICE_POST_WIDTH-1:0] spare_data;
     logic                        to_register;
     logic                        to_spare;
+    logic                        register_discard;
+    logic                        spare_discard;
+
+    // An init accepted by this slice drops the posts of its connection held
+    // here. A dropped register frees itself without a transfer, and a
+    // dropped spare is not moved on. The skid never offers such a post.
+    assign register_discard = register_full && init_accept[slice]
+                           && register_data[SLICE_POST_WIDTH-1 -: CONNECTION_WIDTH] == init_connection;
+    assign spare_discard = spare_valid && init_accept[slice]
+                        && spare_data[SLICE_POST_WIDTH-1 -: CONNECTION_WIDTH] == init_connection;
 
     assign selected = take && head_slice == SLICE_WIDTH'(slice);
-    assign register_load = !register_full || post_ready[slice];
+    assign register_load = !register_full || post_ready[slice] || register_discard;
     assign to_register = selected && register_load && !spare_valid;
     assign to_spare = selected && !to_register;
 
@@ -85,11 +114,11 @@ module post_steering
         spare_valid <= 1'b0;
       end else begin
         if (register_load) begin
-          register_full <= spare_valid || selected;
+          register_full <= (spare_valid && !spare_discard) || selected;
         end
         if (to_spare) begin
           spare_valid <= 1'b1;
-        end else if (register_load) begin
+        end else if (register_load || spare_discard) begin
           spare_valid <= 1'b0;
         end
       end

@@ -46,6 +46,13 @@ endfunction
 bit [4:0] planted_units[$];
 int planted_from_ns[$];
 
+// A fault given +mem_faultN_late=1 appears in the last elements of the pass
+// that runs at its onset, so that pass misses it and every later pass finds
+// it. The connections whose ring or state words it touches leave the
+// traffic once it has appeared.
+bit planted_late[$];
+int planted_touched[$][$];
+
 // The path may end the name of a macro or of its wrapper, as in the models. A
 // fault that names no macro or does not fit one it names ends the run.
 function automatic void read_planted_faults();
@@ -58,10 +65,14 @@ function automatic void read_planted_faults();
   int default_from_ns;
   bit [4:0] units;
   bit fits;
+  int late;
+  int touched[$];
 
   list_bist_macros(macros);
   planted_units.delete();
   planted_from_ns.delete();
+  planted_late.delete();
+  planted_touched.delete();
   default_from_ns = 0;
   void'($value$plusargs("mem_fault_from_ns=%d", default_from_ns));
   for (int slot = 0; slot < 8; slot++) begin
@@ -76,6 +87,7 @@ function automatic void read_planted_faults();
       end
 
     units = 0;
+    touched.delete();
     foreach (macros[m]) begin
       name = {"ack_engine_tb.dut.", macros[m].wrapper};
       if (!ends_with({name, ".u_macro"}, fields[0]) && !ends_with(name, fields[0]))
@@ -94,14 +106,26 @@ function automatic void read_planted_faults();
         fail($sformatf("mem_fault%0d=%s is not a fault of %s, %0dx%0d", slot, spec, macros[m].wrapper,
                        macros[m].words, macros[m].width));
       units[macros[m].unit] = 1;
+
+      // ring words are {connection, slot[2]}, state words one a connection
+      if (macros[m].unit > 0)
+        for (int f = 2; f <= (fields[1] == "couple" ? 3 : 2); f++)
+          touched.push_back(handle_at(macros[m].unit - 1,
+                                      macros[m].words == 128 ? fields[f].atoi() / 2 : fields[f].atoi()));
     end
     if (units == 0)
       fail($sformatf("mem_fault%0d=%s names no macro of the engine", slot, spec));
 
     from_ns = default_from_ns;
     void'($value$plusargs($sformatf("mem_fault%0d_from_ns=%%d", slot), from_ns));
+    late = 0;
+    void'($value$plusargs($sformatf("mem_fault%0d_late=%%d", slot), late));
+    if (late != 0 && (from_ns == 0 || units[0]))
+      fail($sformatf("mem_fault%0d=%s is late, so it needs an onset and a slice macro", slot, spec));
     planted_units.push_back(units);
     planted_from_ns.push_back(from_ns);
+    planted_late.push_back(late != 0);
+    planted_touched.push_back(touched);
   end
 endfunction
 
@@ -152,7 +176,10 @@ task automatic bist_fault_phases();
   bit [4:0] units;
   bit [4:0] gained;
 
-  times = planted_from_ns.unique();
+  foreach (planted_from_ns[i])
+    if (!planted_late[i])
+      times.push_back(planted_from_ns[i]);
+  times = times.unique();
   times.sort();
   foreach (times[k]) begin
     if (times[k] > 0 && $realtime > times[k])
@@ -171,3 +198,56 @@ task automatic bist_fault_phases();
     bist_planted_faults(units, k == 0 ? 5'b11111 : gained);
   end
 endtask
+
+// Waits for a pass of units that has just started, as wait_bist does, and
+// reads the status again at the onset of each late fault of those units,
+// which must find the pass still running.
+task automatic wait_bist_late(bit [4:0] units, output bit [31:0] status);
+  int reads;
+  int next;
+  reads = 0;
+  forever begin
+    next = -1;
+    foreach (planted_late[i])
+      if (planted_late[i] && (planted_units[i] & units) != 0 && planted_from_ns[i] > $realtime
+          && (next < 0 || planted_from_ns[i] < planted_from_ns[next]))
+        next = i;
+    if (next >= 0 && planted_from_ns[next] < $realtime + 100 * HCLK_PERIOD) begin
+      while ($realtime < planted_from_ns[next])
+        @(posedge hclk);
+      reg_read(REG_BIST_STATUS, status);
+      if ((status[4:0] & planted_units[next]) != 0)
+        fail($sformatf("mem_fault%0d is late, but the pass of units %05b had ended by its onset at %0d ns",
+                       next, planted_units[next], planted_from_ns[next]));
+      note($sformatf("mem_fault%0d appears at %0d ns, with the pass of units %05b still running",
+                     next, planted_from_ns[next], units));
+      continue;
+    end
+    reg_read(REG_BIST_STATUS, status);
+    if ((status[4:0] & units) == units)
+      break;
+    reads++;
+    if (reads > 400)
+      fail($sformatf("BIST of units %05b never finished", units));
+    repeat (100) @(posedge hclk);
+  end
+
+  // a late fault still to come finds no pass running
+  foreach (planted_late[i])
+    if (planted_late[i] && (planted_units[i] & units) != 0 && planted_from_ns[i] > $realtime)
+      fail($sformatf("mem_fault%0d is late, but no pass of units %05b runs at its onset at %0d ns",
+                     i, planted_units[i], planted_from_ns[i]));
+endtask
+
+// after that pass ended clean, the late faults' connections leave the traffic
+function automatic void bist_late_retire(bit [4:0] units);
+  foreach (planted_late[i]) begin
+    if (!planted_late[i] || (planted_units[i] & units) == 0 || planted_from_ns[i] > $realtime)
+      continue;
+    note($sformatf("mem_fault%0d missed by the pass it appeared in, as its onset intends", i));
+    foreach (planted_touched[i][k])
+      for (int a = active_list.size() - 1; a >= 0; a--)
+        if (active_list[a] == planted_touched[i][k])
+          active_list.delete(a);
+  end
+endfunction

@@ -13,10 +13,11 @@ SLICE_SCRIPTS := flow/common/physical.tcl flow/common/liberty.tcl flow/common/ti
 SLICE_STAGE_INPUTS := $(SLICE_CONSTRAINTS) $(SLICE_SCRIPTS)
 SLICE_VIEWS := $(SLICE_BUILD)/ack_slice.lef $(foreach corner,slow typical fast,$(SLICE_BUILD)/ack_slice_$(corner).lib)
 
-.PHONY: slice-floorplan slice-gpl slice-place slice-cts slice-route slice-final slice-views slice-picture \
+.PHONY: slice-floorplan slice-gpl slice-spares slice-place slice-cts slice-route slice-final slice-views slice-picture \
   check-floorplan-slice test-check-floorplan test-check-sram-clocks
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-gpl: $(SLICE_BUILD)/3_1_global.odb
+slice-spares: $(SLICE_BUILD)/3_2_spares.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
 slice-cts: $(SLICE_BUILD)/4_cts.odb
 slice-route: $(SLICE_BUILD)/5_route.odb
@@ -28,15 +29,19 @@ slice-views: $(SLICE_VIEWS)
 $(SLICE_BUILD)/2_floorplan.odb: $(call stamp,$(SLICE_NETLIST) $(SLICE_CONSTRAINTS) $(SLICE_SCRIPTS) \
   flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl flow/slice/pdn.tcl)
 $(SLICE_BUILD)/3_1_global.odb: $(call stamp,$(SLICE_BUILD)/2_floorplan.odb $(SLICE_STAGE_INPUTS) flow/slice/global.tcl)
-$(SLICE_BUILD)/3_place.odb: $(call stamp,$(SLICE_BUILD)/3_1_global.odb $(SLICE_STAGE_INPUTS) flow/slice/place.tcl)
+$(SLICE_BUILD)/3_2_spares.odb: $(call stamp,$(SLICE_BUILD)/3_1_global.odb $(SLICE_STAGE_INPUTS) flow/slice/spares.tcl \
+  flow/common/spares.tcl flow/common/spares.tsv flow/common/spare_points.py)
+$(SLICE_BUILD)/3_place.odb: $(call stamp,$(SLICE_BUILD)/3_2_spares.odb $(SLICE_STAGE_INPUTS) flow/slice/place.tcl \
+  flow/common/adders.tcl)
 $(SLICE_BUILD)/4_cts.odb: $(call stamp,$(SLICE_BUILD)/3_place.odb $(SLICE_STAGE_INPUTS) flow/slice/cts.tcl \
-  flow/common/clock.tcl)
+  flow/common/clock.tcl flow/common/adders.tcl)
 $(SLICE_BUILD)/5_1_global_route.odb: $(call stamp,$(SLICE_BUILD)/4_cts.odb $(SLICE_STAGE_INPUTS) flow/slice/route_global.tcl)
 $(SLICE_BUILD)/5_route.odb: $(call stamp,$(SLICE_BUILD)/5_1_global_route.odb $(SLICE_STAGE_INPUTS) flow/slice/route.tcl)
 $(SLICE_BUILD)/6_final.odb: $(call stamp,$(SLICE_BUILD)/5_route.odb $(SLICE_STAGE_INPUTS) flow/slice/final.tcl)
 
 $(SLICE_BUILD)/2_floorplan.odb: slice_script = flow/slice/floorplan.tcl
 $(SLICE_BUILD)/3_1_global.odb: slice_script = flow/slice/global.tcl
+$(SLICE_BUILD)/3_2_spares.odb: slice_script = flow/slice/spares.tcl
 $(SLICE_BUILD)/3_place.odb: slice_script = flow/slice/place.tcl
 $(SLICE_BUILD)/4_cts.odb: slice_script = flow/slice/cts.tcl
 $(SLICE_BUILD)/5_1_global_route.odb: slice_script = flow/slice/route_global.tcl

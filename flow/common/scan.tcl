@@ -109,6 +109,9 @@ proc stitch_scan_chains {chain_count flop_pattern sync_pattern} {
 
   set flops {}
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[regexp $flop_pattern [[$inst getMaster] getName]]} {
       lappend flops [list [lindex [center $inst] 0] $inst]
     }

@@ -36,6 +36,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
+source $flow_dir/common/adders.tcl
+split_port_adders {estimate_parasitics -placement}
 check_placement -verbose
 stop_on_faults "clock tree" [check_sram_clock_gates $macro_masters]
 

@@ -3,7 +3,7 @@ set out_dir $::env(SLICE_BUILD)
 source $flow_dir/slice/settings.tcl
 set_thread_count $::env(THREADS)
 
-read_db $out_dir/3_1_global.odb
+read_db $out_dir/3_2_spares.odb
 source $flow_dir/common/physical.tcl
 source $flow_dir/common/timing.tcl
 read_sdc $::env(SLICE_SDC)
@@ -27,6 +27,10 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# full adders off the ports' worst paths
+source $flow_dir/common/adders.tcl
+split_port_adders {estimate_parasitics -placement}
 
 # the macro halos take hold buffers from here on
 foreach blockage [$block getBlockages] {

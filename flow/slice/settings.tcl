@@ -56,6 +56,24 @@ set scan_chains 4
 set scan_flop_pattern {^SDFH}
 set sync_first_stage_pattern {first_stage}
 
+# spare cells
+# Every logic cell must lie within 20 um of each cell of a group. A group
+# spreads about 3.5 um from its centre, and the legalizer moves logic cells
+# by up to a micron or two, so points are chosen at 15 um and a placed
+# group counts as reaching 16.5 um from its centre.
+set spare_reach 20.0
+set spare_point_radius 15.0
+set spare_standing_radius 16.5
+set spare_point_pitch 2.0
+set spare_candidate_rows 2
+set spare_group_rows 4
+set spare_cluster_rows 2
+set spare_tie_fanout 12
+set spare_search 8.0
+set spare_closed_regions {}
+set spare_open_regions {}
+set spare_extra_points {}
+
 # clock tree
 set clock_estimate_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L

@@ -70,6 +70,21 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 set clock_cluster_size 24
 set sram_gate_master ICGx8DC_ASAP7_75t_L
 
+# spare cells, as in the slice
+# The top is five times the slice's area, so its points are looked for on
+# a coarser grid.
+set spare_reach 20.0
+set spare_point_radius 15.0
+set spare_standing_radius 16.5
+set spare_point_pitch 3.0
+set spare_candidate_rows 4
+set spare_group_rows 4
+set spare_cluster_rows 2
+set spare_tie_fanout 12
+set spare_search 10.0
+set spare_open_regions {rx_input rx_input}
+set spare_extra_points {}
+
 # timing repair, ps
 set setup_margin 10
 set hold_margin 15

@@ -18,9 +18,11 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_NETLIST=$(abspath $(TOP_NETLIST)
 TOP_TIMING := $(TOP_SDC) $(wildcard constraints/ack_engine*.sdc) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) \
   flow/top/timing.tcl flow/common/timing.tcl flow/common/liberty.tcl flow/common/reports.tcl
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-route top-final top-ir top-bumps top-bump-sources top-picture
+.PHONY: top-floorplan top-pdn top-gpl top-spares top-place top-cts top-route top-final top-ir top-bumps top-bump-sources top-picture
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-pdn: $(TOP_BUILD)/2_pdn.odb
+top-gpl: $(TOP_BUILD)/3_1_global.odb
+top-spares: $(TOP_BUILD)/3_2_spares.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
@@ -31,12 +33,16 @@ $(TOP_BUILD)/1_floorplan.odb: $(call stamp,$(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP
   flow/top/floorplan.tcl)
 $(TOP_BUILD)/2_pdn.odb: $(call stamp,$(TOP_BUILD)/1_floorplan.odb $(TOP_BUMP_MAP) $(TOP_SCRIPTS) \
   flow/top/pdn.tcl)
-$(TOP_BUILD)/3_place.odb: $(call stamp,$(TOP_BUILD)/2_pdn.odb $(TOP_SDC) $(wildcard \
-  constraints/ack_engine*.sdc) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) $(TOP_SCRIPTS) flow/top/place.tcl \
+$(TOP_BUILD)/3_1_global.odb: $(call stamp,$(TOP_BUILD)/2_pdn.odb $(TOP_SDC) $(wildcard \
+  constraints/ack_engine*.sdc) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) $(TOP_SCRIPTS) flow/top/global.tcl \
   flow/top/scan.tcl flow/top/ports.tcl flow/common/timing.tcl flow/common/scan.tcl flow/common/reports.tcl)
+$(TOP_BUILD)/3_2_spares.odb: $(call stamp,$(TOP_BUILD)/3_1_global.odb $(TOP_SCRIPTS) flow/top/spares.tcl \
+  flow/common/spares.tcl flow/common/spares.tsv flow/common/spare_points.py)
+$(TOP_BUILD)/3_place.odb: $(call stamp,$(TOP_BUILD)/3_2_spares.odb $(TOP_TIMING) $(TOP_SCRIPTS) flow/top/place.tcl \
+  flow/common/adders.tcl)
 
 $(TOP_BUILD)/4_cts.odb: $(call stamp,$(TOP_BUILD)/3_place.odb $(TOP_TIMING) $(TOP_SCRIPTS) flow/top/cts.tcl \
-  flow/top/clock.tcl flow/common/clock.tcl)
+  flow/top/clock.tcl flow/common/clock.tcl flow/common/adders.tcl)
 $(TOP_BUILD)/5_1_global_route.odb: $(call stamp,$(TOP_BUILD)/4_cts.odb $(TOP_TIMING) $(TOP_SCRIPTS) \
   flow/top/route_global.tcl)
 $(TOP_BUILD)/5_route.odb: $(call stamp,$(TOP_BUILD)/5_1_global_route.odb $(TOP_TIMING) $(TOP_SCRIPTS) \
@@ -46,6 +52,8 @@ $(TOP_BUILD)/6_final.odb: $(call stamp,$(TOP_BUILD)/5_route.odb $(TOP_TIMING) $(
 
 $(TOP_BUILD)/1_floorplan.odb: top_script = flow/top/floorplan.tcl
 $(TOP_BUILD)/2_pdn.odb: top_script = flow/top/pdn.tcl
+$(TOP_BUILD)/3_1_global.odb: top_script = flow/top/global.tcl
+$(TOP_BUILD)/3_2_spares.odb: top_script = flow/top/spares.tcl
 $(TOP_BUILD)/3_place.odb: top_script = flow/top/place.tcl
 $(TOP_BUILD)/4_cts.odb: top_script = flow/top/cts.tcl
 $(TOP_BUILD)/5_1_global_route.odb: top_script = flow/top/route_global.tcl

@@ -1,0 +1,25 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set out_dir $::env(TOP_BUILD)
+source $flow_dir/top/settings.tcl
+set_thread_count $::env(THREADS)
+
+read_db $out_dir/3_1_global.odb
+source $flow_dir/common/physical.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
+set block [ord::get_db_block]
+
+# spare groups and clusters, fixed from here on
+# The clamp rows take none, and groups in the west channel join the RX
+# stage's fence.
+set spare_closed_regions {}
+foreach region [$block getRegions] {
+  if {[string match clamp_* [$region getName]]} {
+    lappend spare_closed_regions [$region getName]
+  }
+}
+insert_spares $block [[$block findBTerm clk_core] getNet] $out_dir
+global_connect
+
+write_db $out_dir/3_2_spares.odb
+write_def $out_dir/3_2_spares.def

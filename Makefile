@@ -26,11 +26,12 @@ $(STAMPS)/%.sum: % FORCE
 -include tests/collision.mk
 -include tests/mutants/mutants.mk
 -include eco/eco.mk
--include eco/tb_eco.mk
 
 .PHONY: check
 check:
 	scripts/check.sh
 -include tools/eco.mk
 -include flow/eco/eco_flow.mk
--include eco/steps.mk
+-include scripts/spares.mk
+-include scripts/spares_extra.mk
+-include handoff/readback_slice.mk

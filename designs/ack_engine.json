@@ -84,7 +84,7 @@
       "+test=power",
       "+test=psn_wrap",
       "+test=errors",
-      "+test=bist +mem_fault_from_ns=85000 +mem_fault0=u_ring3:couple:127:1:63:rise:1 +mem_fault0_from_ns=114000 +mem_fault1=u_slice1.u_state_lo:stuck:63:0:1 +mem_fault2=u_qpn_map:couple:2047:1024:38:fall:0",
+      "+test=bist +mem_fault_from_ns=85000 +mem_fault0=u_slice0.u_ring3:couple:1:0:0:write:1 +mem_fault0_from_ns=7600 +mem_fault0_late=1 +mem_fault1=u_slice1.u_state_lo:stuck:63:0:1 +mem_fault2=u_qpn_map:couple:2047:1024:38:fall:0",
       "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2"

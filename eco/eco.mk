@@ -1,14 +1,23 @@
 ifndef ECO_MK
 ECO_MK := 1
 
-# The release 1.1 sources stay as they are. The change is a patch on a copy,
-# and the new bench cases are files of their own.
-ECO_SRC := $(BUILD)/eco/src
-ECO_BASE_FILES := $(shell find rtl tb tests/cases -type f | sort)
+# A late change taken by ECO is a patch of the release's sources, in one or
+# more eco/NAME.patch files, applied to a copy. With no patch the ECO's
+# sources are the release's own.
 ECO_PATCHES := $(wildcard eco/*.patch)
 
-.PHONY: eco-sources eco-sim eco-sim-base
-eco-sources: $(ECO_SRC)/patched
+ifeq ($(ECO_PATCHES),)
+ECO_SLICE_SOURCES := $(SLICE_SOURCES)
+ECO_SLICE_INCLUDES := $(SLICE_INCLUDES)
+ECO_TOP_SOURCES := $(TOP_SOURCES)
+ECO_TOP_INCLUDES := $(TOP_INCLUDES)
+else
+ECO_SRC := $(BUILD)/eco/patched
+ECO_BASE_FILES := $(shell find rtl tb tests/cases -type f | sort)
+ECO_SLICE_SOURCES := $(addprefix $(ECO_SRC)/,$(SLICE_SOURCES))
+ECO_SLICE_INCLUDES := $(addprefix $(ECO_SRC)/,$(SLICE_INCLUDES))
+ECO_TOP_SOURCES := $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
+ECO_TOP_INCLUDES := $(addprefix $(ECO_SRC)/,$(TOP_INCLUDES))
 
 $(ECO_SRC)/patched: $(call stamp,$(ECO_BASE_FILES) $(ECO_PATCHES))
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -18,55 +27,58 @@ $(ECO_SRC)/patched: $(call stamp,$(ECO_BASE_FILES) $(ECO_PATCHES))
 	done
 	touch $@
 
-# the patched bench on the patched RTL, and on release 1.1's RTL
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ack_engine_eco.json"))["files"]))')
-ECO_BASE_RTL_FILES = $(patsubst $(ECO_SRC)/%,%,$(ECO_RTL_FILES))
-ECO_TB_FILES := $(ECO_SRC)/tb/ack_ref_pkg.sv $(ECO_SRC)/tb/ack_engine_tb.sv
-ECO_TB_INC := $(ECO_SRC)/tb eco/tests/cases $(ECO_SRC)/tests/cases
-ECO_TB_RUNS ?= $(TB_RUNS)
+$(sort $(ECO_SLICE_SOURCES) $(ECO_TOP_SOURCES)): $(ECO_SRC)/patched ;
+endif
 
-eco-sim: $(ECO_SRC)/patched
-	$(MAKE) --no-print-directory sim TB_DIR=$(BUILD)/eco/tb RTL_FILES="$(ECO_RTL_FILES)" \
-	  TB_FILES="$(ECO_TB_FILES)" TB_INC="$(ECO_TB_INC)" TB_RUNS="$(ECO_TB_RUNS)"
+# release 1.2 reference
+# Release 1.2's final layouts, built from its commit in a folder of its own,
+# are the start of the [frozen] tables of both sign-off configurations. That
+# commit's design files name its patched sources under build/, so a link
+# named build in the archive leads to the build folder beside it, and the
+# patched sources are made by a make of their own before the layouts are.
+# Both makes start without this make's flags and variables, and a dry run
+# only lists them.
+RELEASE_1_2_COMMIT := 347d3e4
+RELEASE_1_2 ?= $(BUILD)/release_1_2
+RELEASE_1_2_THREADS ?= $(THREADS)
+RELEASE_1_2_LAYOUTS := $(RELEASE_1_2)/build/slice_eco/6_final.def $(RELEASE_1_2)/build/slice_eco/ack_slice.lef \
+  $(RELEASE_1_2)/build/top_eco/6_final.def
+RELEASE_1_2_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_2)/src \
+  BUILD=build THREADS=$(RELEASE_1_2_THREADS)
 
-eco-sim-base: $(ECO_SRC)/patched
-	$(MAKE) --no-print-directory sim TB_DIR=$(BUILD)/eco/tb_base RTL_FILES="$(ECO_BASE_RTL_FILES)" \
-	  TB_FILES="$(ECO_TB_FILES)" TB_INC="$(ECO_TB_INC)" TB_RUNS="$(ECO_TB_RUNS)"
+.PHONY: release-1-2
+release-1-2: $(RELEASE_1_2_LAYOUTS)
 
-# The rebuilt base against a build of the release 1.1 commit, made from an
-# archive of that commit in a folder of its own: every cell, pin, net and
-# wire of both routed layouts, and both GDS files shape by shape.
-RELEASE_1_1 := 4145c66
-BASE_REFERENCE ?= $(BUILD)/base_reference
-BASE_REFERENCE_THREADS ?= 4
+$(RELEASE_1_2)/src/Makefile:
+	rm -rf $(RELEASE_1_2) && mkdir -p $(RELEASE_1_2)/src $(RELEASE_1_2)/build
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)/src
+	ln -s ../build $(RELEASE_1_2)/src/build
 
-.PHONY: base-reference base-compare test-compare-layouts
-base-reference: $(BASE_REFERENCE)/build/top/6_final.gds
+$(RELEASE_1_2_LAYOUTS) &: | $(RELEASE_1_2)/src/Makefile
+	$(RELEASE_1_2_MAKE) eco-sources > $(RELEASE_1_2)/make.log 2>&1 || { tail -20 $(RELEASE_1_2)/make.log; exit 1; }
+	$(RELEASE_1_2_MAKE) slice-eco top-eco >> $(RELEASE_1_2)/make.log 2>&1 || { tail -20 $(RELEASE_1_2)/make.log; exit 1; }
 
-$(BASE_REFERENCE)/build/top/6_final.gds:
-	rm -rf $(BASE_REFERENCE) && mkdir -p $(BASE_REFERENCE)/src $(BASE_REFERENCE)/build
-	git archive $(RELEASE_1_1) | tar -x -C $(BASE_REFERENCE)/src
-	$(MAKE) --no-print-directory -C $(BASE_REFERENCE)/src BUILD=$(abspath $(BASE_REFERENCE))/build \
-	  THREADS=$(BASE_REFERENCE_THREADS) slice-final slice-views top-final > $(BASE_REFERENCE)/make.log 2>&1 \
-	  || { tail -20 $(BASE_REFERENCE)/make.log; exit 1; }
+# The floorplan check of an ECO layout holds only the cells that the ECO
+# added to the halo rule. The case names the register or gate nearest to
+# u_ring0's halo as added: the check must pass it where it stands and reject
+# it once it is moved into the halo. Only the halo verdict is read.
+ECO_HALO_CASE := $(BUILD)/eco/floorplan_added
+ECO_HALO_CHECK = CHECK_ADDED_CELLS=$(ECO_HALO_CASE)/added.tsv CHECK_SETTINGS=flow/slice/settings.tcl \
+  CHECK_LIMITS=signoff/ack_slice.limits.toml openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-base-compare: $(BASE_REFERENCE)/build/top/6_final.gds $(SLICE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
-	python3 scripts/compare_layouts.py $(BASE_REFERENCE)/build/slice/6_final.def $(SLICE_BUILD)/6_final.def
-	python3 scripts/compare_layouts.py $(BASE_REFERENCE)/build/top/6_final.def $(TOP_BUILD)/6_final.def
-	strmcmp $(BASE_REFERENCE)/build/slice/6_final.gds $(SLICE_BUILD)/6_final.gds
-	strmcmp $(BASE_REFERENCE)/build/top/6_final.gds $(TOP_BUILD)/6_final.gds
-	@echo "base equals release 1.1 ($(RELEASE_1_1)): both levels, cells, nets, wires and GDS"
-
-# The floorplan check of an ECO layout must reject an added cell in a
-# macro's halo; the case names a cell that the clock-tree repair of release
-# 1.1 left in the halo of u_ring0.
-.PHONY: test-check-floorplan-added
-test-check-floorplan-added: $(SLICE_BUILD)/6_final.def
-	if CHECK_DEF=$< CHECK_ADDED_CELLS=tests/cases/floorplan_added_in_halo.tsv CHECK_SETTINGS=flow/slice/settings.tcl \
-	  CHECK_LIMITS=signoff/ack_slice.limits.toml openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(BUILD)/eco/floorplan_added.log 2>&1; then \
-	  echo "the check accepted an added cell in a halo"; exit 1; fi
-	grep '^FAIL halos' $(BUILD)/eco/floorplan_added.log
+.PHONY: test-check-floorplan-added test-compare-layouts
+test-check-floorplan-added: $(SLICE_BUILD)/6_final.def tests/cases/floorplan_added_in_halo.tcl
+	rm -rf $(ECO_HALO_CASE) && mkdir -p $(ECO_HALO_CASE)
+	CASE_DEF=$(abspath $<) CASE_MACRO=u_ring0.u_macro CASE_SETTINGS=flow/slice/settings.tcl \
+	  CASE_OUT=$(abspath $(ECO_HALO_CASE)) openroad -no_init -no_splash -exit tests/cases/floorplan_added_in_halo.tcl \
+	  > $(ECO_HALO_CASE)/case.log 2>&1 || { tail -20 $(ECO_HALO_CASE)/case.log; exit 1; }
+	grep '^case' $(ECO_HALO_CASE)/case.log
+	CHECK_DEF=$< $(ECO_HALO_CHECK) > $(ECO_HALO_CASE)/in_place.log 2>&1 || true
+	CHECK_DEF=$(ECO_HALO_CASE)/moved.def $(ECO_HALO_CHECK) > $(ECO_HALO_CASE)/moved.log 2>&1 || true
+	grep '^pass halos' $(ECO_HALO_CASE)/in_place.log \
+	  || { grep halos $(ECO_HALO_CASE)/in_place.log; echo "the check rejected the cell where it stands"; exit 1; }
+	grep '^FAIL halos' $(ECO_HALO_CASE)/moved.log | grep -F "$$(cut -f 1 $(ECO_HALO_CASE)/added.tsv) (" \
+	  || { grep halos $(ECO_HALO_CASE)/moved.log; echo "the check accepted the cell in the halo"; exit 1; }
 
 # the comparison must fail on a moved cell, wire or connection
 test-compare-layouts: $(SLICE_BUILD)/6_final.def

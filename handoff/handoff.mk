@@ -63,7 +63,7 @@ upf-selftest: upf/ack_engine.upf upf/check.tcl upf/selftest.sh $(TOP_SYNTH)/synt
 # The views come from the final layout of each level and from the whole
 # sign-off run that judged it: the run's layout netlist and its extraction
 # are handed off as they stand, and the timing views are written from that
-# extraction. HANDOFF_FROM=eco takes the ECO's layouts and runs.
+# extraction.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift sleep
@@ -71,33 +71,10 @@ HANDOFF_PROCESS_slow := SS
 HANDOFF_PROCESS_typical := TT
 HANDOFF_PROCESS_fast := FF
 
-HANDOFF_FROM ?= base
-ifeq ($(HANDOFF_FROM),base)
 HANDOFF_SLICE_LAYOUT ?= $(SLICE_BUILD)
 HANDOFF_TOP_LAYOUT ?= $(TOP_BUILD)
 HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/ack_slice
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/ack_engine
-HANDOFF_SLICE_SYNTH ?= $(SLICE_SYNTH)
-HANDOFF_TOP_SYNTH ?= $(TOP_SYNTH)
-HANDOFF_DESIGNS ?=
-else ifeq ($(HANDOFF_FROM),eco)
-HANDOFF_SLICE_LAYOUT ?= $(BUILD)/slice_eco
-HANDOFF_TOP_LAYOUT ?= $(BUILD)/top_eco
-HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/ack_slice_eco
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/ack_engine_eco
-HANDOFF_SLICE_SYNTH ?= $(BUILD)/ack_slice_eco/synth
-HANDOFF_TOP_SYNTH ?= $(BUILD)/ack_engine_eco/synth
-HANDOFF_DESIGNS ?= _eco
-else
-$(error HANDOFF_FROM is base or eco, not $(HANDOFF_FROM))
-endif
-
-# sources of the equivalence and power intent checks
-HANDOFF_SLICE_SOURCES = $(call synth_json_files,designs/ack_slice$(HANDOFF_DESIGNS).json)
-HANDOFF_SLICE_INCLUDES = $(call synth_json_includes,designs/ack_slice$(HANDOFF_DESIGNS).json)
-HANDOFF_TOP_SOURCES = $(call synth_json_files,designs/ack_engine$(HANDOFF_DESIGNS).json)
-HANDOFF_TOP_INCLUDES = $(call synth_json_includes,designs/ack_engine$(HANDOFF_DESIGNS).json)
-HANDOFF_TOP_RTL = $(filter %/top/ack_engine.sv,$(HANDOFF_TOP_SOURCES))
 
 HANDOFF_RUN = HANDOFF_OUT=$(abspath $(dir $@)) HANDOFF_FLOW=$(abspath flow) THREADS=$(PNR_THREADS) $(PNR_RUN) handoff/views.tcl
 
@@ -187,6 +164,20 @@ $(HANDOFF)/ack_engine/bumps.csv: flow/top/bumps.csv
 
 HANDOFF_FILES += $(HANDOFF)/ack_slice/ack_slice.lef $(HANDOFF)/ack_engine/bumps.csv
 
+# spare cells of each level: where they stand and what they hold, as the
+# spare rules list and draw them
+HANDOFF_SPARES := $(HANDOFF)/ack_slice/spare_ledger.tsv $(HANDOFF)/ack_slice/ack_slice_spares.png \
+  $(HANDOFF)/ack_engine/spare_ledger.tsv $(HANDOFF)/ack_engine/ack_engine_spares.png
+$(HANDOFF)/ack_slice/spare_ledger.tsv: $(HANDOFF_SLICE_LAYOUT)/spare_ledger.tsv
+$(HANDOFF)/ack_engine/spare_ledger.tsv: $(HANDOFF_TOP_LAYOUT)/spare_ledger.tsv
+$(HANDOFF)/ack_slice/ack_slice_spares.png: doc/img/ack_slice_spares.png
+$(HANDOFF)/ack_engine/ack_engine_spares.png: doc/img/ack_engine_spares.png
+$(HANDOFF_SPARES):
+	mkdir -p $(dir $@)
+	cp $< $@
+
+HANDOFF_FILES += $(HANDOFF_SPARES)
+
 # power intent, checked against the layouts that are handed off
 # The checks keep their logs in the hand-off, whatever UPF_BUILD the command
 # line gives, so that a hand-off of other layouts never finds them done.
@@ -195,8 +186,8 @@ $(HANDOFF)/upf/ack_slice_final.log: upf/ack_slice.upf upf/check.tcl $(HANDOFF_SL
 	  $(call upf_check,ack_slice,ack_slice_final,UPF_TOP=ack_slice UPF_DEF=$(HANDOFF_SLICE_LAYOUT)/6_final.def))
 
 $(HANDOFF)/upf/ack_engine_final.log: upf/ack_engine.upf upf/check.tcl $(HANDOFF_TOP_LAYOUT)/6_final.def \
-  $(HANDOFF_SLICE_LAYOUT)/ack_slice.lef flow/top/bumps.csv $(HANDOFF_TOP_RTL)
-	$(let UPF_BUILD UPF_TOP_RTL,$(HANDOFF)/upf $(HANDOFF_TOP_RTL),\
+  $(HANDOFF_SLICE_LAYOUT)/ack_slice.lef flow/top/bumps.csv $(UPF_TOP_RTL)
+	$(let UPF_BUILD,$(HANDOFF)/upf,\
 	  $(call upf_check,ack_engine,ack_engine_final,$(UPF_TOP_ENV) UPF_DEF=$(HANDOFF_TOP_LAYOUT)/6_final.def \
 	  UPF_LEFS=$(HANDOFF_SLICE_LAYOUT)/ack_slice.lef))
 
@@ -221,10 +212,7 @@ READBACK ?= $(BUILD)/readback
 READBACK_THREADS ?= 2
 READBACK_JOBS ?= 1
 READBACK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF=$(HANDOFF) READBACK=$(READBACK)
-READBACK_HELD = -o $(HANDOFF_SLICE_SYNTH)/synth.v -o $(HANDOFF_TOP_SYNTH)/synth.v
-READBACK_SOURCES = EQ_SLICE_SYNTH=$(HANDOFF_SLICE_SYNTH) EQ_TOP_SYNTH=$(HANDOFF_TOP_SYNTH) \
-  EQ_SLICE_SOURCES="$(HANDOFF_SLICE_SOURCES)" EQ_SLICE_INCLUDES="$(HANDOFF_SLICE_INCLUDES)" \
-  EQ_TOP_SOURCES="$(HANDOFF_TOP_SOURCES)" EQ_TOP_INCLUDES="$(HANDOFF_TOP_INCLUDES)"
+READBACK_HELD = -o $(SLICE_SYNTH)/synth.v -o $(TOP_SYNTH)/synth.v
 READBACK_HEADER := check	file	mode	corner	value	verdict	detail
 
 READBACK_TIMING := $(foreach level,slice top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -359,7 +347,7 @@ $(READBACK)/equivalence/ack_slice/rows.tsv: FORCE
 	@rm -rf $(@D) $(READBACK)/verif
 	@mkdir -p $(@D) $(READBACK)/verif/ack_slice
 	@if cp $(HANDOFF)/ack_slice/ack_slice.v $(READBACK)/verif/ack_slice/layout.v && \
-	  $(READBACK_MAKE) $(READBACK_HELD) -o $(READBACK)/verif/ack_slice/layout.v VERIF=$(READBACK)/verif $(READBACK_SOURCES) \
+	  $(READBACK_MAKE) $(READBACK_HELD) -o $(READBACK)/verif/ack_slice/layout.v VERIF=$(READBACK)/verif \
 	  EQ_THREADS=$(READBACK_THREADS) equivalence-slice > $(@D)/session.log 2>&1; then \
 	  $(call readback_row,equivalence,ack_slice.v,pass,equal to the RTL); \
 	else $(call readback_row,equivalence,ack_slice.v,FAIL,see $(@D)/session.log); fi
@@ -369,7 +357,7 @@ $(READBACK)/equivalence/ack_engine/rows.tsv: FORCE
 	@mkdir -p $(@D)
 	@if [ -f $(HANDOFF)/ack_engine/ack_engine.v ] && \
 	  $(READBACK_MAKE) $(READBACK_HELD) -o $(HANDOFF)/ack_engine/ack_engine.v EQ_TOP_NETLIST=$(HANDOFF)/ack_engine/ack_engine.v \
-	  VERIF=$(READBACK)/verif-top $(READBACK_SOURCES) EQ_THREADS=$(READBACK_THREADS) equivalence-top > $(@D)/session.log 2>&1; then \
+	  VERIF=$(READBACK)/verif-top EQ_THREADS=$(READBACK_THREADS) equivalence-top > $(@D)/session.log 2>&1; then \
 	  $(call readback_row,equivalence,ack_engine.v,pass,equal to the RTL with the slices as black boxes); \
 	else $(call readback_row,equivalence,ack_engine.v,FAIL,see $(@D)/session.log); fi
 
@@ -388,7 +376,7 @@ readback-upf-ack_slice:
 	  UPF_NETLIST=$(HANDOFF)/ack_slice/ack_slice.v))
 
 readback-upf-ack_engine:
-	$(let UPF_BUILD UPF_TOP_RTL,$(READBACK)/upf/check $(HANDOFF_TOP_RTL),\
+	$(let UPF_BUILD,$(READBACK)/upf/check,\
 	  $(call upf_check,ack_engine,ack_engine,$(UPF_TOP_ENV) UPF_FILE=$(HANDOFF)/ack_engine/ack_engine.upf \
 	  UPF_BUMPS=$(HANDOFF)/ack_engine/bumps.csv UPF_NETLIST=$(HANDOFF)/ack_engine/ack_engine.v \
 	  UPF_LEFS=$(HANDOFF)/ack_slice/ack_slice.lef))

@@ -37,12 +37,6 @@ step lock signoff lock
 step bench_top verdict signoff/ack_engine.toml --only "$CHECKS" -j "$SIGNOFF_JOBS" --out "$ci/ack_engine"
 step bench_slice verdict signoff/ack_slice.toml --only "$CHECKS" -j "$SIGNOFF_JOBS" --out "$ci/ack_slice"
 
-# The ECO's design files name the patched copies under build/eco/src, whatever
-# BUILD is.
-step eco_sources make BUILD=build eco-sources
-step bench_top_eco verdict signoff/ack_engine_eco.toml --only "$CHECKS" -j "$SIGNOFF_JOBS" --out "$ci/ack_engine_eco"
-step bench_slice_eco verdict signoff/ack_slice_eco.toml --only "$CHECKS" -j "$SIGNOFF_JOBS" --out "$ci/ack_slice_eco"
-
 step slice_global_place make THREADS="$THREADS" slice-gpl
 step slice_floorplan_check make check-floorplan-slice
 step slice_equivalence make THREADS="$THREADS" equivalence-slice

@@ -6,6 +6,12 @@ synth = "build/ack_slice/synth/synth.v"
 def = "build/slice/6_final.def"
 gds = "build/slice/6_final.gds"
 
+# release 1.2's routed slice, built from its commit by make release-1-2
+[frozen]
+start = "build/release_1_2/build/slice_eco/6_final.def"
+keep = ["outline", "pins", "pin_order", "ports"]
+reason = "the slice is laid out again from the folded sources with spare cells, so its cells, clock tree and wires are new, while its die, pins and ports stay those of release 1.2, around which the top is built"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]

@@ -1,21 +1,15 @@
 ifndef ECO_FLOW_MK
 ECO_FLOW_MK := 1
 
-# A make that leaves the layout flow out (FLOW_MK on its command line) has
-# none of the rules below either.
-ifneq ($(origin FLOW_MK),command line)
-
-# the patched copies come from make eco-sources
-$(ECO_SRC)/rtl/%: $(ECO_SRC)/patched ;
-
 ECO_TOOL := scripts/eco_netlist.py
 ECO_LIBERTY = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 ECO_CHECKS := $(BUILD)/eco/checks
+ECO_SLICE_BUILD := $(BUILD)/slice_eco
+ECO_TOP_BUILD := $(BUILD)/top_eco
 
-# The ECO starts from release 1.1's routed slice. The endpoints whose
+# The ECO starts from the release's routed slice. The endpoints whose
 # function differs between the two synthesized netlists are found first,
 # then the patch that drives them from the new logic.
-ECO_SLICE_BUILD := $(BUILD)/slice_eco
 ECO_SLICE_ENV = SLICE_BUILD=$(abspath $(ECO_SLICE_BUILD)) SLICE_NETLIST=$(abspath $(ECO_SLICE_SYNTH)/synth.v) \
   SLICE_SDC=$(abspath $(SLICE_SDC)) SLICE_VIEW_SDC=$(abspath $(SLICE_VIEW_SDC)) THREADS=$(PNR_THREADS)
 ECO_SLICE_VIEWS := $(ECO_SLICE_BUILD)/ack_slice.lef $(foreach corner,slow typical fast,$(ECO_SLICE_BUILD)/ack_slice_$(corner).lib)
@@ -93,38 +87,51 @@ $(ECO_SLICE_BUILD)/ack_slice_region.png: $(ECO_SLICE_BUILD)/6_final.def $(ECO_SL
 	  > $(ECO_SLICE_BUILD)/region.log 2>&1 || { tail -20 $(ECO_SLICE_BUILD)/region.log; exit 1; }
 	grep '^region' $(ECO_SLICE_BUILD)/region.log
 
-# Every clock pin of the ECO layout must hang under the gate that clocks
-# the same set of pins in the resynthesized netlist.
+# clock gates
+# Every clock pin of a layout must hang under the gate that clocks the same
+# set of pins in the synthesized netlist of its sources. The checks read the
+# layouts of the last change: the ECO's while a patch is in eco/, else the
+# release's, from which the next change starts. An ECO also lists the
+# registers of its changed endpoints.
+ECO_CHECK_SLICE := $(if $(ECO_PATCHES),$(ECO_SLICE_BUILD),$(SLICE_BUILD))
+ECO_CHECK_TOP := $(if $(ECO_PATCHES),$(ECO_TOP_BUILD),$(TOP_BUILD))
+ECO_CHECK_BOX := $(ECO_CHECK_SLICE)/ack_slice_slow.lib
+ECO_SLICE_WATCH = $(if $(ECO_PATCHES),$(ECO_SLICE_CHANGED))
+ECO_TOP_WATCH = $(if $(ECO_PATCHES),$(ECO_TOP_CHANGED))
+ECO_NETLIST = openroad -no_init -no_splash -exit flow/eco/layout_netlist.tcl
+ECO_CLOCK_GATES = python3 $(ECO_TOOL) clock-gates --liberty $(ECO_LIBERTY)
+
 ECO_SLICE_LAYOUT_V := $(ECO_CHECKS)/slice/layout.v
-$(ECO_SLICE_LAYOUT_V): $(ECO_SLICE_BUILD)/6_final.def tests/gate/def_to_verilog.tcl
+$(ECO_SLICE_LAYOUT_V): $(ECO_CHECK_SLICE)/6_final.def flow/eco/layout_netlist.tcl
 	mkdir -p $(@D)
-	NETLIST_DEF=$(abspath $<) NETLIST_VERILOG=$(abspath $@) openroad -no_init -no_splash -exit \
-	  tests/gate/def_to_verilog.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
+	NETLIST_DEF=$(abspath $<) NETLIST_VERILOG=$(abspath $@) $(ECO_NETLIST) > $(@:.v=.log) 2>&1 \
+	  || { tail -20 $(@:.v=.log); exit 1; }
+	grep '^netlist' $(@:.v=.log)
 
-check-eco-clock-gates-slice: $(ECO_SLICE_LAYOUT_V) $(ECO_SLICE_CHANGED)
-	python3 $(ECO_TOOL) clock-gates --top ack_slice --new $(ECO_SLICE_SYNTH)/synth.v --layout $< \
-	  --changed $(ECO_SLICE_CHANGED) --liberty $(ECO_LIBERTY)
+check-eco-clock-gates-slice: $(ECO_SLICE_LAYOUT_V) $(ECO_SLICE_SYNTH)/synth.v $(ECO_SLICE_WATCH)
+	$(ECO_CLOCK_GATES) --top ack_slice --new $(ECO_SLICE_SYNTH)/synth.v --layout $< $(addprefix --changed ,$(ECO_SLICE_WATCH))
 
-# The check must reject a copy whose changed register hangs on a leaf of
-# the post buffer's entry gate.
+# The check must reject a copy in which a register of the clock port's tree
+# hangs on a leaf of the post buffer's entry gate, and name that register.
 ECO_SLICE_CASE_FLOP ?= u_post.held[0]$$_SDFF_PP0_
 ECO_SLICE_CASE_GATE ?= u_post.entry[0][0]$$_DFFE_PP_
-test-eco-clock-gates-slice: $(ECO_SLICE_BUILD)/6_final.def $(ECO_SLICE_CHANGED)
-	mkdir -p $(ECO_CHECKS)/slice_fault
-	CASE_DEF=$(abspath $<) CASE_FLOP='$(ECO_SLICE_CASE_FLOP)' CASE_NEIGHBOUR='$(ECO_SLICE_CASE_GATE)' \
-	  CASE_VERILOG=$(abspath $(ECO_CHECKS))/slice_fault/layout.v openroad -no_init -no_splash -exit \
-	  tests/cases/eco_clock_gate_fault.tcl > $(ECO_CHECKS)/slice_fault/case.log 2>&1 \
-	  || { tail -20 $(ECO_CHECKS)/slice_fault/case.log; exit 1; }
-	grep '^case' $(ECO_CHECKS)/slice_fault/case.log
-	if python3 $(ECO_TOOL) clock-gates --top ack_slice --new $(ECO_SLICE_SYNTH)/synth.v \
-	  --layout $(ECO_CHECKS)/slice_fault/layout.v --changed $(ECO_SLICE_CHANGED) --liberty $(ECO_LIBERTY); then \
-	  echo "the check accepted a register on another gate's leaf"; exit 1; fi
-	echo "the check rejected the register on another gate's leaf"
+ECO_SLICE_FAULT := $(ECO_CHECKS)/slice_fault
+test-eco-clock-gates-slice: $(ECO_CHECK_SLICE)/6_final.def $(ECO_SLICE_SYNTH)/synth.v flow/eco/layout_netlist.tcl \
+  tests/cases/eco_clock_gate_fault.tcl $(ECO_SLICE_WATCH)
+	rm -rf $(ECO_SLICE_FAULT) && mkdir -p $(ECO_SLICE_FAULT)
+	NETLIST_DEF=$(abspath $<) NETLIST_VERILOG=$(abspath $(ECO_SLICE_FAULT))/layout.v \
+	  NETLIST_EDIT=tests/cases/eco_clock_gate_fault.tcl CASE_FLOP='$(ECO_SLICE_CASE_FLOP)' \
+	  CASE_NEIGHBOUR='$(ECO_SLICE_CASE_GATE)' $(ECO_NETLIST) > $(ECO_SLICE_FAULT)/case.log 2>&1 \
+	  || { tail -20 $(ECO_SLICE_FAULT)/case.log; exit 1; }
+	grep '^case' $(ECO_SLICE_FAULT)/case.log
+	if $(ECO_CLOCK_GATES) --top ack_slice --new $(ECO_SLICE_SYNTH)/synth.v --layout $(ECO_SLICE_FAULT)/layout.v \
+	  $(addprefix --changed ,$(ECO_SLICE_WATCH)) > $(ECO_SLICE_FAULT)/check.log 2>&1; then \
+	  cat $(ECO_SLICE_FAULT)/check.log; echo "the check accepted a register on another gate's leaf"; exit 1; fi
+	grep -F 'fault: $(ECO_SLICE_CASE_FLOP)/CLK: under' $(ECO_SLICE_FAULT)/check.log \
+	  || { cat $(ECO_SLICE_FAULT)/check.log; echo "the check failed, but not on the moved register"; exit 1; }
 
-
-# The top's ECO starts from release 1.1's routed top and is timed with the
+# The top's ECO starts from the release's routed top and is timed with the
 # ECO slice's views.
-ECO_TOP_BUILD := $(BUILD)/top_eco
 ECO_TOP_ENV = TOP_BUILD=$(abspath $(ECO_TOP_BUILD)) TOP_NETLIST=$(abspath $(ECO_TOP_SYNTH)/synth.v) \
   TOP_SDC=$(abspath $(TOP_SDC)) SLICE_LEF=$(abspath $(ECO_SLICE_BUILD)/ack_slice.lef) \
   SLICE_LIB_SLOW=$(abspath $(ECO_SLICE_BUILD)/ack_slice_slow.lib) \
@@ -199,28 +206,33 @@ $(ECO_TOP_BUILD)/ack_engine_region.png: $(ECO_TOP_BUILD)/6_final.def $(ECO_TOP_B
 	grep '^region' $(ECO_TOP_BUILD)/region.log
 
 ECO_TOP_LAYOUT_V := $(ECO_CHECKS)/top/layout.v
-$(ECO_TOP_LAYOUT_V): $(ECO_TOP_BUILD)/6_final.def $(ECO_SLICE_BUILD)/ack_slice.lef tests/gate/def_to_verilog.tcl
+$(ECO_TOP_LAYOUT_V): $(ECO_CHECK_TOP)/6_final.def $(ECO_CHECK_SLICE)/ack_slice.lef flow/eco/layout_netlist.tcl
 	mkdir -p $(@D)
-	NETLIST_DEF=$(abspath $<) NETLIST_VERILOG=$(abspath $@) EXTRA_LEFS=$(abspath $(ECO_SLICE_BUILD)/ack_slice.lef) \
-	  openroad -no_init -no_splash -exit tests/gate/def_to_verilog.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
+	NETLIST_DEF=$(abspath $<) NETLIST_VERILOG=$(abspath $@) EXTRA_LEFS=$(abspath $(ECO_CHECK_SLICE)/ack_slice.lef) \
+	  $(ECO_NETLIST) > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
+	grep '^netlist' $(@:.v=.log)
 
-check-eco-clock-gates-top: $(ECO_TOP_LAYOUT_V) $(ECO_TOP_CHANGED)
-	python3 $(ECO_TOOL) clock-gates --top ack_engine --new $(ECO_TOP_SYNTH)/synth.v --layout $< \
-	  --changed $(ECO_TOP_CHANGED) --liberty $(ECO_LIBERTY) $(ECO_TOP_BOX)
+check-eco-clock-gates-top: $(ECO_TOP_LAYOUT_V) $(ECO_TOP_SYNTH)/synth.v $(ECO_CHECK_BOX) $(ECO_TOP_WATCH)
+	$(ECO_CLOCK_GATES) $(ECO_CHECK_BOX) --top ack_engine --new $(ECO_TOP_SYNTH)/synth.v --layout $< \
+	  $(addprefix --changed ,$(ECO_TOP_WATCH))
 
+# the same on the top: the post steering's full flag onto a leaf of the gate of its spare entry's data
 ECO_TOP_CASE_FLOP ?= u_post.gen_slice[0].register_full$$_DFFE_PP_
 ECO_TOP_CASE_GATE ?= u_post.gen_slice[0].spare_data[0]$$_DFFE_PP_
-test-eco-clock-gates-top: $(ECO_TOP_BUILD)/6_final.def $(ECO_SLICE_BUILD)/ack_slice.lef $(ECO_TOP_CHANGED)
-	mkdir -p $(ECO_CHECKS)/top_fault
-	CASE_DEF=$(abspath $<) CASE_LEF=$(abspath $(ECO_SLICE_BUILD)/ack_slice.lef) CASE_FLOP='$(ECO_TOP_CASE_FLOP)' \
-	  CASE_NEIGHBOUR='$(ECO_TOP_CASE_GATE)' CASE_VERILOG=$(abspath $(ECO_CHECKS))/top_fault/layout.v \
-	  openroad -no_init -no_splash -exit tests/cases/eco_clock_gate_fault.tcl > $(ECO_CHECKS)/top_fault/case.log 2>&1 \
-	  || { tail -20 $(ECO_CHECKS)/top_fault/case.log; exit 1; }
-	grep '^case' $(ECO_CHECKS)/top_fault/case.log
-	if python3 $(ECO_TOOL) clock-gates --top ack_engine --new $(ECO_TOP_SYNTH)/synth.v \
-	  --layout $(ECO_CHECKS)/top_fault/layout.v --changed $(ECO_TOP_CHANGED) --liberty $(ECO_LIBERTY) $(ECO_TOP_BOX); then \
-	  echo "the check accepted a register on another gate's leaf"; exit 1; fi
-	echo "the check rejected the register on another gate's leaf"
+ECO_TOP_FAULT := $(ECO_CHECKS)/top_fault
+test-eco-clock-gates-top: $(ECO_CHECK_TOP)/6_final.def $(ECO_CHECK_SLICE)/ack_slice.lef $(ECO_TOP_SYNTH)/synth.v \
+  $(ECO_CHECK_BOX) flow/eco/layout_netlist.tcl tests/cases/eco_clock_gate_fault.tcl $(ECO_TOP_WATCH)
+	rm -rf $(ECO_TOP_FAULT) && mkdir -p $(ECO_TOP_FAULT)
+	NETLIST_DEF=$(abspath $<) NETLIST_VERILOG=$(abspath $(ECO_TOP_FAULT))/layout.v \
+	  EXTRA_LEFS=$(abspath $(ECO_CHECK_SLICE)/ack_slice.lef) NETLIST_EDIT=tests/cases/eco_clock_gate_fault.tcl \
+	  CASE_FLOP='$(ECO_TOP_CASE_FLOP)' CASE_NEIGHBOUR='$(ECO_TOP_CASE_GATE)' $(ECO_NETLIST) \
+	  > $(ECO_TOP_FAULT)/case.log 2>&1 || { tail -20 $(ECO_TOP_FAULT)/case.log; exit 1; }
+	grep '^case' $(ECO_TOP_FAULT)/case.log
+	if $(ECO_CLOCK_GATES) $(ECO_CHECK_BOX) --top ack_engine --new $(ECO_TOP_SYNTH)/synth.v \
+	  --layout $(ECO_TOP_FAULT)/layout.v $(addprefix --changed ,$(ECO_TOP_WATCH)) > $(ECO_TOP_FAULT)/check.log 2>&1; then \
+	  cat $(ECO_TOP_FAULT)/check.log; echo "the check accepted a register on another gate's leaf"; exit 1; fi
+	grep -F 'fault: $(ECO_TOP_CASE_FLOP)/CLK: under' $(ECO_TOP_FAULT)/check.log \
+	  || { cat $(ECO_TOP_FAULT)/check.log; echo "the check failed, but not on the moved register"; exit 1; }
 
 # the pictures that the documents show, copied from the ECO's folders
 .PHONY: eco-pictures
@@ -234,7 +246,5 @@ doc/img/ack_engine_eco_region.png: $(ECO_TOP_BUILD)/ack_engine_region.png
 $(ECO_PICTURES):
 	mkdir -p $(@D)
 	cp $< $@
-
-endif
 
 endif

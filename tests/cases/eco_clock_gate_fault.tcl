@@ -1,14 +1,6 @@
-# A register of the ECO moved onto the leaf net that clocks a register
-# behind another clock gate, written out as a netlist for the clock-gate
-# check, which must reject it.
-set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
-source $root/flow/common/physical.tcl
-if {[info exists ::env(CASE_LEF)]} {
-  read_lef $::env(CASE_LEF)
-}
-read_def $::env(CASE_DEF)
-set block [ord::get_db_block]
-
+# A register moved onto the leaf net that clocks a register behind another
+# clock gate, which the clock-gate check must reject. It edits the layout
+# that flow/eco/layout_netlist.tcl has read, before the netlist is written.
 proc find_flop {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -31,19 +23,3 @@ if {$old eq $leaf} {
 $pin disconnect
 $pin connect $leaf
 puts "case: [$flop getName] moved from [$old getName] to [$leaf getName], the leaf of [$neighbour getName]"
-
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signal_pins 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signal_pins
-      }
-    }
-    if {$signal_pins == 0} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $::env(CASE_VERILOG)

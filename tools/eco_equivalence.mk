@@ -1,7 +1,7 @@
 ifndef ECO_EQUIVALENCE_MK
 ECO_EQUIVALENCE_MK := 1
 
-# The ECO layouts are proved equal to the patched RTL as release 1.1's are
+# The ECO layouts are proved equal to the patched RTL as the release's are
 # to theirs: scan held off, the scan outputs taken off both sides, the
 # hints of the resynthesized netlist.
 ECO_EQ_DIR := $(BUILD)/eco/verif

@@ -222,27 +222,46 @@ fence rx_input $core_left $core_bottom [expr {$map_x - $row_halo}] $core_top $rx
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $row_halo -halo_width_y $row_halo
 
-# pins by edge
-# East pins stay beside the spine, clear of the last slice.
+# pins
+# Every pin keeps the shape, layer and place of release 1.2's final layout
+# (flow/top/pins.tsv), each on the edge that its interface takes.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-set placed_ports {}
+set die [$block getDieArea]
+set pin_edge [dict create]
 foreach {edge patterns} $pin_edges {
   set names {}
   foreach pattern $patterns {
     foreach port [get_ports -quiet $pattern] {
+      dict set pin_edge [get_name $port] $edge
       lappend names [get_name $port]
     }
   }
   if {[llength $names] == 0} {
     utl::error FLW 10 "no port on the $edge edge matches $patterns"
   }
-  set region $edge:*
-  if {$edge eq "right"} {
-    set region right:[expr {$clamp_top + 1.08}]-$core_top
-  }
-  set_io_pin_constraint -pin_names $names -region $region
-  set placed_ports [concat $placed_ports $names]
 }
+set table [open $flow_dir/top/pins.tsv]
+set placed_ports {}
+while {[gets $table line] >= 0} {
+  if {[string match #* $line] || [string match "name\t*" $line]} {
+    continue
+  }
+  lassign [split $line \t] name layer x y width height
+  if {![dict exists $pin_edge $name]} {
+    utl::error FLW 12 "pin $name of the pin table is no port with an edge"
+  }
+  set edge [dict get $pin_edge $name]
+  set at [dict get {left x right x top y bottom y} $edge]
+  set bound [dict get [dict create left [um [$die xMin]] right [um [$die xMax]] top [um [$die yMax]] \
+    bottom [um [$die yMin]]] $edge]
+  set offset [expr {$at eq "x" ? abs($x - $bound) : abs($y - $bound)}]
+  if {$offset > [expr {max($width, $height)}]} {
+    utl::error FLW 13 "pin $name of the pin table is not on the $edge edge"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed_ports $name
+}
+close $table
 set unplaced {}
 foreach port [get_ports *] {
   if {[get_name $port] ni $placed_ports} {
@@ -250,10 +269,8 @@ foreach port [get_ports *] {
   }
 }
 if {[llength $unplaced]} {
-  utl::error FLW 11 "ports with no edge: [lrange $unplaced 0 9]"
+  utl::error FLW 11 "ports not in the pin table: [lrange $unplaced 0 9]"
 }
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 2.16 \
-  -min_distance 2 -min_distance_in_tracks
 
 write_db $out_dir/1_floorplan.odb
 write_def $out_dir/1_floorplan.def

@@ -109,7 +109,7 @@ proc stitch_scan_chains {chain_count flop_pattern sync_pattern} {
 
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match {spare_[gc][0-9][0-9]_*} [$inst getName]]} {
       continue
     }
     if {[regexp $flop_pattern [[$inst getMaster] getName]]} {

@@ -18,7 +18,7 @@ proc spare_contents {kind} {
 
 proc spare_logic_cell {inst} {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match spare_* [$inst getName]]} {
+  if {[$master isBlock] || [string match {spare_[gc][0-9][0-9]_*} [$inst getName]]} {
     return 0
   }
   return [expr {![regexp {^(BUF|INV|CKINV|HB[0-9]|TIE|TAPCELL|FILLER|DECAP)} [$master getName]]}]

@@ -12,7 +12,7 @@ proc stitch_top_chains {domains flop_pattern sync_pattern} {
     set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
       set inst [$block findInst [get_full_name $cell]]
-      if {$inst ne "NULL" && ![string match spare_* [$inst getName]]
+      if {$inst ne "NULL" && ![string match {spare_[gc][0-9][0-9]_*} [$inst getName]]
           && [regexp $flop_pattern [[$inst getMaster] getName]]} {
         lappend flops [list [lindex [center $inst] 0] $inst]
       }
@@ -77,7 +77,7 @@ proc stitch_top_chains {domains flop_pattern sync_pattern} {
 
   set loose {}
   foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] && [regexp $flop_pattern [[$inst getMaster] getName]]
+    if {![string match {spare_[gc][0-9][0-9]_*} [$inst getName]] && [regexp $flop_pattern [[$inst getMaster] getName]]
         && [[$inst findITerm SI] getNet] eq "NULL"} {
       lappend loose [$inst getName]
     }

@@ -11,6 +11,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 import netlist  # noqa: E402
 
+SPARE = re.compile(r"spare_[gc]\d\d_")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\d+|INVxp\d+|CKINVDCx\d+(p\d+)?)_ASAP7_75t_(R|L|SL)$")
@@ -159,13 +160,14 @@ class Tracer:
             chain["inversions"] = inversions
         return chains
 
-    def scan_flop_count(self, top):
+    def scan_flop_count(self, top, spares=False):
+        """Scan flops below top, spare flops (spare_*) apart."""
         count = 0
         for inst in self.design.modules[top].instances:
             if SCAN_FLOP.match(inst.master):
-                count += 1
+                count += SPARE.match(inst.name) is not None if spares else SPARE.match(inst.name) is None
             elif inst.master in self.design.modules:
-                count += self.scan_flop_count(inst.master)
+                count += self.scan_flop_count(inst.master, spares)
         return count
 
 
@@ -221,11 +223,19 @@ def main():
             parity = "inverting" if chain["inversions"] % 2 else "non-inverting"
             print(f"chain {chain['index']}: {chain['input']} to {chain['output']}, "
                   f"{chain['length']} flops, {parity}")
-    flops = sum(chain["length"] for chain in chains)
+    # spare flip-flops stay out of every chain, and every other one is in one
+    chained_spares = [flop for chain in chains for flop in chain["flops"]
+                      if SPARE.match(flop.split(".")[-1].split("/")[-1])]
+    flops = sum(chain["length"] for chain in chains) - len(chained_spares)
     total = tracer.scan_flop_count(args.top)
+    spares = tracer.scan_flop_count(args.top, spares=True)
     print(f"{len(chains)} chains, {flops} scan flops in them, {failed} broken")
     if total != flops:
         print(f"{total - flops} of {total} scan flops are in no chain")
+        failed += 1
+    print(f"{spares} spare flip-flops, {len(chained_spares)} of them in a chain")
+    if chained_spares:
+        print(f"spare flip-flops in a chain: {', '.join(chained_spares[:5])}")
         failed += 1
     return 1 if failed else 0
 

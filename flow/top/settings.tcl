@@ -86,8 +86,11 @@ set spare_open_regions {rx_input rx_input}
 set spare_extra_points {}
 
 # timing repair, ps
+# The detailed routes take about 10 ps of hold from the wqe_post_data inputs
+# into the post skid's capture registers, against their global routes. With
+# 15 ps held at global route they kept +3.0 ps at sign-off, with 25 about 12.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 25
 set hold_buffer_percent 40
 
 # global routing

@@ -237,6 +237,8 @@ handoff-readback:
 	  netlist 'ack_slice_power.v ack_engine_power.v' 'for LVS and power-aware simulation' > $(READBACK)/not_read.tsv
 	-@echo "model against flat timing, slack in ps" > $(READBACK)/model.txt
 	-@tclsh scripts/check_table.tcl "$(READBACK_MODEL_HEADER)" $(READBACK)/model.txt $(READBACK_MODEL:rows.tsv=model.tsv)
+	-@echo "slice model against the slice's own timing, slack in ps" > $(READBACK)/slice_model.txt
+	-@tclsh scripts/check_table.tcl "$(READBACK_SLICE_HEADER)" $(READBACK)/slice_model.txt $(READBACK_SLICE_TABLES)
 	@tclsh scripts/check_table.tcl "$(READBACK_HEADER)" $(READBACK)/summary.txt $(READBACK_ROWS) $(READBACK)/not_read.tsv
 
 $(READBACK)/manifest/rows.tsv: FORCE

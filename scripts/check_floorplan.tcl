@@ -343,14 +343,81 @@ proc downstream {net pin_name} {
   return $found
 }
 
+# Spares stay off the chains: their SI and SE, and a spare clock gate's CLK,
+# are driven by spare tie cells, and a spare flop's CLK by the ungated tree.
+proc spare_tied {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    set inst [$other getInst]
+    if {[$other isOutputSignal] && [string match TIELO* [[$inst getMaster] getName]]
+        && [string match spare_*_tie* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc ungated_clock {iterm} {
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk_core"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net NULL
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return 0
+}
+
 set faults {}
 set scan_flops 0
 set plain_flops {}
+set spare_flops 0
+set spare_gates 0
 foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    if {[kind [$inst getMaster]] eq "flop"} {
+      incr spare_flops
+      foreach pin {SI SE} {
+        if {![spare_tied [$inst findITerm $pin]]} {
+          lappend faults "spare [$inst getName] has $pin off its tie"
+        }
+      }
+      if {![ungated_clock [$inst findITerm CLK]]} {
+        lappend faults "spare [$inst getName] is not on the ungated clk_core tree"
+      }
+    } elseif {[string match ICG* $master]} {
+      incr spare_gates
+      foreach pin {CLK SE} {
+        if {![spare_tied [$inst findITerm $pin]]} {
+          lappend faults "spare [$inst getName] has $pin off its tie"
+        }
+      }
+    }
+    continue
+  }
   if {[kind [$inst getMaster]] ne "flop"} {
     continue
   }
-  if {[regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+  if {[regexp $scan_flop_pattern $master]} {
     incr scan_flops
   } else {
     lappend plain_flops [$inst getName]
@@ -360,6 +427,7 @@ foreach name $plain_flops {
   lappend faults "$name is not a scan flop"
 }
 set on_chain [dict create]
+set chained 0
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [find_port "scan_in\[$chain\]"]
@@ -388,6 +456,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
     dict set on_chain $object $chain
+    if {[string match spare_* [$object getName]]} {
+      lappend faults "chain $chain passes spare [$object getName]"
+    } else {
+      incr chained
+    }
     incr length
     set last $object
     set next [downstream [[$object findITerm QN] getNet] SI]
@@ -397,12 +470,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   lappend lengths $length
 }
-if {[dict size $on_chain] != $scan_flops} {
-  lappend faults "[expr {$scan_flops - [dict size $on_chain]}] of $scan_flops scan flops are on no chain"
+if {$chained != $scan_flops} {
+  lappend faults "[expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain"
 }
 set gates 0
 foreach inst $cells {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr gates
   }
 }
@@ -410,7 +483,9 @@ set enabled_flops 0
 set enabled_gates 0
 foreach item [downstream [[find_port scan_en] getNet] SE] {
   set inst [lindex $item 1]
-  if {[regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    lappend faults "scan_en reaches spare [$inst getName]"
+  } elseif {[regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
     incr enabled_flops
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     incr enabled_gates
@@ -419,7 +494,8 @@ foreach item [downstream [[find_port scan_en] getNet] SE] {
 if {$enabled_flops != $scan_flops || $enabled_gates != $gates} {
   lappend faults "scan_en reaches $enabled_flops of $scan_flops scan flops and $enabled_gates of $gates clock gates"
 }
-verdict scan $faults "$scan_flops scan flops in $scan_chains chains of [join $lengths {, }], scan_en at every scan flop and $gates clock gates"
+verdict scan $faults "$scan_flops scan flops in $scan_chains chains of [join $lengths {, }], scan_en at every scan flop and $gates clock gates;\
+ $spare_flops spare flops and $spare_gates spare clock gates off the chains, tied low"
 
 # routing layers
 set faults {}

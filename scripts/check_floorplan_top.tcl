@@ -429,6 +429,195 @@ foreach bterm [$block getBTerms] {
 set highest_name [expr {$highest > 0 ? [[$tech findRoutingLayer $highest] getName] : "none"}]
 row "routing pins" "highest signal pin on $highest_name" "$top_layer (sign-off limit)" $faults
 
+# scan chains of the top
+# A chain is followed from its scan_in through buffers and inverters to SI
+# pins and on from each flop's QN. The slices' own chains are not followed.
+proc scan_port {name} {
+  foreach bterm [$::block getBTerms] {
+    if {[string map {\\ {}} [$bterm getName]] eq $name} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
+proc downstream {net pin_name} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    set name [string map {\\ {}} [$bterm getName]]
+    if {[string match scan_out* $name]} {
+      lappend found [list port $name]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV|HB[0-9])} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend found {*}[downstream [$out getNet] $pin_name]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq $pin_name} {
+      lappend found [list flop $inst]
+    }
+  }
+  return $found
+}
+
+# Spares stay off the chains: their SI and SE, and a spare clock gate's CLK,
+# are driven by spare tie cells, and a spare flop's CLK by the ungated tree.
+proc spare_tied {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    set inst [$other getInst]
+    if {[$other isOutputSignal] && [string match TIELO* [[$inst getMaster] getName]]
+        && [string match spare_*_tie* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc ungated_clock {iterm} {
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk_core"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net NULL
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return 0
+}
+
+set faults {}
+set spare_faults {}
+set scan_flops 0
+set plain_flops 0
+set gates 0
+set spare_flops 0
+set spare_gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set spare [string match spare_* [$inst getName]]
+  if {[regexp $scan_flop_pattern $master]} {
+    if {!$spare} {
+      incr scan_flops
+      continue
+    }
+    incr spare_flops
+    foreach pin {SI SE} {
+      if {![spare_tied [$inst findITerm $pin]]} {
+        lappend spare_faults "spare [$inst getName] has $pin off its tie"
+      }
+    }
+    if {![ungated_clock [$inst findITerm CLK]]} {
+      lappend spare_faults "spare [$inst getName] is not on the ungated clk_core tree"
+    }
+  } elseif {[string match ICG* $master]} {
+    if {!$spare} {
+      incr gates
+      continue
+    }
+    incr spare_gates
+    foreach pin {CLK SE} {
+      if {![spare_tied [$inst findITerm $pin]]} {
+        lappend spare_faults "spare [$inst getName] has $pin off its tie"
+      }
+    }
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+    incr plain_flops
+  }
+}
+set chained 0
+set seen [dict create]
+set lengths {}
+foreach {clock chains} $scan_domains {
+  foreach chain $chains {
+    set port [scan_port "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+      lappend faults "no port scan_in\[$chain\]"
+      continue
+    }
+    set next [downstream [$port getNet] SI]
+    set length 0
+    set last "scan_in\[$chain\]"
+    while {1} {
+      if {[llength $next] != 1} {
+        lappend faults "chain $chain goes on to [llength $next] places after $last"
+        break
+      }
+      lassign [lindex $next 0] type object
+      if {$type eq "port"} {
+        if {$object ne "scan_out\[$chain\]"} {
+          lappend faults "chain $chain ends at $object"
+        }
+        break
+      }
+      if {[dict exists $seen $object]} {
+        lappend faults "chain $chain meets [$object getName] twice"
+        break
+      }
+      dict set seen $object 1
+      if {[string match spare_* [$object getName]]} {
+        lappend spare_faults "chain $chain passes spare [$object getName]"
+      } else {
+        incr chained
+      }
+      incr length
+      set last [$object getName]
+      set next [downstream [[$object findITerm QN] getNet] SI]
+    }
+    lappend lengths $length
+  }
+}
+if {$chained != $scan_flops} {
+  lappend faults "[expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain"
+}
+set enabled_flops 0
+set enabled_gates 0
+set enable [scan_port scan_en]
+foreach item [expr {$enable eq "NULL" ? {} : [downstream [$enable getNet] SE]}] {
+  set inst [lindex $item 1]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_faults "scan_en reaches spare [$inst getName]"
+  } elseif {[regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+    incr enabled_flops
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    incr enabled_gates
+  }
+}
+if {$enabled_flops != $scan_flops || $enabled_gates != $gates} {
+  lappend faults "scan_en reaches $enabled_flops of $scan_flops scan flops and $enabled_gates of $gates clock gates"
+}
+row "scan chains" "$scan_flops scan flops in chains of [join $lengths /], $plain_flops plain flops, $gates clock gates" \
+  "all chained, scan_en at each" $faults
+row "scan spares" "$spare_flops spare flops, $spare_gates spare clock gates" "off the chains, tied low" \
+  $spare_faults
+
 # bump map
 proc pad {x y size} {
   set half [expr {$size / 2}]

@@ -15,7 +15,7 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $units / $units}]
 
 # count by kind and threshold flavour
-set counts [dict create macro 0 fill 0 decap 0 tap 0 logic 0]
+set counts [dict create macro 0 fill 0 decap 0 tap 0 logic 0 spare 0 spare_tie 0]
 set flavours [dict create]
 set used_area 0.0
 foreach inst [$block getInsts] {
@@ -33,8 +33,12 @@ foreach inst [$block getInsts] {
     TAPCELL* { set kind tap }
     default { set kind logic }
   }
+  # spares and their ties stand apart from the level's own cells
+  if {[string match spare_* [$inst getName]]} {
+    set kind [expr {[string match TIE* $name] ? "spare_tie" : "spare"}]
+  }
   dict incr counts $kind
-  if {$kind in {logic tap}} {
+  if {$kind in {logic tap spare spare_tie}} {
     set used_area [expr {$used_area + $area}]
   }
   if {![regexp {_ASAP7_75t_(R|L|SL|SRAM)$} $name -> flavour]} {
@@ -62,11 +66,14 @@ set all_kinds {logic tap fill decap}
 set all_cells [tcl::mathop::+ {*}[lmap kind $all_kinds { dict get $counts $kind }]]
 set logic_cells [dict get $counts logic]
 row utilization [format %.1f%% [expr {100 * $used_area / $core_area}]] - info \
-  [format "cells, taps and macros %.1f of %.1f um2 of core" $used_area $core_area]
+  [format "cells, spares, taps and macros %.1f of %.1f um2 of core" $used_area $core_area]
 row cells $all_cells - info [format "fill %d, decap %d, tap %d" \
   [dict get $counts fill] [dict get $counts decap] [dict get $counts tap]]
 row cells_without_physical $logic_cells - info [format "macros %d, RVT %d, LVT %d, SLVT %d" \
   [dict get $counts macro] [flavour_count logic R] [flavour_count logic L] [flavour_count logic SL]]
+row spares [expr {[dict get $counts spare] + [dict get $counts spare_tie]}] - info \
+  [format "spare cells %d and their tie cells %d, outside the counts above" \
+  [dict get $counts spare] [dict get $counts spare_tie]]
 
 # The share is judged on the logic cells, as synthesis counts it, and on
 # every placed cell, because SLVT fill and decap would otherwise go uncounted.

@@ -39,8 +39,9 @@ SIGNOFF_STEPS := \
   test-compare-layouts:build-slice test-check-floorplan-added:build-slice \
   check-spares-slice:build-slice check-spares-top:build-top \
   test-check-spares-slice:build-slice test-check-spares-top:build-top \
-  check-spare-fit:build-top test-check-spare-fit:build-top \
-  handoff:signoff-slice+signoff-top handoff-readback:handoff handoff-readback-selftest:handoff
+  check-spare-fit:build-slice test-check-spare-fit:build-slice \
+  spare-detour-slice:build-slice spare-detour-top:build-top \
+  handoff:signoff-slice+signoff-top handoff-readback:handoff handoff-readback-selftest:handoff handoff-readback-slice-selftest:handoff
 
 .PHONY: signoff signoff-clean signoff-step-build-slice signoff-step-build-top signoff-step-signoff-slice \
   signoff-step-signoff-top

@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 placed=${1:-build/slice/3_place.def}
-out=build/slice/faults
+out=${2:-build/slice/faults}
 mkdir -p "$out"
 export CHECK_SETTINGS=flow/slice/settings.tcl CHECK_LIMITS=signoff/ack_slice.limits.toml
 passed=0
@@ -48,6 +48,23 @@ short_die outline
 chain_broken scan
 plain_flop scan
 FAULTS
+
+# a spare flop stitched into a chain
+if ! FAULT=spare_chained FAULT_DEF=$placed FAULT_OUT=$out/spare_chained.def \
+    openroad -no_init -no_splash -exit tests/cases/spare_scan_faults.tcl > "$out/spare_chained.make.log" 2>&1; then
+  echo "FAIL: spare_chained could not be written"
+  failed=$((failed + 1))
+elif run_check "$out/spare_chained.def" "$out/spare_chained.log"; then
+  echo "FAIL: spare_chained accepted"
+  failed=$((failed + 1))
+elif grep -E '^FAIL scan:.*chain [0-9]+ passes spare spare_' "$out/spare_chained.log"; then
+  echo "pass: spare_chained rejected by scan"
+  passed=$((passed + 1))
+else
+  echo "FAIL: spare_chained rejected, but not for the spare on the chain"
+  grep '^FAIL' "$out/spare_chained.log"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

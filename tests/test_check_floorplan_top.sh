@@ -77,5 +77,31 @@ bump_switched_elsewhere bumps elsewhere
 bump_moved bump pins
 FAULTS
 
+# the top's chains cut, and a spare flop stitched into one of them, each
+# rejected by its row for the reason named beside it
+while read -r fault item reason; do
+  if ! FAULT=$fault FAULT_DEF=$placed FAULT_SLICE_LEF=$slice_lef FAULT_OUT=$out/$fault.def \
+      openroad -no_init -no_splash -exit tests/cases/spare_scan_faults.tcl > "$out/$fault.make.log" 2>&1; then
+    echo "FAIL: $fault could not be written"
+    failed=$((failed + 1))
+  elif run_check "$out/$fault.def" "$settings" "$bumps" "$out/$fault.log"; then
+    echo "FAIL: $fault accepted"
+    failed=$((failed + 1))
+  elif ! row pass "scan $item" "$out/placed.log" > /dev/null; then
+    echo "FAIL: $fault undecided, scan $item does not pass on the placed top"
+    failed=$((failed + 1))
+  elif row FAIL "scan $item" "$out/$fault.log" > /dev/null && grep -E "^ +$reason" "$out/$fault.log"; then
+    echo "pass: $fault rejected by scan $item"
+    passed=$((passed + 1))
+  else
+    echo "FAIL: $fault rejected, but not by scan $item for its reason"
+    grep -A10 '^FAIL' "$out/$fault.log"
+    failed=$((failed + 1))
+  fi
+done <<'FAULTS'
+chain_cut chains [0-9]+ of [0-9]+ scan flops are on no chain
+spare_chained spares chain [0-9]+ passes spare spare_
+FAULTS
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

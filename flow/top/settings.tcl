@@ -72,10 +72,13 @@ set sram_gate_master ICGx8DC_ASAP7_75t_L
 
 # spare cells, as in the slice
 # The top is five times the slice's area, so its points are looked for on
-# a coarser grid.
+# a coarser grid. Its setup repair moved some cells up to 18 um after the
+# stage and added others away from their neighbours, which left 2 to 3 of
+# about 12,900 cells out of reach at 15 um, so the points are chosen 3 um
+# closer than in the slice.
 set spare_reach 20.0
-set spare_point_radius 15.0
-set spare_standing_radius 16.5
+set spare_point_radius 12.0
+set spare_standing_radius 13.0
 set spare_point_pitch 3.0
 set spare_candidate_rows 4
 set spare_group_rows 4
@@ -86,11 +89,8 @@ set spare_open_regions {rx_input rx_input}
 set spare_extra_points {}
 
 # timing repair, ps
-# The detailed routes take about 10 ps of hold from the wqe_post_data inputs
-# into the post skid's capture registers, against their global routes. With
-# 15 ps held at global route they kept +3.0 ps at sign-off, with 25 about 12.
 set setup_margin 10
-set hold_margin 25
+set hold_margin 15
 set hold_buffer_percent 40
 
 # global routing

@@ -24,7 +24,8 @@ def main():
     flops = []
     for inst in module.instances:
         if FLOP.match(inst.master):
-            pin = "QN" if "QN" in inst.pins else "Q"
+            # a spare flip-flop's output is open, so its pin comes from the master
+            pin = "QN" if "QN" in inst.pins or inst.master.startswith("SDF") or "QN" in inst.master else "Q"
             flops.append((inst.name, pin))
     if not flops:
         raise SystemExit(f"no flip-flops in {args.top}")

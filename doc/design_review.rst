@@ -7,7 +7,8 @@ through it and reported only faults that could be shown with a failing case.
 A second round, on the same terms, added rows S1 to S5, and the protocol
 models added rows P1 to P4. Rows F1 to F4 come after the RTL freeze,
 rows G1 to G3, g1 and g2 from the review of release 1.1's SRAM clock gating,
-and rows H1 to H5 and h1 to h3 from the review of release 1.2's ECO.
+rows H1 to H5 and h1 to h3 from the review of release 1.2's ECO, and
+rows I1 to I5 and i1 to i3 from the review of release 1.3's spare cells.
 The table keeps each
 fault, its severity, the fix that went into the plan, and the test or run that
 covers it with its latest result. A result names the run that produced it:
@@ -570,3 +571,105 @@ and counts nowhere. Posts taken at that edge or later stay behind the init,
 and a discarded post that waited on a full ring releases the posts held
 behind it. An init given without an edge, as the bench's ordinary init is,
 takes every post made so far, held ones included.
+
+Release 1.3 folds release 1.2's change into the sources and lays both
+levels out again with spare cells for metal-only changes (plan, Spare
+cells). The review of that design looked for faults in the spares' size
+and reach, in the flow's order and checks, and in the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 25 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - I1
+     - The spares were sized from a count that left out repair and hold
+       buffers, and had no delay cells. Of 12 slice groups about 5 lie
+       within 20 um of the post buffer, giving about 60 gates of fixed
+       types, 5 buffers and 10 inverters, where release 1.2's slice change
+       needed 40 synthesized cells (an AO332 takes three spare gates), 17
+       buffers and 2 hold buffers. A metal-only fix on a ring write enable
+       or word B write cannot close the 50 ps SRAM hold with no hold cells.
+     - serious
+     - The spares serve control fixes up to the size of release 1.2's
+       slice change, mapped onto spare functions; groups gain buffers and
+       hold-delay cells, and each SRAM pin side gets a cluster of hold-delay
+       cells and buffers. The top's 1.2-sized datapath change is stated as
+       an all-layer change.
+     - the fit check on the final slice layout, seen to fail once
+     - pass: ``make check-spare-fit`` finds release 1.2's 59 cells in 109 of the free spares within reach of ``u_post`` (10 groups and 2 clusters), all 10 AO22 used; with half those groups removed it fails, short of 14 AO22
+   * - I2
+     - A 40 um reach in the top means a detour of 80 um, about 14 fF, which
+       costs 90 to 115 ps at SS through an x1 spare, against the 50 ps the
+       release keeps.
+     - serious
+     - The reach follows from the margin: x2 spares, every logic cell within
+       20 um of a whole group at both levels; the top's group count rises.
+     - the reach check, seen to fail once; the detour's delay measured at
+       SS on the final layout
+     - pass, with a limit: the reach check passes at both levels (19 and 89 groups, worst 18.50 and 18.76 um) and fails on a cell moved out of reach; the 40 um detour measures 52 ps (slice) and 50 ps (top) at x2 and 61 ps at x1, twice the estimate, so it takes the whole setup margin (listed in the release notes)
+   * - I3
+     - The floorplan check counts every scan flip-flop as one that must be
+       on a chain and every clock gate as one that ``scan_en`` must reach,
+       so tied spares fail it; stitching picks flops by cell name and would
+       chain spares inserted before it; tie repair would split each group's
+       tie cell into one per input.
+     - serious
+     - The spare stage runs after stitching and tie repair, both of which
+       skip spare cells; the scan check holds spares to their own rule and
+       everything else to its rule.
+     - the scan check's fault case with a spare stitched into a chain;
+       ``make check-floorplan-*`` on the final layouts
+     - pass: both floorplan checks hold 38 and 178 spare flip-flops and 19 and 89 spare clock gates off the chains with every other flip-flop chained, and fail on a spare stitched into a chain; the scan shift simulation finds the 330 spare flip-flops of the engine in no chain
+   * - I4
+     - Permanent rules (inputs tied, outputs open, in no chain) would fail
+       at the next job's first use of a spare, and the kept ECO stage's
+       all-layer steps (new cells in free sites, cleared fill, repair
+       buffers) would pass a ``[frozen]`` table that does not keep the base
+       layers.
+     - serious
+     - A spare ledger with a state and a "used by" column; free spares held
+       to the tie rule, used ones to their change's netlist; a metal-only
+       change keeps ``base_layers``.
+     - the ledger checks, seen to fail once; the next change's ``[frozen]``
+       table
+     - pass for this release: the ledger checks fail on a removed group, a spare input on a signal net, a gated spare clock, a used output and a spare in a chain, and a spare that the ledger marks used passes the tie and open rules while it must still stand whole in place; the ``base_layers`` table waits for the next change
+   * - I5
+     - Spare flip-flops that are never clocked stay unknown for the whole
+       isolation simulation, whose rule is that no top flip-flop goes
+       unknown; leaving them out would change that acceptance item.
+     - serious
+     - Each spare flip-flop's clock pin is on the ungated ``clk_core`` tree
+       with its data low, so one edge makes it known; no exclusion in the
+       isolation simulation or the four-state check.
+     - the isolation simulation and the four-state check on the final
+       netlists
+     - pass: the isolation simulation of the final netlists finds every top flip-flop known with the slices off, the 178 spare ones included, with no exclusion; the four-state reset check passes at both levels
+   * - i1
+     - The west channel is the ``rx_input`` fence; spare groups there must
+       join it, or placement and its checks treat them as intruders.
+     - minor
+     - West-channel groups join the ``rx_input`` group.
+     - the reach check and the placement checks of the top
+     - pass: 3 west-channel groups are members of ``rx_input``; the top's placement and floorplan checks pass
+   * - i2
+     - The full adder rule covered only the top's input ports, but the same
+       model writer writes the slice's views.
+     - minor
+     - Both levels keep the arc off every port's worst path, in and out,
+       and both models are read back.
+     - the hand-off read-back of both levels
+     - pass: both flows split adders on the ports' worst setup paths (one in the slice, none in the top); on sign-off's parasitics the slice's model reads within 0.5 ps of its own timing and the top's within 0.6 ps of flat timing, the scan inputs' hold at +3.8 to +4.2 ps aside, all inside 5 ps
+   * - i3
+     - The lock still held release 1.1's RTL and the ECO configurations'
+       limits.
+     - minor
+     - The lock holds release 1.2's RTL and testbench with its patches
+       applied, and the levels' limits only.
+     - ``signoff lock`` in CI
+     - pass: ``signoff lock`` passes in CI and in both sign-off runs

@@ -12,18 +12,22 @@ resets, register window, scan chains and switched supply.
 Ports, registers and behaviour are specified in the Interface specification,
 and the floorplan, clocking and power grid are derived in the plan
 (Requester acknowledgment engine). Each measured figure below names the run
-that produced it. Release 1.2 is signed off on its ECO configurations:
-``make signoff`` on a clean checkout of commit 347d3e4 gave ``SIGNOFF
-PASS`` at ``ack_slice_eco`` and ``ack_engine_eco``, held to the release bars
-(run record Release 1.2 sign-off from a clean checkout).
+that produced it. Release 1.3 is signed off on the configurations
+``ack_slice`` and ``ack_engine`` by ``make signoff SIGNOFF_FLAGS=--release``,
+held to the release bars (the release 1.3 closing run, run record Release
+1.3).
 
-Release 1.2 changes how an init meets the posts of its connection
+Release 1.2 changed how an init meets the posts of its connection
 (Interface specification, Connection state) by an ECO on release 1.1's
-layouts. It adds, removes or moves no port or pin of either level, keeps
-both outlines and the slice's LEF, and moves no cell of release 1.1. The
-slice's timing models change at ``cfg_init_data`` and ``post_data``, and
-the top's model and netlists change with the ECO's cells (run record
-Release 1.2 ECO).
+layouts, and added, removed or moved no port or pin of either level (run
+record Release 1.2 ECO). Release 1.3 takes that change into its sources and
+lays both levels out again from them, with spare cells for later metal-only
+fixes (see Spare cells). Its function is exactly release 1.2's. Both levels
+keep release 1.2's outlines, pins, pin order and ports, which sign-off holds
+against release 1.2's final layouts, and the top's pins are placed from a
+table of release 1.2's final top. Their cells, clock trees and wires are
+new, so the netlists, SPEF files, timing models and GDS files of both levels
+change, while the pins of both abstracts and the bump map stay.
 
 What each engine needs from the chip
 ------------------------------------
@@ -101,8 +105,8 @@ The constraints count that share from the mean arrival of the clock at the
 top's registers, not from the clock pin, and the hand-off constraints name
 one register clock pin as the reference (``-reference_pin``). The logic at
 the other end of a port must therefore be timed against the clock as it
-arrives at the top's registers, about 335 ps after the ``clk_core`` pin at
-the slow corner (see Clocks and resets).
+arrives at the top's registers, which is the insertion delay of the top's
+tree (see Clocks and resets).
 
 .. list-table::
    :header-rows: 1
@@ -248,10 +252,11 @@ as five 2 um fingers joined by a bar at each end (16 um high and 14.5 um
 wide), with via arrays down to every M8 strap of its net under it.
 
 The top's share of the static drop is 1.7% of each rail, and the slice's
-0.7%. At the workload window's power the top measures VSS at 0.900%, each
-VDD_SW net at 0.848% and VDD at 0.571%, and the slice 0.290% (``make signoff`` at 8fbcf39). At
-1.25 times the workload a VDD_SW bump carries up to 40 mA (Design review,
-m4).
+0.7%. The drop of each rail at the workload window's power is that of the
+release 1.3 closing run (run record Release 1.3). Before the spare cells,
+the top measured VSS at 0.900%, each VDD_SW net at 0.848% and VDD at
+0.571%, and the slice 0.290% (``make signoff`` at 8fbcf39). At 1.25 times
+the workload a VDD_SW bump carries up to 40 mA (Design review, m4).
 
 Regulator handshake
 -------------------
@@ -323,6 +328,11 @@ cycles (161 ns).
 Power
 -----
 
+The figures of this section come from the release 1.3 closing run (run
+record Release 1.3): sign-off's power check for the workload and ``make
+power-modes`` for the other modes. They include the leakage of the spare
+cells and the clock power of the spare flip-flops.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 30 34 22
@@ -332,24 +342,24 @@ Power
      - Basis
      - Run
    * - func
-     - 134.4 mW in all, of which 27.6 mW in each slice. VDD_SW carries
-       110.3 mW and VDD the other 24.1 mW. The 27 SRAMs take 105.5 mW of
-       the total, 63.4 mW of it the specification's estimates.
+     - 135.0 mW in all, of which 27.6 mW in each slice. VDD_SW carries
+       110.5 mW and VDD the other 24.5 mW. The 27 SRAMs take about 105 mW
+       of the total, 63.4 mW of it the specification's estimates.
      - The 512-cycle window of ``test=workload`` (11,589 to 12,158 ns)
        after all 256 rings are filled, with back-to-back ACKs retiring four
        WQEs each and posts at full rate. SRAM power comes from the kit's
        views and the specification's per-macro estimates.
      - ``make signoff``
    * - idle
-     - 84.4 mW, of which 16.8 mW in each slice.
+     - 85.1 mW, of which 16.9 mW in each slice.
      - Gate-level activity, see Power by mode.
      - ``make power-modes``
    * - sleep
-     - 17.1 mW, all of it in the top on VDD. VDD_SW is off.
+     - 17.5 mW, all of it in the top on VDD. VDD_SW is off.
      - Gate-level activity, see Power by mode.
      - ``make power-modes``
    * - shift
-     - 88.9 mW with all rails on, both clocks at 10 ns.
+     - 89.0 mW with all rails on, both clocks at 10 ns.
      - Gate-level activity, see Power by mode.
      - ``make power-modes``
    * - supply design
@@ -359,7 +369,7 @@ Power
      -
 
 At 0.7 V the workload draws about 158 mA from VDD_SW (39 mA a slice) and
-34 mA from VDD. Each SRAM clock is gated by the enables at its pins (plan,
+35 mA from VDD. Each SRAM clock is gated by the enables at its pins (plan,
 SRAM clocks), so an SRAM draws clock power only in the cycles that read or
 write it. The SRAMs still take about 78% of the power, most of it the
 specification's fixed estimates, so the power figures, and the drop figures
@@ -380,9 +390,9 @@ of each, writes the tables into ``build/power/power_modes.txt``, and fails
 when a simulation, a report or the annotation is missing or short, or when a
 gated SRAM clock is charged at the full rate outside shift.
 
-The figures below come from ``make power-modes`` on the release 1.2 sign-off
-runs of both levels. Each slice is listed once, as the four differ by less
-than 0.1 mW.
+The figures below come from ``make power-modes`` on the sign-off runs of
+both levels of the release 1.3 closing run (run record Release 1.3). Each
+slice is listed once, as the four differ by less than 0.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -397,52 +407,52 @@ than 0.1 mW.
      - Supply
    * - workload
      - top
-     - 12.60
+     - 12.62
      - 2.80
      - 9.00
-     - 24.40
+     - 24.42
      - VDD
    * -
      - each slice
-     - 4.15 to 4.18
+     - 4.20 to 4.23
      - 9.65 to 9.68
      - 13.60
-     - 27.39 to 27.46
+     - 27.45 to 27.51
      - VDD_SW
    * -
      - engine
-     - 29.26
+     - 29.50
      - 41.45
      - 63.40
-     - 134.11
+     - 134.35
      -
    * - idle
      - top
-     - 7.77
+     - 8.12
      - 0.39
      - 9.00
-     - 17.16
+     - 17.51
      - VDD
    * -
      - each slice
-     - 2.44
+     - 2.54
      - 0.77
      - 13.60
-     - 16.81
+     - 16.91
      - VDD_SW
    * -
      - engine
-     - 17.52
+     - 18.26
      - 3.48
      - 63.40
-     - 84.40
+     - 85.14
      -
    * - sleep
      - top
-     - 7.73
+     - 8.08
      - 0.39
      - 9.00
-     - 17.11
+     - 17.46
      - VDD
    * -
      - each slice
@@ -453,31 +463,31 @@ than 0.1 mW.
      - VDD_SW off
    * -
      - engine
-     - 7.73
+     - 8.08
      - 0.39
      - 9.00
-     - 17.11
+     - 17.46
      -
    * - shift
      - top
-     - 2.48
+     - 2.43
      - 1.73
      - 9.00
-     - 13.22
+     - 13.16
      - VDD
    * -
      - each slice
-     - 1.34 to 1.36
-     - 4.00
+     - 1.34 to 1.35
+     - 4.00 to 4.01
      - 13.60
      - 18.94 to 18.96
      - VDD_SW
    * -
      - engine
-     - 7.88
+     - 7.82
      - 17.75
      - 63.40
-     - 89.03
+     - 88.97
      -
 
 The cell and SRAM columns are what the Liberty views give for the recorded
@@ -487,12 +497,14 @@ for each edge, and the SRAMs' leakage. The estimates are the specification's
 figure for each powered SRAM (2.5 mW for a 128x64, 1.8 mW for a 64x64 and
 4.0 mW for the 2048x39), added as sign-off adds them. They do not depend on
 activity, so they are stated apart: 9.0 mW in the top and 13.6 mW in each
-slice. Without them the engine draws 70.7 mW in the workload, 21.0 mW idle,
-8.1 mW asleep and 25.6 mW in shift. In shift ``scan_en`` holds every SRAM
+slice. Without them the engine draws 71.0 mW in the workload, 21.7 mW idle,
+8.5 mW asleep and 25.6 mW in shift. In shift ``scan_en`` holds every SRAM
 clock gate's test enable high, so the SRAM clocks run at the full rate
-there, as in release 1.0.
+there, as in release 1.0. Release 1.2's layouts gave 134.11, 84.40, 17.11
+and 89.03 mW, so the spare cells and the new layouts add about 0.3 to
+0.7 mW in each powered mode.
 
-The workload figures match sign-off's power check (134.8 mW in all and
+The workload figures match sign-off's power check (135.0 mW in all and
 27.6 mW a slice) to within 0.7 mW. Sign-off counts each slice at its own run
 of the same window, where this computation simulates the four slices in
 the engine. On release 1.0's netlists the same computation gave 224.7 mW in
@@ -648,11 +660,13 @@ Clocks and resets
 The two clocks are asynchronous. Timing is closed at the slow corner (SS,
 0.63 V, 100 C) with 5% on-chip variation, 10% on the SRAM cells whose views
 are typical only, 33 ps of setup uncertainty and 10 ps of hold uncertainty.
-Hold is closed at the fast corner too. The top's tree puts the registers'
-clock 351 ps after the ``clk_core`` pin at the slow corner, with 44 ps of
-skew, 35 ps of skew among the port registers and 27.3 ps of slew
-(``make signoff`` at 8fbcf39). The chip's tree should count that insertion delay as
-the engine's.
+Hold is closed at the fast corner too. Release 1.3 builds the top's tree
+again, and its insertion delay and skews at the slow corner are those of
+the release 1.3 closing run (run record Release 1.3). The chip's tree
+should count that insertion delay as the engine's. Release 1.2's tree put
+the registers' clock 353 ps after the ``clk_core`` pin at the slow corner,
+with 44 ps of skew and 35 ps of skew among the port registers (``make
+signoff`` at 347d3e4).
 
 ``rst_n`` resets everything in ``clk_core`` but the contents of the QPN
 map. It is asserted at once through a reset synchronizer (``u_core_reset``)
@@ -787,9 +801,11 @@ in ON, with the slices powered. Capture, with ``test_mode`` at 1 and
 its own.
 
 Scan uses the kit's scan flip-flop, whose only output is QN, so every chain
-inverts. Every flip-flop but those of the reset synchronizers is on a chain,
-and the test enable of each clock gate is tied to ``scan_en``. The slices'
-chains pass through their open clamps to the top's ports.
+inverts. Every flip-flop but those of the reset synchronizers and the
+spares is on a chain, and the test enable of each clock gate but the spares'
+is tied to ``scan_en``. The spare flip-flops and clock gates have their scan
+inputs tied low (see Spare cells). The slices' chains pass through their
+open clamps to the top's ports.
 
 .. list-table::
    :header-rows: 1
@@ -812,10 +828,12 @@ chains pass through their open clamps to the top's ports.
      - ``hclk``
      - 303
 
-The lengths are those of the present layouts, stitched by location after
-the first global placement. The scan shift simulation shifts through each
-chain of both levels with ``pwr_sw_req`` held high (``make scan-sim-slice
-scan-sim-top``).
+The lengths are those of release 1.2's layouts. The chains are stitched by
+location after the first global placement, each level's scan flip-flops cut
+into strips of equal count, and release 1.3 stitches its own layouts in the
+same way with every spare flip-flop left out. The scan shift simulation
+shifts through each chain of both levels with ``pwr_sw_req`` held high
+(``make scan-sim-slice scan-sim-top``).
 
 The 27 SRAMs are tested by March C- through the registers. A run writes and
 reads every word, and ``BIST_STATUS`` keeps its result until the next start
@@ -912,13 +930,13 @@ the extraction that signed it off.
      - ``ack_engine_CORNER.lib`` at the slow, typical and fast corners
      - Holds only the arcs at the engine's ports, with the slices' insides
        as their own views. Read back against flat timing of the ports on
-       sign-off's parasitics, for each edge: within 1.6 ps at every port
-       and corner on release 1.2's layouts. The layout tool's model writer
-       leaves out the full adder's arcs from ``CON`` to ``SN``, so the top's
-       ECO splits each full adder on an input port's worst path (Hand-off
-       views, Full adders in the model). The model counts its checks from its clock
-       pin, so the asynchronous inputs' bounds must be set at the chip from
-       the clock at the engine's registers.
+       sign-off's parasitics, for each edge, within 5 ps where setup and
+       hold sign the design off. The layout tool's model writer leaves out
+       the full adder's arcs from ``CON`` to ``SN``, so the flows of both
+       levels split each full adder on a port's worst setup path (Hand-off
+       views, Full adders in the model). The model counts its checks from
+       its clock pin, so the asynchronous inputs' bounds must be set at the
+       chip from the clock at the engine's registers.
    * - Functional and power-aware simulation
      - ``ack_engine.v``, ``ack_slice.v`` and the two UPF files
      - exact
@@ -929,58 +947,182 @@ the extraction that signed it off.
      - ``ack_engine.gds`` with ``ack_slice.gds``
      - The SRAMs are empty cells until the memory compiler's layouts are
        merged.
+   * - A later metal-only change
+     - ``spare_ledger.tsv``, ``ack_slice_spares.png`` and
+       ``ack_engine_spares.png``
+     - exact for release 1.3's layouts (see Spare cells)
 
 The slice's timing models hold only the arcs at its pins, so timing the top
-with them leaves out the paths inside the slices. ``make handoff-readback``
-reads the views back as they stand and fails on any view that does not read
-or any finding that fails (Hand-off views, Read-back). On release 1.2's
-views it passes at every corner.
+with them leaves out the paths inside the slices. They are read back against
+the slice's own timing on sign-off's parasitics with the same tolerances and
+corners as the top's model. ``make handoff-readback`` reads the views back
+as they stand and fails on any view that does not read or any finding that
+fails (Hand-off views, Read-back). Its result on release 1.3's views is that
+of the release 1.3 closing run (run record Release 1.3). On release 1.2's
+views it passed at every corner.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late fix can be made in the metal
+layers alone once the masks are made (plan, Spare cells). Each level has
+groups of spares spread over its logic and a cluster beside each SRAM, just
+outside the SRAM's halo on its pin side. Every spare is an RVT cell
+(``_ASAP7_75t_R``), of x2 drive where the kit offers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - Function
+     - Cell
+     - In a group
+     - In a cluster
+   * - scan flip-flop (the chains' type)
+     - ``SDFHx2``
+     - 2
+     -
+   * - clock gate
+     - ``ICGx2``
+     - 1
+     -
+   * - NAND2, NOR2
+     - ``NAND2x2``, ``NOR2x2``
+     - 3 each
+     -
+   * - inverter
+     - ``INVx2``
+     - 2
+     -
+   * - AOI22, OAI22 (no x2 in the kit)
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     -
+   * - AO22, XOR2, XNOR2
+     - ``AO22x2``, ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     -
+   * - buffer
+     - ``BUFx2``
+     - 3
+     - 2
+   * - hold-delay cell
+     - ``HB2xp67``, ``HB4xp67``
+     - 1 each
+     - 2 each
+   * - tie-low, at most 12 inputs each
+     - ``TIELOx1``
+     - 4
+     - 1
+
+A group holds 21 spares and a cluster 6. The slice has 19 groups and 6
+clusters, 517 spare and tie cells in all, and the top 89 groups and 3
+clusters, 2,246 (the release 1.3 closing run, run record Release 1.3). The
+groups stand so that every logic cell of a level (registers and gates, not
+buffers, inverters, hold-delay, clock-tree, tie, tap or fill cells) lies
+within 20 um Manhattan, centre to centre, of every cell of at least one
+group. Instances are named ``spare_gNN_FUNCTIONk`` in groups and
+``spare_cNN_FUNCTIONk`` in clusters (``spare_g03_nand21``), with the tie
+cells ``spare_gNN_tiek`` and their nets ``spare_gNN_lok``. Slice spares are
+on VDD_SW with their slice, and top spares on VDD.
+
+.. image:: img/ack_slice_spares.png
+   :width: 60%
+
+.. image:: img/ack_engine_spares.png
+   :width: 100%
+
+The slice and the top as laid out, each group boxed in red (``gNN``) and
+each cluster in blue (``cNN``). In the top the groups follow the logic
+along the spine strip, at the completion merge and in the west channel,
+where they belong to the ``rx_input`` fence.
+
+Every data, scan and enable input of a spare is tied low through a tie
+cell of its own group, and the clock pin of a spare clock gate is tied low
+too. No output is connected, and no spare is on a scan chain. The clock pin
+of each spare flip-flop is on a leaf of the ungated ``clk_core`` tree, so
+one edge after power-up makes it known (D low), and no spare is unknown in
+four-state simulation. Every spare is placed ``FIXED``, and none is moved or
+resized after the spare stage of the flow.
+
+Each level's ``spare_ledger.tsv`` lists every spare and tie cell with its
+group, instance, master, placement (``x``, ``y``, ``orient``), state and
+the change that uses it (``used_by``). It is written from the final DEF, and
+every spare of release 1.3 is free.
+
+A metal-only change takes spares as follows:
+
+* It marks each spare that it uses in the ledger, with ``state`` ``used``
+  and its own name in ``used_by``.
+* It rewires the metal layers only. Its ``[frozen]`` table keeps
+  ``base_layers``, so no cell is added, moved or removed and the fill stays
+  in place. The ECO stage's steps, which add cells in free sites, clear fill
+  and add repair buffers, serve only an all-layer change.
+* The checks then hold the used spares to that change's netlist, and every
+  free spare to the tie rule above.
+* The tie cells stay. An input taken off its tie net leaves the tie cell
+  with the group's other spares, and an input that the fix does not need
+  stays on its tie (an ``AO22x2`` used as an AND2 keeps its B pins tied).
+* A spare flip-flop is already clocked from a leaf of the ungated
+  ``clk_core`` tree, so a fix that uses one as a register needs no clock
+  wiring.
+* Every SRAM input needs 50 ps of hold at every corner, so a fix on a ring
+  write enable or a word B write takes hold-delay cells and buffers from the
+  cluster beside the macro.
+
+A spare used in a fix adds a detour from the logic to the spare and back.
+At the slow corner a detour of 40 um, 20 um each way at the full reach,
+costs about 50 ps through an x2 spare (a median of 52 ps through the buffer,
+50 ps through the inverter or NAND2) and 61 ps through an x1 one, against
+the 50 ps of setup slack that the release keeps (plan, Spare cells, Reach,
+from ``make spare-detour-slice spare-detour-top``). A fix on a path with less
+slack therefore uses a spare nearer than the reach, and a fix on the slice's
+S2 state loop or on a port path must have its slack checked against these
+figures.
+
+The spares serve a control fix up to the size of release 1.2's slice change
+(40 logic cells, 17 buffers and 2 hold buffers around the post buffer),
+which the fit check maps onto the free spares in reach of the post path
+(``make check-spare-fit``). A fix that needs more than the spares in reach is
+an all-layer change, made by the ECO stage on the routed layouts (plan, Late
+functional changes). Release 1.2's top change, with 175 new cells, the
+select inputs of 281 cells rewired and about 320 repair and hold buffers,
+would be one.
 
 Figures
 -------
 
-The figures come from ``make signoff`` on a clean checkout of commit 347d3e4.
+The figures of release 1.3 come from the release 1.3 closing run (run record
+Release 1.3), which holds their values.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 36 28
+   :widths: 44 56
 
    * - Figure
-     - Value
      - Run
-   * - Setup slack, SS, every mode
-     - +65.5 ps slice, +88.6 ps top, +65.5 ps flat
-     - ``ack_slice_eco``, ``ack_engine_eco``, ``make flat-timing``
-   * - Hold slack, FF, every mode
-     - +18.3 ps slice, +10.3 ps top, +10.3 ps flat
+   * - Setup slack, SS, every mode, slice, top and flat
+     - ``ack_slice``, ``ack_engine``, ``make flat-timing``
+   * - Hold slack, FF, every mode, slice, top and flat
      - same
-   * - Clock insertion of the top, SS
-     - 353 ps, skew 44 ps, port-register skew 35 ps
-     - ``ack_engine_eco``
+   * - Clock insertion of the top, SS, with its skews
+     - ``ack_engine``
    * - Power over the workload window (est.)
-     - 134.8 mW in all, 27.6 mW a slice
-     - ``ack_engine_eco``, ``ack_slice_eco``
-   * - Static drop, slice (est.)
-     - 0.290% against 0.7%
-     - ``ack_slice_eco``
-   * - Static drop, top (est.)
-     - VSS 0.900%, VDD_SW\ *k* 0.849%, VDD 0.571% against 1.7%
-     - ``ack_engine_eco``
-   * - DRC and LVS
-     - clean at both levels, the SRAMs as their LEF pins
-     - ``ack_slice_eco``, ``ack_engine_eco``
+     - ``ack_engine``, ``ack_slice``
+   * - Static drop of each rail, slice and top (est.)
+     - ``ack_slice``, ``ack_engine``
+   * - DRC and LVS, the SRAMs as their LEF pins
+     - ``ack_slice``, ``ack_engine``
    * - Crossings
-     - 13 of 13 items pass
-     - ``ack_engine_eco``
-   * - Cells placed
-     - 15,977 a slice, 23,105 in the top
-     - ``ack_slice_eco``, ``ack_engine_eco``
-   * - Throughput
-     - 1000 descriptors a kcycle
-     - ``test=workload``
-   * - Descriptor to retransmit request
-     - 12 cycles at most
-     - ``test=nak_latency``
+     - ``ack_engine``
+   * - Cells placed, with spares and their tie cells apart
+     - ``ack_slice``, ``ack_engine``, ``make level-summary``
+   * - Spare groups, clusters and cells
+     - ``make check-spares-slice check-spares-top``
+
+The function is release 1.2's, so the bench figures stand: 1000 descriptors
+a kcycle (``test=workload``) and at most 12 cycles from a descriptor to its
+retransmit request (``test=nak_latency``).
 
 Open items
 ----------
@@ -991,8 +1133,9 @@ No sign-off item is open. The limits that reach the chip are these:
   views and the specification's estimates, so the power and drop figures are
   estimates, and the SRAMs are empty cells in the GDS.
 * ``BIST_STATUS`` names the failing unit, not the failing SRAM.
-* The top's timing model is judged against flat timing on sign-off's
-  parasitics at the corners where setup and hold sign the design off. The
-  layout tool's model writer leaves out a full adder's arc from ``CON`` to
-  ``SN``, so the ECO splits every full adder on an input port's worst path
+* Both levels' timing models are judged at the corners where setup and hold
+  sign the design off, the top's against flat timing and the slice's against
+  its own timing, both on sign-off's parasitics. The layout tool's model
+  writer leaves out a full adder's arc from ``CON`` to ``SN``, so the flows
+  of both levels split every full adder on a port's worst setup path
   (Hand-off views, Full adders in the model).

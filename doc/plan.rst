@@ -486,23 +486,23 @@ of each net, 3.1 mV on VDD_SW and 4.1 mV on VSS.
 Late functional changes
 -----------------------
 
-A functional change to a signed-off release is made as an engineering
+A functional change to a signed-off release can be made as an engineering
 change order (ECO) on that release's routed layouts, so that everything the
 change does not reach keeps its placement, wiring and sign-off. Release 1.2
-is the example: the init discards the posts of its connection made before
-it (Interface specification, Connection state).
+was made that way (the init discards the posts of its connection made before
+it, Interface specification, Connection state), and release 1.3 folds it into
+the sources: its RTL and testbench are release 1.2's patched files, and both
+levels are laid out again from them with spare cells (see Spare cells).
+Release 1.2 itself is rebuilt from its commit with ``make slice-eco top-eco``
+after ``make eco-sources``, which ``make release-1-2`` does in a folder of its
+own.
 
-The released RTL, testbench and flow scripts stay as they are, so that
-``make`` rebuilds the released layouts of both levels (the base). ``make
-base-compare`` builds the release commit from an archive in a folder of its
-own and compares the two builds: every pin, component and net of each routed
-DEF, with every wire segment, and both GDS files shape by shape. The change
-itself is a patch: ``eco/rtl.patch`` for the RTL and ``eco/tb.patch`` for
-the testbench, with new testbench cases as files of their own in
-``eco/tests/cases``. ``make eco-sources`` applies the patches to a copy in
-``build/eco/src``, from which the ECO's synthesis, testbench and sign-off read.
-
-The ECO stage of each level runs on its routed base:
+The ECO stage stays for the next change, with this release's layouts as its
+base. The change is a patch in ``eco/`` (``rtl.patch`` for the RTL,
+``tb.patch`` for the testbench, new testbench cases as files of their own),
+which ``make`` applies to a copy of the sources. With no patch present, the
+copy is the sources themselves. The stage of each level runs on its routed
+base:
 
 #. The patched RTL is synthesized with the unchanged synthesis script. For
    the top, the ECO slice's views stand for the slices.
@@ -516,11 +516,9 @@ The ECO stage of each level runs on its routed base:
 #. The fan-in cone of each changed endpoint is copied from the new netlist
    into the routed database, back to the registers, ports and macro outputs
    that both share, and the endpoints are moved onto the new logic. Gates
-   left without loads are removed. A register that the patch adds must
-   become a scan flip-flop on an existing chain, clocked through the same
-   clock gate as in the new netlist. Release 1.2 adds none, and the stage
-   stops with an error when the new netlist holds a register that the
-   layout lacks, so that such a register is not placed without that work.
+   left without loads are removed. The stage stops with an error when the
+   new netlist holds a register that the layout lacks, because such a
+   register would have to join a scan chain and its clock gate's leaf.
 #. New cells are placed in free sites near their logic with every start
    cell locked. Fill cells are moved aside where the new cells need room.
    Repair sizes and buffers only new cells and the nets that the patch
@@ -529,23 +527,210 @@ The ECO stage of each level runs on its routed base:
    incrementally; every other wire stays. Fill, extraction, GDS and, for the
    slice, its views follow as in the base flow.
 
-A check after the stage compares the clock gate of every register whose
-cone was copied with the gate that clocks it in the new netlist, and is seen
-to fail on a register moved to the leaf of another gate (``make
-test-eco-clock-gates-slice``). Each level has its own sign-off configuration
-for the ECO (``signoff/ack_slice_eco.toml`` and
-``signoff/ack_engine_eco.toml``), with the same limits, the patched RTL and
-testbench, the new synthesized netlist for equivalence, and a ``[frozen]``
-table against the base. The table keeps the outline, the pins and their
-order, the ports, the clock tree and every start cell's place. The cells that
-the stage removes are listed under its exceptions. The top's ECO is timed
-with the ECO slice's views, whose LEF equals the base's.
+These steps change the base layers, so they serve an all-layer change. A
+metal-only change instead rewires spare cells from the spare ledger and
+keeps ``base_layers`` in its ``[frozen]`` table (see Spare cells).
 
-In release 1.2 the slice's patch replaces the post buffer's count and the
-head entry's enable, and the top's the skid buffer's pointers and the post
-registers' loads. The acceptance of the init reaches only registers, so
-the slice's ``commit``, the ring write enables and the SRAM clock-gate
-enables keep their logic.
+A check after the stage compares the clock gate of every register with the
+gate that clocks the same pins in the synthesized netlist, and is seen to
+fail on a register moved to the leaf of another gate (``make
+test-eco-clock-gates-slice``). Free spare cells drive nothing and are left
+out of that comparison. The layout comparison (``scripts/compare_layouts.py``)
+compares two routed DEFs pin by pin, cell by cell and net by net with every
+wire segment, and is seen to fail on a moved cell, wire and connection.
+
+Spare cells
+-----------
+
+Spare cells allow a late fix in the metal layers alone, once masks are
+made. They serve a control fix up to the size of release 1.2's slice change,
+which added 40 synthesized logic cells, 17 buffers and 2 hold buffers around
+the post buffer. A change of the size of release 1.2's top change (175 new
+cells, the select inputs of 281 cells of four 70-bit post registers rewired,
+about 320 repair and hold buffers) is an all-layer change, and the spares
+are not sized for it.
+
+Each level has groups, placed so that every logic cell has one within
+reach, and a cluster beside each SRAM. All spare cells are of the
+flip-flops' threshold flavour (RVT), and of x2 drive where the kit offers
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - In a group
+     - In a cluster
+   * - scan flip-flop (the chains' type)
+     - ``SDFHx2``
+     - 2
+     - 
+   * - clock gate
+     - ``ICGx2``
+     - 1
+     - 
+   * - NAND2, NOR2
+     - ``NAND2x2``, ``NOR2x2``
+     - 3 each
+     - 
+   * - inverter
+     - ``INVx2``
+     - 2
+     - 
+   * - AOI22, OAI22 (no x2 in the kit)
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 
+   * - AO22, XOR2, XNOR2
+     - ``AO22x2``, ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - 
+   * - buffer
+     - ``BUFx2``
+     - 3
+     - 2
+   * - hold-delay cell
+     - ``HB2xp67``, ``HB4xp67``
+     - 1 each
+     - 2 each
+
+``flow/common/spares.tsv`` holds this table for the flow and the checks.
+Names are ``spare_gNN_FUNCTIONk`` for groups and ``spare_cNN_FUNCTIONk`` for
+clusters, with the tie cells ``spare_gNN_tiek`` and their nets
+``spare_gNN_lok``.
+
+Reach
+^^^^^
+
+A spare used in a fix adds a detour from the logic to the spare and back.
+At x2 drive a detour of 40 um on the middle layers (about 7 fF) costs
+roughly 25 ps at the slow corner, inside the 50 ps that the release keeps at
+setup, and at x1 about twice that. So every logic cell of a level
+(registers and gates, not buffers, inverters, hold-delay, clock-tree, tie,
+tap or fill cells) lies within 20 um Manhattan, centre to centre, of every
+cell of at least one group.
+
+Measured on the final layouts (``make spare-detour-slice
+spare-detour-top``), the 40 um detour costs about twice that estimate: a
+median of 52 ps through the x2 buffer and 50 ps through the x2 inverter or
+NAND2 at both levels, and 61 ps at x1. Half of it is the logic's own driver
+charging the 20 um of wire to the spare, which the estimate left out, and
+the spare's own leg back takes about 25 ps at x2 and 36 ps at x1. A fix
+through a spare at the full reach therefore takes the whole 50 ps that the
+release keeps at setup, before the delay of the spare gate itself, and x2
+still gains over x1 by about 10 ps. The reach stays at 20 um. A fix on a
+path with less slack uses a spare nearer than the reach, and a fix on the
+S2 state loop or a port path needs its slack checked against these
+figures.
+
+A group spreads about 3.5 um from its centre over four rows, and the
+legalizer moves logic cells by a micron or two after the stage, so the
+stage chooses group points that reach every logic cell within 15 um of the
+point. The points come from checkerboard lattices at that pitch, each point
+moved to the nearest free spot, with greedy points for the cells left over.
+Points that reach no cell that another does not are dropped, and the
+smallest set of all the lattice offsets is kept. A placed group counts as
+reaching 16.5 um from its centre when the stage looks for cells left out.
+Setup repair moves a few cells further, or adds them, after the stage. In
+the top it moved one cell 18 um and remapped others away from their
+neighbours, which left 2 or 3 of about 12,900 cells out of reach in each
+build at 15 um, so the top's points are chosen at 12 um and a placed group
+counts as reaching 13 um.
+
+The slice's 9,262 logic cells at the stage need 19 groups, and the top's
+12,912 need 89 (run record of release 1.3). The first estimates, 16 and 40,
+took the reach from a group's centre. Measured to each of its cells, as a
+detour must be, the reach is about 4 um shorter, and the top's logic is
+spread along the whole spine strip at its placement density of 0.55.
+
+Clusters
+^^^^^^^^
+
+Every SRAM input needs 50 ps of hold at every corner, so a fix on a ring
+write enable or a word B write needs hold cells as well as buffers beside
+the macro. Each SRAM has a cluster of four hold-delay cells and two buffers
+just outside the halo on its pin side: six in the slice and three in the
+top.
+
+Placement and connection
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spare stage runs after global placement, scan stitching and tie repair,
+and before detailed placement. The stitching skips ``spare_*`` cells. Each
+group is packed into four rows (a cluster into two) at the free sites
+nearest its point, where no macro, halo, blockage, fixed cell or clamp row
+stands, and never across a fence's edge. In the top, groups follow the logic
+along the spine strip, at the completion merge and in the west channel,
+where they join the ``rx_input`` fence. Slice spares are on VDD_SW with
+their slice, top spares on VDD.
+
+Every data, scan and enable input of a spare is tied low, through tie cells
+of its own group, at most 12 inputs to a tie cell. Neither the kit's
+Liberty nor the constraints set a fanout limit, and 12 keeps each tie net
+short within its group. Spare clock gates have their clock pin tied low
+too. No output is connected. Each spare flip-flop's clock pin is on the
+ungated ``clk_core`` net when the tree is built, so it hangs on a leaf of
+that tree, and one edge after power-up makes it known (D low). No spare is
+then unknown in four-state simulation, and the isolation simulation and the
+four-state reset check keep their rules without exclusions.
+
+Spares are fixed from the stage on: detailed placement, the clock tree,
+repair and fill never move them. Every spare but the flip-flops is also
+kept from repair (don't-touch), as are the tie nets. The flip-flops stay
+free of that mark, because the tree builder must move their clock pins to
+its leaves, and their fixed placement holds them in place. Spares count in
+no cell target: the synthesized counts exclude them, and the placed counts
+give them apart.
+
+Spare ledger and checks
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The spare ledger of each level (group, instance, master, x, y, state, used
+by) is written from its final layout by ``scripts/spares/ledger.py`` and goes
+into the hand-off with a picture that marks the groups and clusters. A spare
+is free or used, and in this release every spare is free. The project's
+checks read the ledger and the layout. Every free spare is whole and in
+place, with its inputs on its tie nets, its output open, in no chain, and its
+clock on the ungated tree if it is a flip-flop. Every group and cluster of
+the stage's plan exists, each cluster beside its SRAM's pin side. Every
+logic cell is within reach. The scan check holds spares to their own rule
+(in no chain, scan enable tied low, clock on the ungated tree) and every
+other flip-flop and clock gate to the rule above (see Test). Each check is
+seen to fail once on a bad layout: a group removed, a spare's input on a
+signal net, a logic cell out of reach, and a spare stitched into a chain.
+
+A later metal-only change marks the spares that it uses with its name, and
+those are held to that change's netlist instead. Its configuration keeps
+``base_layers`` in its ``[frozen]`` table, so that the ECO stage's all-layer
+steps (new cells in free sites, cleared fill, swept gates, repair buffers)
+cannot be used for it.
+
+Fit
+^^^
+
+The spares near the post buffer must be able to take a change of the size
+of release 1.2's slice change. That change added 40 synthesized logic cells
+(three AND2, an AND3, an AND4, four AO221, six AO32, an AO331, an AO33, a
+full adder, ten inverters, a NOR2, an OA21, two OR5, four XNOR2 and four
+XOR2), 15 buffers and an inverter pair from setup repair, and 2 buffers from
+hold repair, which a hold-delay cell takes.
+
+``scripts/spare_fit.tsv`` maps each of those cell types onto spare
+functions, with every decomposition that the spares allow. An AND2 is an
+AO22 with its B pins left on their tie, or a NAND2 and an inverter. An AO32
+is an AO22 fed by an AND2, or NAND2 gates throughout. An AO221, an AO331 or
+an OR5 takes two to four gates, and the full adder an XOR2, an XNOR2 and an
+AOI22 or three NAND2 for the carry. An inverter may also be a NAND2 or a
+NOR2 with its inputs joined, or an XNOR2 with one input on its tie. The fit
+check proves every line of the map against the cells' Liberty functions.
+
+The fit check (``make check-spare-fit``) counts the free spares in reach of
+the post path, those whose centre lies within 20 um of some cell of
+``u_post``, and searches for an assignment of decompositions that fits
+them. It fails when none exists, with the shortfall by function of the best
+assignment. It is seen to fail with half of those groups removed. The
+result on the final slice is in the run record of release 1.3.
 
 Test
 ----

@@ -85,7 +85,10 @@ handoff-readback-slice:
 # selftest then judges the comparison alone.
 READBACK_SLICE_SELFTEST := $(READBACK)/slice-selftest
 READBACK_SLICE_SELFTEST_SPEF ?= $(READBACK_SLICE_LAYOUT)/6_final.spef
-READBACK_SLICE_SELFTEST_MODEL = $(subst {corner},slow,$(READBACK_SLICE_MODEL))
+# The hand-off's models come from sign-off's parasitics instead, and would
+# differ from this extraction by up to 16 ps of hold, so the selftest reads
+# the layout's own slow view.
+READBACK_SLICE_SELFTEST_MODEL ?= $(READBACK_SLICE_LAYOUT)/ack_slice_slow.lib
 
 # rows that each case must give
 slice_model_good := ^model setup[[:space:]].*[[:space:]]pass[[:space:]]rtx: worst at

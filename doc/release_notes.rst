@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the next all-layer base of the block. Release 1.2's change is
+folded into the sources, and both levels are laid out again from them with
+spare cells, so that a later fix can be taken in the metal layers alone.
+Its function is exactly release 1.2's. Both levels are signed off: one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit b4a9674 gave
+``SIGNOFF PASS`` at ``ack_slice`` and at ``ack_engine``, held to the release
+bars with nothing open, and 48 of the run's 49 steps passed. The
+selftest of the slice model's read-back failed in its own wiring and is
+fixed in commit f5cf064, whose clean run closes the release (run record
+Release 1.3). Each level's
+``[frozen]`` table keeps the outline, pins, pin order and ports of release
+1.2's final layout of that level, which ``make release-1-2`` builds from
+commit 347d3e4 in a folder of its own.
+
+Changes from release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The RTL and testbench are release 1.2's patched files, with its case
+  files among ``tests/cases``. ``eco/rtl.patch``, ``eco/tb.patch``,
+  ``eco/tests/cases`` and the configurations ``ack_slice_eco`` and
+  ``ack_engine_eco`` are gone, and sign-off runs on ``ack_slice`` and
+  ``ack_engine`` again.
+* Both levels have spare cells (plan, Spare cells): groups of 21 cells at x2
+  drive where the kit offers it, placed so that every logic cell lies within
+  20 um of each cell of a group, and a cluster of four hold-delay cells and
+  two buffers outside each SRAM's pin-side halo. The slice has 19 groups and
+  6 clusters (517 cells with their tie cells), the top 89 groups and 3
+  clusters (2,246 cells). Inputs are tied low, outputs open, and each spare
+  flip-flop hangs on a leaf of the ungated ``clk_core`` tree.
+* The spare stage runs after global placement, scan stitching and tie
+  repair, before detailed placement, and the spares stay fixed. The top's
+  placement is split into three stages around it.
+* Each level's spare ledger is written from its final layout and goes into
+  the hand-off with a picture of the level. The spare checks, the fit check
+  and the scan checks' spare rule read it, each seen to fail on a bad
+  layout.
+* Both flows split a full adder whose ``CON`` to ``SN`` arc lies on a port's
+  worst setup path, in or out, after setup repair and after hold repair. The
+  slice split one (``_15958_``, on ``cfg_init_data`` and ``post_data``
+  inputs) and the top none. The hand-off read-back judges the slice's
+  model against the slice's own timing as well as the top's against flat
+  timing.
+* The top's pins are placed from a table of release 1.2's final layout
+  (``flow/top/pins.tsv``), since the pin placer put 432 of them elsewhere
+  for the new netlist.
+* The ECO stage, its clock-gate check and the layout comparison stay, with
+  their fault cases, pointed at this release's layouts.
+
+Figures
+^^^^^^^
+
+All from ``make signoff SIGNOFF_FLAGS=--release`` at b4a9674 (run record
+Release 1.3); release 1.2's from its
+closing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ack_slice`` 1.3 (1.2)
+     - ``ack_engine`` 1.3 (1.2)
+   * - cells, synthesized and placed
+     - 11,552 and 16,280, of which 517 spare and tie cells (11,552 and
+       15,977)
+     - 17,269 and 25,290, of which 2,246 spare and tie cells (16,991 and
+       23,105)
+   * - setup, SS (ps)
+     - +70.9 (+65.5)
+     - +59.5 (+88.6)
+   * - hold, FF (ps)
+     - +18.2 (+18.3)
+     - +13.1 (+10.3)
+   * - power, workload window (mW)
+     - 27.6 (27.6)
+     - 135.0 (134.8)
+   * - static drop
+     - 0.289% (0.290%)
+     - VSS 0.901%, VDD_SW 0.849%, VDD 0.572% (0.900%, 0.849%, 0.571%)
+   * - spare detour, 40 um at SS, x2 buffer median (ps)
+     - 52.3
+     - 50.2
+
+Known limits
+^^^^^^^^^^^^
+
+* A 40 um detour through a spare costs about 50 ps at SS at x2 (61 ps at
+  x1), which takes the whole setup margin that the release keeps. A fix on
+  a tighter path must use a spare nearer than the reach.
+* The spares are sized for a control fix of release 1.2's slice change. A
+  change of the size of release 1.2's top change is an all-layer change.
+* The top's worst setup path is an ``rx_desc_data`` input at +59.5 ps (SS).
+  The flow sizes its hold buffers from estimates that differ from
+  sign-off's by up to about 30 ps, and builds that gave it one buffer more
+  kept only +35 to +49 ps.
+* SRAM timing and power remain estimates from typical-only views and the
+  specification's per-macro figures.
+
 Release 1.2
 -----------
 

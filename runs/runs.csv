@@ -51,3 +51,10 @@ release11_closing,2026-12-20,both,signoff,0.0655,0,0.0102,,0,3436.2,SIGNOFF PASS
 eco12_slice_first,2026-12-21,ack_slice_eco,signoff,0.0655,0,0.0183,,0,2328.9,SIGNOFF PASS without --release after --record: ECO 59 cells added 7 removed 0 moved (eco_release_1_2.rst)
 eco12_top_first,2026-12-21,ack_engine_eco,signoff,0.0869,0,0.0110,,0,3487.5,FAIL frozen only: except listed the full adder before it was split (eco_release_1_2.rst)
 release12_closing,2026-12-21,both,signoff,0.0655,0,0.0103,,0,3486.4,SIGNOFF PASS at ack_slice_eco and ack_engine_eco with --release from a clean checkout of 347d3e4; all 41 steps pass (signoff_release_1_2.rst)
+rel13_slice_spares,2026-12-21,ack_slice,signoff,0.0709,0,0.0182,,0,2368.4,19 spare groups and 6 clusters; SIGNOFF PASS on the first build and frozen against release 1.2 (release_1_3.rst)
+rel13_top_pins,2026-12-21,ack_engine,signoff,0.0962,0,0.0030,,0,3702.0,pins from release 1.2's table; 65 groups at 15 um; fails record only (release_1_3.rst)
+rel13_top_hold25,2026-12-21,ack_engine,signoff,0.0851,0,0.0104,,0,3927.1,hold margin 25 ps; reach check fails on 3 cells moved or added by repair (release_1_3.rst)
+rel13_top_extra_points,2026-12-21,ack_engine,signoff,0.0487,0,0.0180,,,,three extra group points and setup margin 60 ps; slack only; rx_desc_data with a fifth hold buffer (release_1_3.rst)
+rel13_top_hold_guard,2026-12-21,ack_engine,signoff,0.0406,0,0.0130,,,,hold repair held to the setup margin; slack only; reach fails on 2 remapped cells (release_1_3.rst)
+rel13_top_radius12,2026-12-21,ack_engine,signoff,0.0347,0,0.0141,,,,points at 12 um (89 groups) and hold margin 25 ps; slack only (release_1_3.rst)
+rel13_top_hold20,2026-12-21,ack_engine,signoff,0.0581,0,0.0053,,0,3862.7,points at 12 um and hold margin 20 ps; fails record only (release_1_3.rst)

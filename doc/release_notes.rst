@@ -8,12 +8,11 @@ Release 1.3 is the next all-layer base of the block. Release 1.2's change is
 folded into the sources, and both levels are laid out again from them with
 spare cells, so that a later fix can be taken in the metal layers alone.
 Its function is exactly release 1.2's. Both levels are signed off: one ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit b4a9674 gave
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit f5cf064 gave
 ``SIGNOFF PASS`` at ``ack_slice`` and at ``ack_engine``, held to the release
-bars with nothing open, and 48 of the run's 49 steps passed. The
-selftest of the slice model's read-back failed in its own wiring and is
-fixed in commit f5cf064, whose clean run closes the release (run record
-Release 1.3). Each level's
+bars with nothing open, and all 49 steps of the run passed. An earlier
+clean run of b4a9674 passed 48; its failing step, the selftest of the slice
+model's read-back, failed in its own wiring and is fixed in f5cf064. Each level's
 ``[frozen]`` table keeps the outline, pins, pin order and ports of release
 1.2's final layout of that level, which ``make release-1-2`` builds from
 commit 347d3e4 in a folder of its own.
@@ -55,7 +54,7 @@ Changes from release 1.2
 Figures
 ^^^^^^^
 
-All from ``make signoff SIGNOFF_FLAGS=--release`` at b4a9674 (run record
+All from ``make signoff SIGNOFF_FLAGS=--release`` at f5cf064 (run record
 Release 1.3); release 1.2's from its
 closing run.
 

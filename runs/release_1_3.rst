@@ -5,7 +5,7 @@ Release 1.3 folds release 1.2's change into the sources and lays both levels
 out again from them, with spare cells for metal-only changes (plan, Spare
 cells). Its function is exactly release 1.2's. The figures below come from
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
-b4a9674, in a build folder that started empty, and release 1.2's from its closing run (run record Release
+f5cf064, in a build folder that started empty, and release 1.2's from its closing run (run record Release
 1.2 sign-off from a clean checkout).
 
 Sources
@@ -45,7 +45,7 @@ Spare cells as built
 The spare stage (``flow/common/spares.tcl``) chose the group points on the
 global placement and packed each group into four rows at the free sites
 nearest its point. The ledgers, checks and pictures come from the final
-layouts of commit b4a9674.
+layouts of commit f5cf064, the same files as b4a9674's.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +337,20 @@ from sign-off's parasitics, while the selftest times the slice on the
 layout's own extraction. Commit f5cf064 points the selftest at the layout's
 own view again, and the step passes on the same build. The layouts, views
 and every other step are unchanged by it.
-A clean run of f5cf064 was started to close the release.
+A clean run of f5cf064 then closed the release: both levels ``SIGNOFF
+PASS`` with ``--release``, and all 49 steps passed in 105 min. Its layouts are the same files as b4a9674's, and its
+figures are those below. Its step table, in part::
+
+   signoff-slice                pass          470  SIGNOFF PASS ack_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff-top                  pass         1266  SIGNOFF PASS ack_engine: 31 passed; not applicable: antenna, rebuilt, faults
+   flat-timing                  pass          204
+   power-modes                  pass          506
+   check-spares-slice           pass            7
+   check-spares-top             pass           10
+   check-spare-fit              pass            6
+   handoff-readback             pass          964
+   handoff-readback-selftest    pass          111
+   handoff-readback-slice-selftest pass           72
 
 
 Not run, or not judged

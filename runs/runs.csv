@@ -58,3 +58,4 @@ rel13_top_extra_points,2026-12-21,ack_engine,signoff,0.0487,0,0.0180,,,,three ex
 rel13_top_hold_guard,2026-12-21,ack_engine,signoff,0.0406,0,0.0130,,,,hold repair held to the setup margin; slack only; reach fails on 2 remapped cells (release_1_3.rst)
 rel13_top_radius12,2026-12-21,ack_engine,signoff,0.0347,0,0.0141,,,,points at 12 um (89 groups) and hold margin 25 ps; slack only (release_1_3.rst)
 rel13_top_hold20,2026-12-21,ack_engine,signoff,0.0581,0,0.0053,,0,3862.7,points at 12 um and hold margin 20 ps; fails record only (release_1_3.rst)
+rel13_closing,2026-12-21,both,signoff,0.0595,0,0.0131,,0,3743.6,SIGNOFF PASS at ack_slice and ack_engine with --release from a clean checkout of f5cf064; all 49 steps pass (release_1_3.rst)

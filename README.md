@@ -17,17 +17,16 @@ the north-east corner, the spine along the north strip, 89 spare groups
 `doc/img/ack_engine.png` and the slice's spares in
 `doc/img/ack_slice_spares.png`.
 
-**Status: release 1.3, both levels signed off; closing run of f5cf064 pending.** Release 1.3 is the next all-layer base of the
+**Status: signed off, release 1.3.** Release 1.3 is the next all-layer base of the
 block. Release 1.2's change (an init discards the posts of its connection
 made before it) is folded into the sources, and both levels are laid out
 again from them with spare cells for metal-only changes. Its function is
 exactly release 1.2's. Both levels give `SIGNOFF PASS`, held to the release bars,
-in one `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
-b4a9674, where 48 of the run's 49 steps passed. The 49th, the selftest of
-the slice model's read-back, failed in its own wiring: commit f5cf064
-fixes it, and changes nothing else that the run builds or checks. A clean
-run of f5cf064 closes the release (`runs/release_1_3.rst`). Later commits
-add documents, records and pictures only. Release notes:
+from one `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit f5cf064, and all 49 steps of that run pass (`runs/release_1_3.rst`).
+An earlier clean run of b4a9674 passed 48 of them; its failing step, the
+selftest of the slice model's read-back, is what f5cf064 fixes. Later
+commits add documents, records and pictures only. Release notes:
 `doc/release_notes.rst`; the release's record: `runs/release_1_3.rst`.
 
 Earlier releases stay buildable from their commits. Release 1.2 (commit
@@ -40,7 +39,7 @@ slice-views top-final`).
 ## Targets and results
 
 Figures come from one `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit b4a9674 (`runs/release_1_3.rst`): the sign-off runs of
+checkout of commit f5cf064 (`runs/release_1_3.rst`): the sign-off runs of
 both levels in it and the project's checks that follow them. SRAM timing and power rest on the kit's
 typical-only SRAM views and on the specification's per-macro power
 estimates, so those figures are estimates. Release 1.2's figures are in
@@ -101,9 +100,8 @@ Closed:
   on this release's layouts, and the hand-off read-back of both levels'
   timing models.
 
-Open: nothing in `signoff/pending`. The clean run of f5cf064, which adds
-the fixed selftest to the run of b4a9674, is pending at this commit. These
-remain, and no sign-off check judges them:
+Open: nothing in `signoff/pending`. These remain, and no sign-off check
+judges them:
 
 - The 40 um detour through a spare costs about 50 ps at SS at x2, twice the
   plan's first estimate, so a fix through a spare at the full reach takes

@@ -13,6 +13,7 @@ $(STAMPS)/%.sum: % FORCE
 	@mkdir -p $(@D)
 	@sha1sum $< | cmp -s - $@ 2>/dev/null || sha1sum $< > $@
 
+-include patches/patches.mk
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk

@@ -45,10 +45,8 @@ set response_captures [get_pins {
 }]
 
 # asynchronous inputs
-# the resets and the power-good input are synchronized where they enter, so
-# they get no input delay, a bound of one period of their domain and no hold
+# the core reset and the power-good input are synchronized where they enter,
+# so they get no input delay, a bound of one period of clk_core and no hold
 # check.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n pwr_sw_good}] $core_period
 set_false_path -hold -from [get_ports {rst_n pwr_sw_good}]
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] $bus_period
-set_false_path -hold -from [get_ports hresetn]

@@ -20,3 +20,9 @@ set_false_path -hold -from $acknowledge_bits -to $acknowledge_synchronizer
 # response words held while the acknowledge is high
 set_max_delay -ignore_clock_latency -from $response_words -to $response_captures $bus_period
 set_false_path -hold -from $response_words -to $response_captures
+
+# bus reset into its synchronizer
+# hresetn is an hclk input, and clk_core takes it through two flip-flops.
+set bus_reset_synchronizer [get_pins {u_command.u_bus_sync.first_stage[1]*/D}]
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to $bus_reset_synchronizer $bus_period
+set_false_path -hold -from [get_ports hresetn] -to $bus_reset_synchronizer

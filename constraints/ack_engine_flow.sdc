@@ -33,6 +33,10 @@ set_false_path -hold -through $acknowledge_nets -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency -through $response_word_nets -to [get_clocks hclk] $bus_period
 set_false_path -hold -through $response_word_nets -to [get_clocks hclk]
 
+# bus reset into its synchronizer
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core] $bus_period
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_core]
+
 # test mode is static, and timing it at speed through the clamps and the
 # reset bypass would only add false paths, so layout holds it off as in the
 # functional mode.

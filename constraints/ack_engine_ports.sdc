@@ -28,6 +28,7 @@ port_budget $core_timing $core_period 0.40 wqe_post_*
 port_budget $core_timing $core_period 0.40 rtx_req_*
 port_budget $core_timing $core_period 0.50 cqe_*
 port_budget $bus_timing $bus_period 0.50 ahb_*
+port_budget $bus_timing $bus_period 0.50 hresetn
 port_budget $core_timing $core_period 0.40 pwr_sw_req
 
 # scan chains

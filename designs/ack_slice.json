@@ -1,20 +1,20 @@
 {
   "top": "ack_slice",
   "files": [
-    "rtl/common/ack_pkg.sv",
-    "rtl/common/march_bist.sv",
-    "rtl/common/ram_1r1w_128x64.sv",
-    "rtl/common/ram_1r1w_64x64.sv",
-    "rtl/common/sram_clock_gate.sv",
-    "rtl/slice/ack_slice.sv",
-    "rtl/slice/slice_bist.sv",
-    "rtl/slice/slice_completion_queue.sv",
-    "rtl/slice/slice_init_walker.sv",
-    "rtl/slice/slice_output_buffer.sv",
-    "rtl/slice/slice_post_path.sv",
-    "rtl/slice/slice_retire_walker.sv",
-    "rtl/slice/slice_retransmit_queue.sv",
-    "rtl/slice/slice_state_pipeline.sv"
+    "build/src/rtl/common/ack_pkg.sv",
+    "build/src/rtl/common/march_bist.sv",
+    "build/src/rtl/common/ram_1r1w_128x64.sv",
+    "build/src/rtl/common/ram_1r1w_64x64.sv",
+    "build/src/rtl/common/sram_clock_gate.sv",
+    "build/src/rtl/slice/ack_slice.sv",
+    "build/src/rtl/slice/slice_bist.sv",
+    "build/src/rtl/slice/slice_completion_queue.sv",
+    "build/src/rtl/slice/slice_init_walker.sv",
+    "build/src/rtl/slice/slice_output_buffer.sv",
+    "build/src/rtl/slice/slice_post_path.sv",
+    "build/src/rtl/slice/slice_retire_walker.sv",
+    "build/src/rtl/slice/slice_retransmit_queue.sv",
+    "build/src/rtl/slice/slice_state_pipeline.sv"
   ],
   "inc": [],
   "clocks": [
@@ -33,32 +33,32 @@
   "bench": {
     "top": "ack_engine_tb",
     "files": [
-      "rtl/common/clock_gate.sv",
-      "rtl/common/ram_1rw_2048x39.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/common/sync_2ff.sv",
-      "rtl/top/ack_engine.sv",
-      "rtl/top/ahb_register_block.sv",
-      "rtl/top/completion_merge.sv",
-      "rtl/top/core_command_unit.sv",
-      "rtl/top/event_counters.sv",
-      "rtl/top/ingress_steering.sv",
-      "rtl/top/input_skid_buffer.sv",
-      "rtl/top/isolation_clamp.sv",
-      "rtl/top/output_skid_buffer.sv",
-      "rtl/top/post_steering.sv",
-      "rtl/top/power_sequencer.sv",
-      "rtl/top/retransmit_arbiter.sv",
-      "rtl/top/round_robin_arbiter.sv",
-      "rtl/top/secded_decoder.sv",
-      "rtl/top/secded_encoder.sv",
-      "rtl/top/slice_return_merge.sv",
-      "rtl/top/steering_queue.sv",
-      "tb/ack_ref_pkg.sv",
-      "tb/ack_engine_tb.sv"
+      "build/src/rtl/common/clock_gate.sv",
+      "build/src/rtl/common/ram_1rw_2048x39.sv",
+      "build/src/rtl/common/reset_sync.sv",
+      "build/src/rtl/common/sync_2ff.sv",
+      "build/src/rtl/top/ack_engine.sv",
+      "build/src/rtl/top/ahb_register_block.sv",
+      "build/src/rtl/top/completion_merge.sv",
+      "build/src/rtl/top/core_command_unit.sv",
+      "build/src/rtl/top/event_counters.sv",
+      "build/src/rtl/top/ingress_steering.sv",
+      "build/src/rtl/top/input_skid_buffer.sv",
+      "build/src/rtl/top/isolation_clamp.sv",
+      "build/src/rtl/top/output_skid_buffer.sv",
+      "build/src/rtl/top/post_steering.sv",
+      "build/src/rtl/top/power_sequencer.sv",
+      "build/src/rtl/top/retransmit_arbiter.sv",
+      "build/src/rtl/top/round_robin_arbiter.sv",
+      "build/src/rtl/top/secded_decoder.sv",
+      "build/src/rtl/top/secded_encoder.sv",
+      "build/src/rtl/top/slice_return_merge.sv",
+      "build/src/rtl/top/steering_queue.sv",
+      "build/src/tb/ack_ref_pkg.sv",
+      "build/src/tb/ack_engine_tb.sv"
     ],
     "inc": [
-      "tb",
+      "build/src/tb",
       "tests/cases"
     ],
     "data": [],
@@ -81,7 +81,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/ack_ref_pkg.sv",
+  "model": "build/src/tb/ack_ref_pkg.sv",
   "macros": [
     "fakeregfile_64x64",
     "fakeregfile_128x64"

@@ -30,33 +30,31 @@ $(ECO_SRC)/patched: $(call stamp,$(ECO_BASE_FILES) $(ECO_PATCHES))
 $(sort $(ECO_SLICE_SOURCES) $(ECO_TOP_SOURCES)): $(ECO_SRC)/patched ;
 endif
 
-# release 1.2 reference
-# Release 1.2's final layouts, built from its commit in a folder of its own,
-# are the start of the [frozen] tables of both sign-off configurations. That
-# commit's design files name its patched sources under build/, so a link
-# named build in the archive leads to the build folder beside it, and the
-# patched sources are made by a make of their own before the layouts are.
-# Both makes start without this make's flags and variables, and a dry run
-# only lists them.
-RELEASE_1_2_COMMIT := 347d3e4
-RELEASE_1_2 ?= $(BUILD)/release_1_2
-RELEASE_1_2_THREADS ?= $(THREADS)
-RELEASE_1_2_LAYOUTS := $(RELEASE_1_2)/build/slice_eco/6_final.def $(RELEASE_1_2)/build/slice_eco/ack_slice.lef \
-  $(RELEASE_1_2)/build/top_eco/6_final.def
-RELEASE_1_2_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_2)/src \
-  BUILD=build THREADS=$(RELEASE_1_2_THREADS)
+# release 1.3 reference
+# Release 1.3's final layouts, built from its commit in a folder of its own,
+# are the start of the [frozen] tables of both sign-off configurations. A
+# link named build in the archive leads to the build folder beside it. The
+# make starts without this make's flags and variables, and a dry run only
+# lists it.
+RELEASE_1_3_COMMIT := f5cf064
+RELEASE_1_3 ?= $(BUILD)/release_1_3
+RELEASE_1_3_THREADS ?= $(THREADS)
+RELEASE_1_3_LAYOUTS := $(RELEASE_1_3)/build/slice/6_final.def $(RELEASE_1_3)/build/slice/ack_slice.lef \
+  $(RELEASE_1_3)/build/top/6_final.def
+RELEASE_1_3_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_3)/src \
+  BUILD=build THREADS=$(RELEASE_1_3_THREADS)
 
-.PHONY: release-1-2
-release-1-2: $(RELEASE_1_2_LAYOUTS)
+.PHONY: release-1-3
+release-1-3: $(RELEASE_1_3_LAYOUTS)
 
-$(RELEASE_1_2)/src/Makefile:
-	rm -rf $(RELEASE_1_2) && mkdir -p $(RELEASE_1_2)/src $(RELEASE_1_2)/build
-	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)/src
-	ln -s ../build $(RELEASE_1_2)/src/build
+$(RELEASE_1_3)/src/Makefile:
+	rm -rf $(RELEASE_1_3) && mkdir -p $(RELEASE_1_3)/src $(RELEASE_1_3)/build
+	git archive $(RELEASE_1_3_COMMIT) | tar -x -C $(RELEASE_1_3)/src
+	ln -s ../build $(RELEASE_1_3)/src/build
 
-$(RELEASE_1_2_LAYOUTS) &: | $(RELEASE_1_2)/src/Makefile
-	$(RELEASE_1_2_MAKE) eco-sources > $(RELEASE_1_2)/make.log 2>&1 || { tail -20 $(RELEASE_1_2)/make.log; exit 1; }
-	$(RELEASE_1_2_MAKE) slice-eco top-eco >> $(RELEASE_1_2)/make.log 2>&1 || { tail -20 $(RELEASE_1_2)/make.log; exit 1; }
+$(RELEASE_1_3_LAYOUTS) &: | $(RELEASE_1_3)/src/Makefile
+	$(RELEASE_1_3_MAKE) slice-final slice-views top-final > $(RELEASE_1_3)/make.log 2>&1 \
+	  || { tail -20 $(RELEASE_1_3)/make.log; exit 1; }
 
 # The floorplan check of an ECO layout holds only the cells that the ECO
 # added to the halo rule. The case names the register or gate nearest to

@@ -3,7 +3,7 @@ SIGNOFF_MK := 1
 
 # sign-off
 # Every level is built to GDS, the slice first and the top from the slice's
-# views, then judged one at a time, with release 1.2's layouts as the start
+# views, then judged one at a time, with release 1.3's layouts as the start
 # of what is frozen, then checked by the project's own benches and checks on
 # the routed netlists.
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -23,8 +23,8 @@ SIGNOFF_MAKEFLAGS = --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # that mutant in sign-off's mutants check and breaks the proof's rule on
 # purpose, so the proof is not run.
 SIGNOFF_STEPS := \
-  build-slice: build-top:build-slice release-1-2: \
-  signoff-slice:build-slice+release-1-2 signoff-top:build-top+release-1-2 \
+  build-slice: build-top:build-slice release-1-3: \
+  signoff-slice:build-slice+release-1-3 signoff-top:build-top+release-1-3 \
   upf-check-final:build-top equivalence-slice:build-slice equivalence-top:build-top \
   xcheck-slice:build-slice xcheck-top:build-top isolation-sim:build-top \
   scan-sim-slice:build-slice scan-sim-top:build-top \
@@ -60,7 +60,7 @@ signoff-step-signoff-top:
 signoff-step-%:
 	$(MAKE) $(SIGNOFF_MAKEFLAGS) $*
 
-# Release 1.2's reference build stays, since its commit does not change.
+# Release 1.3's reference build stays, since its commit does not change.
 signoff-clean:
 	rm -rf $(SLICE_SYNTH) $(TOP_SYNTH) $(SLICE_BUILD) $(TOP_BUILD) $(SIGNOFF_OUT)
 

@@ -57,6 +57,11 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
+name = "hresetn"
+modes = ["func", "sleep"]
+input_pct = [0, 50]
+
+[[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4

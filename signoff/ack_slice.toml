@@ -6,11 +6,11 @@ synth = "build/ack_slice/synth/synth.v"
 def = "build/slice/6_final.def"
 gds = "build/slice/6_final.gds"
 
-# release 1.2's routed slice, built from its commit by make release-1-2
+# release 1.3's routed slice, built from its commit by make release-1-3
 [frozen]
-start = "build/release_1_2/build/slice_eco/6_final.def"
+start = "build/release_1_3/build/slice/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports"]
-reason = "the slice is laid out again from the folded sources with spare cells, so its cells, clock tree and wires are new, while its die, pins and ports stay those of release 1.2, around which the top is built"
+reason = "the slice is laid out again from the patched sources, so its cells, clock tree, spares and wires are new, while its die, pins and ports stay those of release 1.3, around which the top is built"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -32,12 +32,12 @@ top-ir: $(TOP_BUILD)/6_final_ir.rpt
 $(TOP_BUILD)/1_floorplan.odb: $(call stamp,$(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SCRIPTS) \
   flow/top/floorplan.tcl flow/top/pins.tsv)
 
-# The pin table is written from release 1.2's final layout, whose pins the
+# The pin table is written from release 1.3's final layout, whose pins the
 # top keeps.
 .PHONY: top-pin-table
-top-pin-table: release-1-2
-	python3 scripts/pin_table.py $(RELEASE_1_2)/build/top_eco/6_final.def \
-	  --source "release 1.2's final top layout (commit $(RELEASE_1_2_COMMIT), top_eco/6_final.def)" > flow/top/pins.tsv
+top-pin-table: release-1-3
+	python3 scripts/pin_table.py $(RELEASE_1_3)/build/top/6_final.def \
+	  --source "release 1.3's final top layout (commit $(RELEASE_1_3_COMMIT), top/6_final.def)" > flow/top/pins.tsv
 $(TOP_BUILD)/2_pdn.odb: $(call stamp,$(TOP_BUILD)/1_floorplan.odb $(TOP_BUMP_MAP) $(TOP_SCRIPTS) \
   flow/top/pdn.tcl)
 $(TOP_BUILD)/3_1_global.odb: $(call stamp,$(TOP_BUILD)/2_pdn.odb $(TOP_SDC) $(wildcard \

@@ -26,7 +26,7 @@ SYNTH_GATE_BITS ?= 16
 SYNTH_EFFORT ?= high
 
 # inputs without an input delay, bounded by set_max_delay in the constraints
-SYNTH_ASYNC_ack_engine := rst_n hresetn pwr_sw_good
+SYNTH_ASYNC_ack_engine := rst_n pwr_sw_good
 SYNTH_ASYNC_ack_slice :=
 
 # Liberty view of the hardened slice for the top, once layout has written one;

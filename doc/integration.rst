@@ -285,6 +285,11 @@ The regulator must keep these rules:
 * After ``pwr_sw_req`` falls it lowers ``pwr_sw_good``. The engine stays in
   OFF until it has seen ``pwr_sw_good`` low, and a wake request that arrives
   earlier waits for it.
+* A low pulse of ``pwr_sw_req`` that ends before ``pwr_sw_good`` has fallen
+  leaves VDD_SW up and ``pwr_sw_good`` high. Such a pulse occurs when
+  ``rst_n`` is asserted just after the engine enters OFF. ``pwr_sw_req``
+  rises again at the first edge of the reset, and POWER_UP then takes the
+  high ``pwr_sw_good`` as it stands.
 * ``pwr_sw_good`` is free of glitches. A level that lasts less than one
   ``clk_core`` period may be missed.
 
@@ -851,8 +856,9 @@ of that unit.
        buffer are empty, and the buffer empties only as ``cqe_ready``
        allows. ``rx_desc_ready`` is low from the command to the end of the
        run.
-     - The contents of the QPN map are undefined, so software writes the map
-       again.
+     - After a run that finds no fault every entry of the QPN map is 0,
+       which is invalid, so each lookup misses until software writes the
+       map again. After a run that finds a fault the contents are undefined.
    * - Slice *k* (state and ring SRAMs)
      - ``BIST_CMD`` bit *k* + 1, in ON only. The slice holds ``desc_ready``
        and ``post_ready`` low.
@@ -884,8 +890,8 @@ Power-up:
 2. The engine raises ``pwr_sw_req`` and waits for ``pwr_sw_good``, then
    settles, releases the slices and opens the clamps.
 3. Software polls ``POWER_STATUS`` until it reads 0. The slices then clear
-   their connections, and the steering holds descriptors and posts until
-   they have.
+   their connections, and ``rx_desc_ready`` and ``wqe_post_ready`` stay low
+   until they have.
 
 After wake the QPN map, the register block, the counters and the CQE
 staging buffer hold what they held before. Connection state was lost, so

@@ -123,7 +123,9 @@ PSN allocation, and keeps these rules:
 * The PSNs outstanding on one connection span less than 2\ :sup:`23`, so
   that PSN order is defined between any two of them.
 * At most 8 WQEs of one connection are outstanding (posted and not yet
-  completed). A post that breaks the rule waits in its slice until a
+  completed). A WQE stops being outstanding once its CQE, or a later CQE of
+  its connection, has been taken at ``cqe_data``, or once its connection is
+  initialized again. A post that breaks the rule waits in its slice until a
   retirement frees a slot, and every later post for that slice waits behind
   it. The slice reports the wait, and the steering unit then stops taking
   posts: ``wqe_post_ready`` falls within a few cycles and stays low until
@@ -326,8 +328,10 @@ Offset Name                   Acc   Side   Fields
 0x02C  ``INIT_CMD``           WO    core   [7:0] connection handle
 0x030  ``BIST_CMD``           WO    core   [0] top, [4:1] slice 0 to 3
 0x034  ``BIST_STATUS``        RO    core   [4:0] done, [12:8] failed
-0x040  ``CNT_ECC_CORRECTED``  RO    core   single-bit errors corrected
-0x044  ``CNT_ECC_FATAL``      RO    core   double-bit errors, descriptor dropped
+0x040  ``CNT_ECC_CORRECTED``  RO    core   single-bit errors corrected in
+                                           lookups
+0x044  ``CNT_ECC_FATAL``      RO    core   double-bit errors found by lookups,
+                                           descriptor dropped
 0x048  ``CNT_MAP_MISS``       RO    core   invalid entry or tag miss
 0x04C  ``CNT_DESC_DROPPED``   RO    core   dropped in a slice
 0x050  ``CNT_POST_DROPPED``   RO    core   posts dropped at power-down
@@ -343,26 +347,32 @@ when:
 * ``INIT_CMD`` or a slice bit of ``BIST_CMD`` arrives while the sequencer is
   not in ON;
 * ``POWER_CMD`` sleep arrives outside ON, or wake outside OFF;
-* ``BIST_CMD`` is 0.
+* ``BIST_CMD[4:0]`` is 0.
 
 Further rules of the register block:
 
 * Registers in ``hclk`` reset to 0.
 * An undefined address is answered with no wait state.
 * ``hsize`` is not decoded; every access is taken as 32 bits.
+* Bits outside a register's fields read 0 and are ignored on writes
+  (``MAP_INDEX[31:11]`` or ``BIST_CMD[31:5]``, for example).
 * A write to a read-only register is ignored and answered OKAY. A write-only
-  register reads 0.
+  register reads 0. While ``clk_core`` is in reset, an access to a *core*
+  register of either kind ends with ERROR instead.
 * ``MAP_CMD`` with both bits set writes the entry, then reads it back.
 * A map command during a top BIST waits until the BIST ends.
 * ``BIST_CMD`` bit 0 while a top BIST is pending or running is ignored and
-  answered OKAY.
+  answered OKAY. So is a slice bit while that slice's run is pending or
+  running.
 
 A QPN map entry is 32 data bits with 7 SECDED check bits computed by the
 engine: [31] valid, [30:18] tag (``QPN[23:11]``), [17:16] slice, [15:10]
 connection, [9:0] kept for software. The map is indexed by ``QPN[10:0]``.
 ``MAP_CMD`` read returns the corrected entry in ``MAP_RDATA`` and the check
 result in ``MAP_RSTATUS``. A single-bit error found by a lookup is corrected
-for that lookup and counted; the stored entry is not rewritten.
+for that lookup and counted; the stored entry is not rewritten. A
+``MAP_CMD`` read reports its check result in ``MAP_RSTATUS`` only and adds to
+no counter.
 
 QPN map access against lookups
 ------------------------------
@@ -414,7 +424,9 @@ Code  State      What happens
 0     ON         slices powered and running
 1     DRAIN      ``rx_desc_ready`` and ``wqe_post_ready`` low; waits until
                  the steering queues, slice pipelines and slice queues are
-                 empty, apart from posts that wait on a full ring
+                 empty, apart from posts that wait on a full ring, and until
+                 every slice BIST has ended and its slice has cleared its
+                 connections
 2     ISOLATE    clamps on; posts accepted at the north edge and not yet
                  written into a ring are dropped and counted in
                  ``CNT_POST_DROPPED``
@@ -426,11 +438,12 @@ Code  State      What happens
 ===== ========== ============================================================
 
 After RELEASE the sequencer returns to ON. Each slice then clears its 64
-connections (64 cycles), during which its descriptors and posts wait; the
-steering unit holds them. Connection state is lost while off, so software
+connections (64 cycles), and ``rx_desc_ready`` and ``wqe_post_ready`` stay
+low until the clearing ends. Connection state is lost while off, so software
 initializes connections again. The QPN map, the register block, the counters
 and the CQE staging buffer keep their contents. CQEs and retransmit requests
-already in the top leave as the host takes them, in every state.
+already in the top leave as the host takes them, in every state. A top BIST
+goes on through a power-down.
 
 ``pwr_sw_req`` is held high while ``test_mode`` is 1, so that scan shifting
 never switches the slice supply. ``test_mode`` also opens the clamps, so it
@@ -467,7 +480,9 @@ low, the slices are in reset, the clamps are on, ``rx_desc_ready``,
 only at that edge. After it ends the sequencer starts in POWER_UP, and
 the engine accepts descriptors and posts once each slice has cleared its
 connections. A *core* access during the reset, or a command open when it
-began, ends with ERROR; ``CORE_STATUS`` shows the reset.
+began, ends with ERROR, and ``CORE_STATUS`` shows the reset. An access that
+``clk_core`` answered before the first edge of the reset may still end with
+that answer, OKAY and its read data included.
 
 ``hresetn`` resets the register block and its half of each handshake. As
 the AHB protocol requires, it may be asserted at any time and is released
@@ -483,13 +498,17 @@ BIST
 ----
 
 ``BIST_CMD`` starts a March C- run on the top's three SRAMs (bit 0) or on all
-six SRAMs of a slice. The run writes and reads every word; ``BIST_STATUS``
-shows done and failed bits, cleared by the next start of that unit. A slice
-in BIST holds ``desc_ready`` and ``post_ready`` low, and clears its
-connections afterwards. A top BIST holds ``rx_desc_ready`` low from the
-command to the end of the run, starts once the ingress and the CQE staging
-buffer are empty (the staging buffer empties only as ``cqe_ready`` allows),
-and leaves the QPN map's contents undefined, so software rewrites the map.
+six SRAMs of a slice. The run writes and reads every word. ``BIST_STATUS``
+holds a done and a failed bit for each unit. Both read 0 from the
+``BIST_CMD`` that starts the unit until its run ends, which includes the time
+a top run waits for the ingress and the staging buffer. A slice in BIST holds
+``desc_ready`` and ``post_ready`` low, and clears its connections afterwards.
+A top BIST holds ``rx_desc_ready`` low from the command to the end of the
+run, and starts once the ingress and the CQE staging buffer are empty (the
+staging buffer empties only as ``cqe_ready`` allows). After a run that finds
+no fault every QPN map entry is 0, which is invalid, so each lookup misses
+until software writes the map again. After a run that finds a fault the
+map's contents are undefined.
 
 Slice ports (``ack_slice``)
 ---------------------------

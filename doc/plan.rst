@@ -78,11 +78,14 @@ The two clocks are asynchronous. Timing is closed at the slow corner (SS,
 0.63 V, 100 C) with 5% on-chip variation and 33 ps of setup uncertainty, and
 hold at the slow and fast corners with 10 ps.
 
-``rst_n`` and ``hresetn`` are asynchronous active-low inputs. Each is
-synchronized in its own domain (asynchronous assertion, synchronous release),
-and every other register uses a synchronous reset, because the kit's scan
-flip-flop has no asynchronous reset. The slices' ``rst_n`` ports are driven by
-a register of the sequencer.
+``rst_n`` is an asynchronous active-low input, synchronized in ``clk_core``
+(asynchronous assertion, synchronous release). Every register outside that
+synchronizer uses a synchronous reset, because the kit's scan flip-flop has
+no asynchronous reset. ``hresetn`` is active low, may be asserted at any time
+and is released in step with ``hclk``, as the AHB protocol requires. The
+register block takes it from the pin as a synchronous reset, and only
+``clk_core`` synchronizes it for its own use. The slices' ``rst_n`` ports are
+driven by a register of the sequencer.
 
 .. list-table::
    :header-rows: 1

@@ -34,6 +34,8 @@ ci=$BUILD/ci
 mkdir -p "$ci"
 
 step lock signoff lock
+step sources make sources
+step cases_on_release_1_3 make sim-cases-base
 step bench_top verdict signoff/ack_engine.toml --only "$CHECKS" -j "$SIGNOFF_JOBS" --out "$ci/ack_engine"
 step bench_slice verdict signoff/ack_slice.toml --only "$CHECKS" -j "$SIGNOFF_JOBS" --out "$ci/ack_slice"
 

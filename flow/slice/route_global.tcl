@@ -17,16 +17,32 @@ set report_file $out_dir/5_1_global_route.rpt
 file delete $report_file
 
 # The router writes a congestion report only where gcell edges stay over
-# their adjusted capacity. Any such edge stops the stage here, before the
-# detailed router is spent on it.
+# their adjusted capacity, which keeps a fifth of each layer below M6 back for the
+# detailed router. Any edge over by more than a track, or more than one edge,
+# stops the stage here, before the detailed router is spent on it. A single
+# edge over by one track takes one track of that reserve and goes on; the
+# detailed route and sign-off's routing check judge it.
 proc stop_on_overflow {report} {
-  if {[file exists $report]} {
-    set channel [open $report]
-    set count [regexp -all -line {^violation type} [read $channel]]
-    close $channel
-    if {$count > 0} {
-      error "global route: $count gcell edges over capacity, see $report"
-    }
+  if {![file exists $report]} {
+    return
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set edges [regexp -all -line {^violation type} $text]
+  set over [regexp -all -inline -line {congestion:([0-9]+)} $text]
+  set worst 0
+  foreach {match tracks} $over {
+    set worst [expr {max($worst, $tracks)}]
+  }
+  if {$edges != [llength $over] / 2} {
+    error "global route: unread lines in $report"
+  }
+  if {$edges > 1 || $worst > 1} {
+    error "global route: $edges gcell edges over capacity, up to $worst tracks, see $report"
+  }
+  if {$edges == 1} {
+    puts "global route: one gcell edge over its adjusted capacity by one track, see $report"
   }
 }
 

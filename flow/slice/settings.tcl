@@ -99,9 +99,12 @@ set hold_buffer_percent 30
 # that the detailed router finds room at the pins. M6 keeps less, because
 # its straps already take a tenth of it and no cell pin lies there. With a
 # quarter on every layer 86 edges overflowed, most on M6. A quarter below
-# M6 then left two edges over at the mouth between two ring banks.
+# M6 then left two edges over at the mouth between two ring banks. M6 is
+# the only way across the west banks for their read data, and a tenth kept
+# back there left one edge above bank 2 over by a track that was free, so M6
+# keeps nothing back.
 set routing_adjustment 0.20
-set top_routing_adjustment 0.10
+set top_routing_adjustment 0.0
 
 # fill
 # A gap takes fill of the threshold flavour of its neighbours, so every

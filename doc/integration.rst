@@ -176,9 +176,9 @@ tree (see Clocks and resets).
    * - ``hresetn``
      - in
      - north
-     - none
-     - bounded to 2.0 ns inside, no hold check
-     -
+     - ``hclk``
+     - 50%, hold checked
+     - 1,000
    * - ``scan_en``, ``test_mode``
      - in
      - north

@@ -356,7 +356,7 @@ Port budgets
      - east
      - 50%
      - 555 ps
-   * - AHB-Lite
+   * - AHB-Lite, ``hresetn`` included
      - north
      - 50% of ``hclk``
      - 1,000 ps

@@ -75,7 +75,8 @@ set sram_gate_master ICGx8DC_ASAP7_75t_L
 # a coarser grid. Its setup repair moved some cells up to 18 um after the
 # stage and added others away from their neighbours, which left 2 to 3 of
 # about 12,900 cells out of reach at 15 um, so the points are chosen 3 um
-# closer than in the slice.
+# closer than in the slice. Points at 10 um gave more groups and left 10
+# clamp gates out of reach.
 set spare_reach 20.0
 set spare_point_radius 12.0
 set spare_standing_radius 13.0

@@ -9,6 +9,11 @@ source $flow_dir/common/scan.tcl
 source $flow_dir/common/spares.tcl
 set block [ord::get_db_block]
 
+# The legalizer moved some cells of the global placement by up to 22 um,
+# which took them out of reach of the groups chosen for where they stood, so
+# the cells are legalized first and the groups chosen for their legal places.
+detailed_placement
+
 # spare groups and clusters, fixed from here on
 # The clamp rows take none, and groups in the west channel join the RX
 # stage's fence.

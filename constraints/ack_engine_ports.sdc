@@ -34,8 +34,9 @@ port_budget $bus_timing $bus_period 0.50 hresetn
 # slave reads as ready and OKAY from the assertion on. The assertion is
 # asynchronous to hclk, and the release changes neither port, because the
 # registers behind them hold their reset values from the first hclk edge of
-# the reset; the bench checks both ports at every release.
-set_false_path -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]
+# the reset, so these paths have no setup check. The bench checks both ports
+# at every release. Their hold check stays.
+set_false_path -setup -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]
 port_budget $core_timing $core_period 0.40 pwr_sw_req
 
 # scan chains

@@ -459,3 +459,106 @@ proc insert_spares {block clock_net work_dir} {
   close $handle
   puts "spares: $group groups and $cluster clusters"
 }
+
+# reach after repair
+# Repair and legalization after the spare stage move some cells and add
+# others. A logic cell beyond the reach, less a margin for legalization, is
+# moved along the line to the centre of the group whose farthest cell is
+# nearest, just far enough, and the placement is legalized again. Cells in a
+# region stay where the region keeps them and are only reported.
+proc spare_group_extremes {block} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g[0-9]+)_} [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set group [lindex [regexp -inline {^spare_g[0-9]+} [$inst getName]] 0]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list $x $y 1 [expr {$x + $y}] [expr {$x - $y}] [expr {-$x + $y}] [expr {-$x - $y}]]
+      continue
+    }
+    lassign [dict get $groups $group] sx sy count pp pm mp mm
+    dict set groups $group [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}] \
+      [expr {min($pp, $x + $y)}] [expr {min($pm, $x - $y)}] [expr {min($mp, -$x + $y)}] [expr {min($mm, -$x - $y)}]]
+  }
+  return $groups
+}
+
+# distance from a point to the farthest cell of a group, from the group's
+# four extremes
+proc spare_farthest {extremes x y} {
+  lassign $extremes sx sy count pp pm mp mm
+  expr {max($x + $y - $pp, $x - $y - $pm, -$x + $y - $mp, -$x - $y - $mm)}
+}
+
+proc spare_nearest_group {groups x y} {
+  set best Inf
+  set chosen {}
+  dict for {group extremes} $groups {
+    set distance [spare_farthest $extremes $x $y]
+    if {$distance < $best} {
+      set best $distance
+      set chosen $group
+    }
+  }
+  list $chosen $best
+}
+
+proc keep_spare_reach {block reach margin} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set limit [expr {($reach - $margin) * $dbu}]
+  set groups [spare_group_extremes $block]
+  if {![dict size $groups]} {
+    error "spares: no group to keep the reach to"
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    set moved 0
+    set longest 0.0
+    foreach inst [$block getInsts] {
+      if {![spare_logic_cell $inst] || [$inst getPlacementStatus] ni {PLACED}} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      lassign [spare_nearest_group $groups $x $y] group distance
+      if {$distance <= $limit} {
+        continue
+      }
+      if {[$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL"} {
+        puts [format "spares: %s at %.2f %.2f is %.2f um from %s and stays in its region" [$inst getName] \
+          [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$distance / $dbu}] $group]
+        continue
+      }
+      lassign [dict get $groups $group] sx sy count
+      set cx [expr {$sx / $count}]
+      set cy [expr {$sy / $count}]
+      set low 0.0
+      set high 1.0
+      for {set step 0} {$step < 20} {incr step} {
+        set middle [expr {($low + $high) / 2}]
+        if {[spare_farthest [dict get $groups $group] [expr {$x + $middle * ($cx - $x)}] \
+          [expr {$y + $middle * ($cy - $y)}]] <= $limit - 0.5 * $margin * $dbu} {
+          set high $middle
+        } else {
+          set low $middle
+        }
+      }
+      set dx [expr {round($high * ($cx - $x))}]
+      set dy [expr {round($high * ($cy - $y))}]
+      $inst setLocation [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}]
+      puts [format "spares: %s moved %.2f um towards %s, which was %.2f um away" [$inst getName] \
+        [expr {(abs($dx) + abs($dy)) / double($dbu)}] $group [expr {$distance / $dbu}]]
+      set longest [expr {max($longest, (abs($dx) + abs($dy)) / double($dbu))}]
+      incr moved
+    }
+    if {!$moved} {
+      return
+    }
+    puts [format "spares: round %d moved %d cells back into reach, the farthest by %.2f um" $round $moved $longest]
+    detailed_placement
+  }
+}

@@ -36,6 +36,11 @@ split_port_adders {estimate_parasitics -placement}
 foreach blockage [$block getBlockages] {
   $blockage setSoft
 }
+
+# spare reach after repair
+source $flow_dir/common/spares.tcl
+keep_spare_reach $block $spare_reach 1.0
+
 check_placement -verbose
 
 # supplies of the cells added in this stage

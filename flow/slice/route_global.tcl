@@ -68,6 +68,11 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
+
+# spare reach after repair
+source $flow_dir/common/spares.tcl
+keep_spare_reach $block $spare_reach 1.0
+
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repaired.rpt
 stop_on_overflow $out_dir/5_1_congestion_repaired.rpt
 check_placement -verbose

@@ -45,6 +45,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement
 source $flow_dir/common/adders.tcl
 split_port_adders {estimate_parasitics -placement}
+
+# spare reach after repair
+source $flow_dir/common/spares.tcl
+keep_spare_reach $block $spare_reach 1.0
+
 check_placement -verbose
 stop_on_faults "clock tree" [check_sram_clock_gates $sram_masters]
 

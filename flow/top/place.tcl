@@ -33,6 +33,11 @@ improve_placement
 # full adders off the ports' worst paths
 source $flow_dir/common/adders.tcl
 split_port_adders {estimate_parasitics -placement}
+
+# spare reach after repair
+source $flow_dir/common/spares.tcl
+keep_spare_reach $block $spare_reach 1.0
+
 check_placement -verbose
 
 # supplies of the cells added in this stage

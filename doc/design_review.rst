@@ -673,3 +673,77 @@ and reach, in the flow's order and checks, and in the hand-off.
        applied, and the levels' limits only.
      - ``signoff lock`` in CI
      - pass: ``signoff lock`` passes in CI and in both sign-off runs
+
+Release 1.4 mends three faults found in release 1.3's RTL and one constraint
+that was weaker than the requirements. The patched sources are laid out
+again at both levels. Each fault's bench case fails on release 1.3's RTL
+(``make sim-cases-base``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 25 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - J1
+     - An ``INIT_CMD`` issued during a slice BIST waits until the run ends
+       and is answered OKAY, but has no effect: a WQE posted to that
+       connection afterwards is never completed and ``CNT_DESC_DROPPED``
+       grows. The slice's acceptance is high for one cycle between the end
+       of the run and the start of the connection clear, so the waiting init
+       is written and then cleared. An init that ``hresetn`` cuts short is
+       lost in the same way, and a descriptor or post can be taken in that
+       cycle too.
+     - serious
+     - The slice's BIST stays busy in the cycle in which it reports the end
+       of its run, so acceptance and the slice's idle flag stay low until
+       the clear has begun.
+     - bench case ``init_during_bist`` (inits 10, 900 and 1,900 cycles into
+       the run, plain and cut short by ``hresetn``)
+     - pass: fails on release 1.3 (no CQE, ``CNT_DESC_DROPPED`` 1) and passes after the fix; ``test=bist``
+   * - J2
+     - ``BIST_STATUS`` reads 0 for a slice's result once the slice is
+       powered down, and after it powers up again, so software that polls
+       for done after a wake waits for ever. The slice's bits reach the top
+       through its clamps, and its reset at power-up clears them.
+     - serious
+     - The command unit keeps each slice's done and failed bits in the
+       always-on top. They follow the slice's bits from the first start sent
+       while the clamps are open, and hold from the clamps' closing until
+       the next start.
+     - bench case ``bist_status_power_cycle`` (a result over a power cycle,
+       a sleep that waits in DRAIN for the run, a new start clearing it);
+       ``test=bist``'s power-cycle check
+     - pass: fails on release 1.3 (``BIST_STATUS`` 0 with the slices off) and passes after the fix
+   * - J3
+     - A core reset asserted after ``clk_core`` has answered a core
+       register access, but before the ``hclk`` side has taken the answer,
+       ends the access with OKAY and cleared words: a read of 0, a
+       ``MAP_CMD`` read that leaves the old entry, a refused command
+       answered OKAY.
+     - serious
+     - The four response words are kept out of the core reset, so the
+       ``hclk`` side takes what ``clk_core`` answered, as the crossing's
+       declaration (held stable until the request falls) already assumed.
+     - bench case ``core_reset_answer`` (``rst_n`` every 0.5 ns across a
+       ``CNT_DESC`` read, a ``MAP_CMD`` read and a refused wake)
+     - pass: fails on release 1.3 (OKAY with 0 for the count) and passes after the fix; ``test=core_reset``
+   * - J4
+     - ``hresetn`` is released in step with ``hclk`` and taken by the
+       register block as a synchronous reset, but was timed as an
+       asynchronous input: one ``hclk`` period inside with the latency
+       ignored and no hold check, against no outside budget.
+     - serious
+     - ``hresetn`` is an ``hclk`` input with the AHB-Lite budget (input
+       delay 0 to 50%, hold checked) in func and sleep, out of synthesis's
+       asynchronous inputs. Its crossing into ``clk_core`` keeps its bound.
+       Its one gate to ``ahb_hreadyout`` and to ``ahb_hresp`` has no setup
+       check, since the release changes neither port; the bench checks both
+       at every release.
+     - sign-off timing of the top with the locked budget; the project's
+       exception coverage
+     - see the release record

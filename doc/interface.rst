@@ -501,8 +501,11 @@ BIST
 six SRAMs of a slice. The run writes and reads every word. ``BIST_STATUS``
 holds a done and a failed bit for each unit. Both read 0 from the
 ``BIST_CMD`` that starts the unit until its run ends, which includes the time
-a top run waits for the ingress and the staging buffer. A slice in BIST holds
-``desc_ready`` and ``post_ready`` low, and clears its connections afterwards.
+a top run waits for the ingress and the staging buffer. A slice's bits keep
+their value while the slice is off and after it powers up. A slice in BIST
+takes no init, descriptor or post from the start of its run until it has
+cleared its connections afterwards, so an ``INIT_CMD`` for it waits in wait
+states until then and is in effect once the clearing is over.
 A top BIST holds ``rx_desc_ready`` low from the command to the end of the
 run, and starts once the ingress and the CQE staging buffer are empty (the
 staging buffer empties only as ``cqe_ready`` allows). After a run that finds

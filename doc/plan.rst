@@ -250,7 +250,10 @@ Power-state sequencer and clamps
 BIST
   A March C- controller in the top for its three macros and one in each slice
   for its six, started and read back through ``BIST_CMD`` and
-  ``BIST_STATUS``. Every SRAM wrapper has the BIST multiplexer at its pins.
+  ``BIST_STATUS``. The command unit keeps each slice's done and failed bits
+  in the always-on top, because the slice's own bits read 0 through its
+  clamps and are cleared by its reset at power-up. Every SRAM wrapper has the
+  BIST multiplexer at its pins.
 
 Slice pipeline
 --------------
@@ -660,7 +663,10 @@ Placement and connection
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The spare stage runs after global placement, scan stitching and tie repair,
-and before detailed placement. The stitching skips ``spare_*`` cells. Each
+and before detailed placement. It legalizes the logic cells first and
+chooses the points for their legal places, because the first legalization
+moves some cells of the global placement by up to about 20 um. The
+stitching skips ``spare_*`` cells. Each
 group is packed into four rows (a cluster into two) at the free sites
 nearest its point, where no macro, halo, blockage, fixed cell or clamp row
 stands, and never across a fence's edge. In the top, groups follow the logic

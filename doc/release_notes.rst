@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of release 1.3's RTL and times ``hresetn`` as
+the ``hclk`` input that it is (review rows J1 to J4). Release 1.3's sources
+stay as they are; the changes are patches in ``patches/``, which ``make``
+applies to a copy in ``build/src`` that the design files name, and both
+levels are laid out again from the patched sources. Each level's
+``[frozen]`` table keeps the outline, pins, pin order and ports of release
+1.3's final layout of that level, which ``make release-1-3`` builds from
+commit f5cf064 in a folder of its own.
+
+Changes from release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+* An ``INIT_CMD`` that waits on a slice BIST is in effect once the slice
+  has cleared its connections. The slice's BIST stays busy in the cycle in
+  which it reports the end of its run, so the slice takes no init,
+  descriptor or post until the clear has begun.
+* ``BIST_STATUS`` keeps each slice's result while the slice is off and
+  after it powers up, until the next start of that slice. The command unit
+  keeps the slices' done and failed bits in the always-on top.
+* An access that ``clk_core`` answered before a core reset ends with that
+  answer or with ERROR, never with cleared words: the response words of the
+  register crossing are no longer reset by the core reset.
+* ``hresetn`` is an ``hclk`` input with the AHB-Lite budget (input delay 0 to
+  50% of ``hclk``, hold checked) in func and sleep, and no longer one of
+  synthesis's asynchronous inputs. Its crossing into ``clk_core`` keeps its
+  bound of one ``hclk`` period. Its gates to ``ahb_hreadyout`` and
+  ``ahb_hresp`` have no setup check, since the release changes neither
+  port. The integration notes' port table and the hand-off views carry the
+  budget.
+* The bench has a case for each fault (``init_during_bist``,
+  ``bist_status_power_cycle``, ``core_reset_answer``), inside
+  ``test=bist`` and ``test=core_reset``, and each fails on release 1.3's
+  RTL (``make sim-cases-base``). ``test=bist`` expects every unit's result
+  kept over its power cycle, and the bench checks ``ahb_hreadyout`` and
+  ``ahb_hresp`` at every release of ``hresetn``.
+* Both spare stages legalize the placement before choosing the groups. The
+  slice's M6 keeps no global-routing reserve, and its global route lets a
+  single edge over by one track go on to detailed routing.
+
 Release 1.3
 -----------
 

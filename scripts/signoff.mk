@@ -32,7 +32,7 @@ SIGNOFF_STEPS := \
   test-check-floorplan:build-slice test-check-floorplan-top:build-top test-check-sram-clocks:build-slice \
   flat-timing:signoff-top port-clocks:signoff-top level-summary:signoff-top \
   sram-clocks:signoff-top sram-toggles:signoff-top power-modes:signoff-top \
-  model: walker-proof: survivor-proofs: collision-runs: bist-faults: bist-faults-gate:build-top \
+  model: sim-cases-base: walker-proof: survivor-proofs: collision-runs: bist-faults: bist-faults-gate:build-top \
   exception-coverage:build-top \
   check-eco-clock-gates-slice:build-slice check-eco-clock-gates-top:build-top \
   test-eco-clock-gates-slice:build-slice test-eco-clock-gates-top:build-top \

@@ -12,10 +12,9 @@ resets, register window, scan chains and switched supply.
 Ports, registers and behaviour are specified in the Interface specification,
 and the floorplan, clocking and power grid are derived in the plan
 (Requester acknowledgment engine). Each measured figure below names the run
-that produced it. Release 1.3 is signed off on the configurations
+that produced it. Release 1.4 is signed off on the configurations
 ``ack_slice`` and ``ack_engine`` by ``make signoff SIGNOFF_FLAGS=--release``,
-held to the release bars (the release 1.3 closing run, run record Release
-1.3).
+held to the release bars (the release 1.4 run, run record Release 1.4).
 
 Release 1.2 changed how an init meets the posts of its connection
 (Interface specification, Connection state) by an ECO on release 1.1's
@@ -28,6 +27,15 @@ against release 1.2's final layouts, and the top's pins are placed from a
 table of release 1.2's final top. Their cells, clock trees and wires are
 new, so the netlists, SPEF files, timing models and GDS files of both levels
 change, while the pins of both abstracts and the bump map stay.
+
+Release 1.4 mends three faults of release 1.3 (an init issued during a slice
+BIST, a slice's BIST result over a power cycle, and an access answered just
+before a core reset) and times ``hresetn`` as an ``hclk`` input with the
+bus's budget (see Ports and budgets). Both levels are laid out again from
+the mended sources and keep release 1.3's outlines, pins, pin order and
+ports, which sign-off holds against release 1.3's final layouts. Every
+netlist, extraction, timing model and GDS file is new, and the pins, the
+abstracts' pins and the bump map stay.
 
 What each engine needs from the chip
 ------------------------------------
@@ -253,7 +261,7 @@ wide), with via arrays down to every M8 strap of its net under it.
 
 The top's share of the static drop is 1.7% of each rail, and the slice's
 0.7%. The drop of each rail at the workload window's power is that of the
-release 1.3 closing run (run record Release 1.3). Before the spare cells,
+release 1.4 run (run record Release 1.4). Before the spare cells,
 the top measured VSS at 0.900%, each VDD_SW net at 0.848% and VDD at
 0.571%, and the slice 0.290% (``make signoff`` at 8fbcf39). At 1.25 times
 the workload a VDD_SW bump carries up to 40 mA (Design review, m4).
@@ -333,8 +341,8 @@ cycles (161 ns).
 Power
 -----
 
-The figures of this section come from the release 1.3 closing run (run
-record Release 1.3): sign-off's power check for the workload and ``make
+The figures of this section come from the release 1.4 run (run record
+Release 1.4): sign-off's power check for the workload and ``make
 power-modes`` for the other modes. They include the leakage of the spare
 cells and the clock power of the spare flip-flops.
 
@@ -347,8 +355,8 @@ cells and the clock power of the spare flip-flops.
      - Basis
      - Run
    * - func
-     - 135.0 mW in all, of which 27.6 mW in each slice. VDD_SW carries
-       110.5 mW and VDD the other 24.5 mW. The 27 SRAMs take about 105 mW
+     - 135.2 mW in all, of which 27.7 mW in each slice. VDD_SW carries
+       110.6 mW and VDD the other 24.6 mW. The 27 SRAMs take about 105 mW
        of the total, 63.4 mW of it the specification's estimates.
      - The 512-cycle window of ``test=workload`` (11,589 to 12,158 ns)
        after all 256 rings are filled, with back-to-back ACKs retiring four
@@ -665,16 +673,17 @@ Clocks and resets
 The two clocks are asynchronous. Timing is closed at the slow corner (SS,
 0.63 V, 100 C) with 5% on-chip variation, 10% on the SRAM cells whose views
 are typical only, 33 ps of setup uncertainty and 10 ps of hold uncertainty.
-Hold is closed at the fast corner too. Release 1.3 builds the top's tree
+Hold is closed at the fast corner too. Release 1.4 builds the top's tree
 again, and its insertion delay and skews at the slow corner are those of
-the release 1.3 closing run (run record Release 1.3). The chip's tree
+the release 1.4 run (run record Release 1.4). The chip's tree
 should count that insertion delay as the engine's. Release 1.2's tree put
 the registers' clock 353 ps after the ``clk_core`` pin at the slow corner,
 with 44 ps of skew and 35 ps of skew among the port registers (``make
 signoff`` at 347d3e4).
 
 ``rst_n`` resets everything in ``clk_core`` but the contents of the QPN
-map. It is asserted at once through a reset synchronizer (``u_core_reset``)
+map and the register crossing's response words, which keep what
+``clk_core`` last answered. It is asserted at once through a reset synchronizer (``u_core_reset``)
 and released after two ``clk_core`` edges. While it is low the slices are
 in reset with their clamps on, ``rx_desc_ready``, ``wqe_post_ready``,
 ``cqe_valid`` and ``rtx_req_valid`` are low, and ``pwr_sw_req`` is high.
@@ -827,16 +836,15 @@ open clamps to the top's ports.
    * - 16 to 19
      - top
      - ``clk_core``
-     - 1,121, 1,122, 1,122 and 1,122
+     - 1,124, 1,125, 1,125 and 1,125
    * - 20
      - top
      - ``hclk``
      - 303
 
-The lengths are those of release 1.2's layouts. The chains are stitched by
+The lengths are those of release 1.4's layouts. The chains are stitched by
 location after the first global placement, each level's scan flip-flops cut
-into strips of equal count, and release 1.3 stitches its own layouts in the
-same way with every spare flip-flop left out. The scan shift simulation
+into strips of equal count, with every spare flip-flop left out. The scan shift simulation
 shifts through each chain of both levels with ``pwr_sw_req`` held high
 (``make scan-sim-slice scan-sim-top``).
 
@@ -956,16 +964,15 @@ the extraction that signed it off.
    * - A later metal-only change
      - ``spare_ledger.tsv``, ``ack_slice_spares.png`` and
        ``ack_engine_spares.png``
-     - exact for release 1.3's layouts (see Spare cells)
+     - exact for release 1.4's layouts (see Spare cells)
 
 The slice's timing models hold only the arcs at its pins, so timing the top
 with them leaves out the paths inside the slices. They are read back against
 the slice's own timing on sign-off's parasitics with the same tolerances and
 corners as the top's model. ``make handoff-readback`` reads the views back
 as they stand and fails on any view that does not read or any finding that
-fails (Hand-off views, Read-back). Its result on release 1.3's views is that
-of the release 1.3 closing run (run record Release 1.3). On release 1.2's
-views it passed at every corner.
+fails (Hand-off views, Read-back). Its result on release 1.4's views is that
+of the release 1.4 run (run record Release 1.4).
 
 Spare cells
 -----------
@@ -1021,9 +1028,9 @@ outside the SRAM's halo on its pin side. Every spare is an RVT cell
      - 4
      - 1
 
-A group holds 21 spares and a cluster 6. The slice has 19 groups and 6
-clusters, 517 spare and tie cells in all, and the top 89 groups and 3
-clusters, 2,246 (the release 1.3 closing run, run record Release 1.3). The
+A group holds 21 spares and a cluster 6. The slice has 18 groups and 6
+clusters, 492 spare and tie cells in all, and the top 82 groups and 3
+clusters, 2,071 (the release 1.4 run, run record Release 1.4). The
 groups stand so that every logic cell of a level (registers and gates, not
 buffers, inverters, hold-delay, clock-tree, tie, tap or fill cells) lies
 within 20 um Manhattan, centre to centre, of every cell of at least one
@@ -1054,7 +1061,7 @@ resized after the spare stage of the flow.
 Each level's ``spare_ledger.tsv`` lists every spare and tie cell with its
 group, instance, master, placement (``x``, ``y``, ``orient``), state and
 the change that uses it (``used_by``). It is written from the final DEF, and
-every spare of release 1.3 is free.
+every spare of release 1.4 is free.
 
 A metal-only change takes spares as follows:
 
@@ -1098,8 +1105,8 @@ would be one.
 Figures
 -------
 
-The figures of release 1.3 come from the release 1.3 closing run (run record
-Release 1.3), which holds their values.
+The figures of release 1.4 come from the release 1.4 run (run record
+Release 1.4), which holds their values.
 
 .. list-table::
    :header-rows: 1
@@ -1126,9 +1133,9 @@ Release 1.3), which holds their values.
    * - Spare groups, clusters and cells
      - ``make check-spares-slice check-spares-top``
 
-The function is release 1.2's, so the bench figures stand: 1000 descriptors
-a kcycle (``test=workload``) and at most 12 cycles from a descriptor to its
-retransmit request (``test=nak_latency``).
+The three mends leave the data path as it was, so the bench figures stand:
+1000 descriptors a kcycle (``test=workload``) and at most 12 cycles from a
+descriptor to its retransmit request (``test=nak_latency``).
 
 Open items
 ----------

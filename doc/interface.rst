@@ -26,38 +26,38 @@ Connections are named by an 8-bit handle, ``{slice[1:0], connection[5:0]}``.
 Top-level ports (``ack_engine``)
 --------------------------------
 
-===================== ===== ====== ===========================================
-Port                  Dir   Edge   Description
-===================== ===== ====== ===========================================
-``clk_core``          in    north  core clock, 1.111 ns
-``rst_n``             in    north  core reset, asynchronous assert, active low
-``hclk``              in    north  AHB clock, 2.0 ns, asynchronous to core
-``hresetn``           in    north  AHB reset, asynchronous assert, active low
-``rx_desc_valid``     in    west   descriptor valid
-``rx_desc_data[127:0]`` in  west   descriptor, see below
-``rx_desc_ready``     out   west   descriptor ready, registered
-``wqe_post_valid``    in    north  post valid
-``wqe_post_data[95:0]`` in  north  WQE post, see below
-``wqe_post_ready``    out   north  post ready, registered
-``rtx_req_valid``     out   north  retransmit request valid, registered
-``rtx_req_data[63:0]`` out  north  retransmit request, registered
-``rtx_req_ready``     in    north  retransmit request ready
-``cqe_valid``         out   east   CQE valid, registered
-``cqe_data[127:0]``   out   east   CQE, registered
-``cqe_ready``         in    east   CQE ready
-``ahb_hsel`` ...      in    north  AHB-Lite slave inputs: ``hsel``, ``haddr[31:0]``,
-                                   ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
-                                   ``hwdata[31:0]``, ``hready``
-``ahb_hrdata[31:0]``  out   north  read data
-``ahb_hreadyout``     out   north  transfer done
-``ahb_hresp``         out   north  0 OKAY, 1 ERROR
-``pwr_sw_req``        out   north  VDD_SW supply request to the regulator
-``pwr_sw_good``       in    north  VDD_SW power good, asynchronous
-``scan_en``           in    north  scan shift enable
-``test_mode``         in    north  test mode, 1 during every scan mode
-``scan_in[20:0]``     in    north  scan chain inputs
-``scan_out[20:0]``    out   north  scan chain outputs
-===================== ===== ====== ===========================================
+======================= ===== ====== ===========================================
+Port                    Dir   Edge   Description
+======================= ===== ====== ===========================================
+``clk_core``            in    north  core clock, 1.111 ns
+``rst_n``               in    north  core reset, asynchronous assert, active low
+``hclk``                in    north  AHB clock, 2.0 ns, asynchronous to core
+``hresetn``             in    north  AHB reset, active low, asserted at any time, released with ``hclk``
+``rx_desc_valid``       in    west   descriptor valid
+``rx_desc_data[127:0]`` in    west   descriptor, see below
+``rx_desc_ready``       out   west   descriptor ready, registered
+``wqe_post_valid``      in    north  post valid
+``wqe_post_data[95:0]`` in    north  WQE post, see below
+``wqe_post_ready``      out   north  post ready, registered
+``rtx_req_valid``       out   north  retransmit request valid, registered
+``rtx_req_data[63:0]``  out   north  retransmit request, registered
+``rtx_req_ready``       in    north  retransmit request ready
+``cqe_valid``           out   east   CQE valid, registered
+``cqe_data[127:0]``     out   east   CQE, registered
+``cqe_ready``           in    east   CQE ready
+``ahb_hsel`` ...        in    north  AHB-Lite slave inputs: ``hsel``, ``haddr[31:0]``,
+                                     ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+                                     ``hwdata[31:0]``, ``hready``
+``ahb_hrdata[31:0]``    out   north  read data
+``ahb_hreadyout``       out   north  transfer done
+``ahb_hresp``           out   north  0 OKAY, 1 ERROR
+``pwr_sw_req``          out   north  VDD_SW supply request to the regulator
+``pwr_sw_good``         in    north  VDD_SW power good, asynchronous
+``scan_en``             in    north  scan shift enable
+``test_mode``           in    north  test mode, 1 during every scan mode
+``scan_in[20:0]``       in    north  scan chain inputs
+``scan_out[20:0]``      out   north  scan chain outputs
+======================= ===== ====== ===========================================
 
 The ready inputs ``cqe_ready`` and ``rtx_req_ready`` act in the cycle that
 they are presented: an item is transferred exactly when valid and ready are

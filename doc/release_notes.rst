@@ -39,9 +39,66 @@ Changes from release 1.3
   RTL (``make sim-cases-base``). ``test=bist`` expects every unit's result
   kept over its power cycle, and the bench checks ``ahb_hreadyout`` and
   ``ahb_hresp`` at every release of ``hresetn``.
-* Both spare stages legalize the placement before choosing the groups. The
-  slice's M6 keeps no global-routing reserve, and its global route lets a
-  single edge over by one track go on to detailed routing.
+* Both spare stages legalize the placement before choosing the groups, and
+  after the repairs of the placement, clock-tree and global-route stages a
+  logic cell beyond the spare reach is moved back into it. The slice's M6
+  keeps no global-routing reserve, and its global route lets a single edge
+  over by one track go on to detailed routing.
+
+Figures
+^^^^^^^
+
+All from ``make signoff SIGNOFF_FLAGS=--release`` at 6b8a5c1 (run record
+Release 1.4); release 1.3's from its closing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ack_slice`` 1.4 (1.3)
+     - ``ack_engine`` 1.4 (1.3)
+   * - cells, synthesized and placed
+     - 11,610 and 16,447, of which 492 spare and tie cells (11,552 and
+       16,280, 517)
+     - 17,210 and 25,849, of which 2,071 spare and tie cells (17,269 and
+       25,290, 2,246)
+   * - spare groups and clusters
+     - 18 and 6 (19 and 6)
+     - 82 and 3 (89 and 3)
+   * - setup, SS (ps)
+     - +69.2 (+70.9)
+     - +65.9 (+59.5)
+   * - hold, FF (ps)
+     - +17.8 (+18.2)
+     - +11.3 (+13.1)
+   * - ``hresetn``, setup at SS and hold at FF (ps)
+     - no such port
+     - +631.5 and +23.5 (not timed against a budget)
+   * - power, workload window (mW)
+     - 27.7 (27.6)
+     - 135.2 (135.0)
+   * - static drop
+     - 0.358% (0.289%)
+     - VSS 0.903%, VDD_SW 0.849% to 0.851%, VDD 0.603% (0.901%, 0.849%,
+       0.572%)
+   * - spare detour, 40 um at SS, x2 buffer median (ps)
+     - 51.5 (52.3)
+     - 52.4 (50.2)
+
+Known limits
+^^^^^^^^^^^^
+
+* No spare is used: this release is an all-layer change, so the spares and
+  the ``base_layers`` rule still wait for a metal-only fix.
+* A 40 um detour through a spare costs about 50 ps at SS at x2, which takes
+  the whole setup margin that the release keeps.
+* After a slice BIST is started, ``BIST_STATUS`` reads that slice's old
+  result for three ``clk_core`` cycles; no register read can come that soon
+  after the command.
+* The slice's static drop rose from 0.289% to 0.358%, at a clock leaf
+  buffer beside ring bank 0, still inside its 0.6% bar.
+* SRAM timing and power remain estimates from typical-only views and the
+  specification's per-macro figures.
 
 Release 1.3
 -----------

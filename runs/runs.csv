@@ -59,3 +59,9 @@ rel13_top_hold_guard,2026-12-21,ack_engine,signoff,0.0406,0,0.0130,,,,hold repai
 rel13_top_radius12,2026-12-21,ack_engine,signoff,0.0347,0,0.0141,,,,points at 12 um (89 groups) and hold margin 25 ps; slack only (release_1_3.rst)
 rel13_top_hold20,2026-12-21,ack_engine,signoff,0.0581,0,0.0053,,0,3862.7,points at 12 um and hold margin 20 ps; fails record only (release_1_3.rst)
 rel13_closing,2026-12-21,both,signoff,0.0595,0,0.0131,,0,3743.6,SIGNOFF PASS at ack_slice and ack_engine with --release from a clean checkout of f5cf064; all 49 steps pass (release_1_3.rst)
+rel14_slice_grt_m6,2026-12-21,ack_slice,global_route,,,,1,,,patched slice; one M6 edge over ring bank 2 by one track; more router rounds and routability-driven placement left it (release_1_4.rst)
+rel14_slice_m6_free,2026-12-21,ack_slice,route,0.0580,0,0.0186,1,0,,M6 keeps no reserve; one edge left after repair goes on to detailed routing; flow report (release_1_4.rst)
+rel14_top_first,2026-12-21,ack_engine,signoff,,,,,,,hresetn setup false path on both checks; exception coverage fails; reach fails on 6 cells; layout only judged in part (release_1_4.rst)
+rel14_spares_legal,2026-12-21,both,route,0.0674,0,0.0137,0,0,,cells legalized before the spare stage; reach fails on 2 top cells; flow report of the top (release_1_4.rst)
+rel14_top_radius10,2026-12-21,ack_engine,route,0.0806,0,0.0021,0,,,points at 10 um (111 groups); reach fails on 10 clamp gates; dropped (release_1_4.rst)
+rel14_keep_reach,2026-12-21,both,signoff,0.0659,0,0.0113,0,0,3785.4,cells moved back into reach after repair; slice SIGNOFF PASS; top passes but levels and record in the work tree (release_1_4.rst)

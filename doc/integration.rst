@@ -364,15 +364,15 @@ cells and the clock power of the spare flip-flops.
        views and the specification's per-macro estimates.
      - ``make signoff``
    * - idle
-     - 85.1 mW, of which 16.9 mW in each slice.
+     - 85.0 mW, of which 16.9 mW in each slice.
      - Gate-level activity, see Power by mode.
      - ``make power-modes``
    * - sleep
-     - 17.5 mW, all of it in the top on VDD. VDD_SW is off.
+     - 17.4 mW, all of it in the top on VDD. VDD_SW is off.
      - Gate-level activity, see Power by mode.
      - ``make power-modes``
    * - shift
-     - 89.0 mW with all rails on, both clocks at 10 ns.
+     - 89.1 mW with all rails on, both clocks at 10 ns.
      - Gate-level activity, see Power by mode.
      - ``make power-modes``
    * - supply design
@@ -420,52 +420,52 @@ slice is listed once, as the four differ by less than 0.1 mW.
      - Supply
    * - workload
      - top
-     - 12.62
+     - 12.64
      - 2.80
      - 9.00
-     - 24.42
+     - 24.44
      - VDD
    * -
      - each slice
-     - 4.20 to 4.23
+     - 4.23 to 4.26
      - 9.65 to 9.68
      - 13.60
-     - 27.45 to 27.51
+     - 27.48 to 27.54
      - VDD_SW
    * -
      - engine
-     - 29.50
+     - 29.63
      - 41.45
      - 63.40
-     - 134.35
+     - 134.48
      -
    * - idle
      - top
-     - 8.12
+     - 8.04
      - 0.39
      - 9.00
-     - 17.51
+     - 17.43
      - VDD
    * -
      - each slice
-     - 2.54
+     - 2.51
      - 0.77
      - 13.60
-     - 16.91
+     - 16.88
      - VDD_SW
    * -
      - engine
-     - 18.26
+     - 18.08
      - 3.48
      - 63.40
-     - 85.14
+     - 84.96
      -
    * - sleep
      - top
-     - 8.08
+     - 8.00
      - 0.39
      - 9.00
-     - 17.46
+     - 17.39
      - VDD
    * -
      - each slice
@@ -476,31 +476,31 @@ slice is listed once, as the four differ by less than 0.1 mW.
      - VDD_SW off
    * -
      - engine
-     - 8.08
+     - 8.00
      - 0.39
      - 9.00
-     - 17.46
+     - 17.39
      -
    * - shift
      - top
-     - 2.43
+     - 2.45
      - 1.73
      - 9.00
-     - 13.16
+     - 13.18
      - VDD
    * -
      - each slice
-     - 1.34 to 1.35
+     - 1.36 to 1.37
      - 4.00 to 4.01
      - 13.60
-     - 18.94 to 18.96
+     - 18.96 to 18.98
      - VDD_SW
    * -
      - engine
-     - 7.82
+     - 7.91
      - 17.75
      - 63.40
-     - 88.97
+     - 89.06
      -
 
 The cell and SRAM columns are what the Liberty views give for the recorded
@@ -510,15 +510,14 @@ for each edge, and the SRAMs' leakage. The estimates are the specification's
 figure for each powered SRAM (2.5 mW for a 128x64, 1.8 mW for a 64x64 and
 4.0 mW for the 2048x39), added as sign-off adds them. They do not depend on
 activity, so they are stated apart: 9.0 mW in the top and 13.6 mW in each
-slice. Without them the engine draws 71.0 mW in the workload, 21.7 mW idle,
-8.5 mW asleep and 25.6 mW in shift. In shift ``scan_en`` holds every SRAM
+slice. Without them the engine draws 71.1 mW in the workload, 21.6 mW idle,
+8.4 mW asleep and 25.7 mW in shift. In shift ``scan_en`` holds every SRAM
 clock gate's test enable high, so the SRAM clocks run at the full rate
-there, as in release 1.0. Release 1.2's layouts gave 134.11, 84.40, 17.11
-and 89.03 mW, so the spare cells and the new layouts add about 0.3 to
-0.7 mW in each powered mode.
+there, as in release 1.0. Release 1.3's layouts gave 134.35, 85.14, 17.46
+and 88.97 mW.
 
-The workload figures match sign-off's power check (135.0 mW in all and
-27.6 mW a slice) to within 0.7 mW. Sign-off counts each slice at its own run
+The workload figures match sign-off's power check (135.2 mW in all and
+27.7 mW a slice) to within 0.8 mW. Sign-off counts each slice at its own run
 of the same window, where this computation simulates the four slices in
 the engine. On release 1.0's netlists the same computation gave 224.7 mW in
 the workload, 213.4 mW idle, 29.2 mW asleep and 88.9 mW in shift.

@@ -8,10 +8,14 @@ Release 1.4 mends three faults of release 1.3's RTL and times ``hresetn`` as
 the ``hclk`` input that it is (review rows J1 to J4). Release 1.3's sources
 stay as they are; the changes are patches in ``patches/``, which ``make``
 applies to a copy in ``build/src`` that the design files name, and both
-levels are laid out again from the patched sources. Each level's
-``[frozen]`` table keeps the outline, pins, pin order and ports of release
-1.3's final layout of that level, which ``make release-1-3`` builds from
-commit f5cf064 in a folder of its own.
+levels are laid out again from the patched sources. Both levels are signed
+off: one ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit 6b8a5c1 gave ``SIGNOFF PASS`` at ``ack_slice`` and at
+``ack_engine``, held to the release bars with nothing open, and all 50
+steps of the run passed. Each level's ``[frozen]`` table keeps the outline,
+pins, pin order and ports of release 1.3's final layout of that level,
+which ``make release-1-3`` builds from commit f5cf064 in a folder of its
+own.
 
 Changes from release 1.3
 ^^^^^^^^^^^^^^^^^^^^^^^^
